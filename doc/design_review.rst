@@ -1,0 +1,200 @@
+Design review
+=============
+
+Before design work the plan was reviewed by working concrete cases through it,
+and each fault below was shown by its failing case and then fixed in the plan
+and the specification. Rows DR-1 to DR-10 come from that review, and rows R2-1
+to R2-6 from a second reading of the fixed plan. The fixes refer to
+"Kelvin-SCE interface" and "Kelvin-SCE plan", and the runs to the test plan in
+the latter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 30 7 28 12 8
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - log records the wrong block
+     - Line x has committed block L0 and its first write takes S1. After a
+       commit, x is written again before the drain reaches it, so L0 was
+       logged twice and freed twice, and S1 leaked.
+     - high
+     - The first write logs the committed block ``C`` itself. The drain
+       rewrites an entry only while it holds the closed epoch's shadow, and
+       otherwise only frees the record's block.
+     - top bench ``+test=commit``, slice bench ``+test=commit_drain``,
+       message model
+     - fix in specification and RTL
+   * - DR-2
+     - partial first write loses the rest of the line
+     - A first write with byte enables ``64'hFF`` takes a fresh block that
+       holds another line's old data, and bytes 8 to 63 were lost.
+     - high
+     - A partial first write is a merge write whose source is the committed
+       block. The media port carries ``media_req_op`` and
+       ``media_req_src_addr``.
+     - slice bench ``+test=first_writes``, top bench ``+test=writes``
+     - fix in specification and RTL
+   * - DR-3
+     - full log or empty FIFO deadlocks the commit
+     - With 255 records in a log, the second of two first writes finds the log
+       full in its merge stage and stalls the slice, and the commit waits for
+       the slice to go idle forever. An empty pool ends the same way.
+     - high
+     - Every accepted write reserves a record and a block, and in-place writes
+       release them. The host port accepts a line only while every slice has
+       two of each, and ``STATUS.LOG_FULL`` is raised at fewer than 32 free
+       records.
+     - slice bench ``+test=full_log``, top bench ``+test=full``, pipeline
+       model
+     - fix in specification and RTL
+   * - DR-4
+     - DRAM reads overtake the engine's own writes
+     - A dirty victim is written back and misses again before its write
+       response, and a legal AXI controller returns the old entry. The commit
+       header could also land before the flush writes.
+     - high
+     - The table walker issues one transaction at a time and waits for its
+       response, so no read passes a write and the header follows every flush
+       write.
+     - top bench ``+test=misses`` and ``+test=commit`` with a reordering DRAM
+       model
+     - fix in specification and RTL
+   * - DR-5
+     - platform memory models do not serve
+     - The ``fakeram`` models OR a write into the old word and drive X while
+       ``ce_in`` is low, and the ``fakeregfile_128x64`` model has the wrong
+       ports, so a tag fill read back wrong and a stalled register loaded X.
+     - medium
+     - The project keeps its own models of the three macros, with plain
+       overwrite and defined read data, and compares their pins with the LEF
+       and Liberty views.
+     - every slice and top bench run on these models, and the pin comparison
+     - fix in macro models
+   * - DR-6
+     - core reset alone breaks port handshakes
+     - A registered ready was still high at the edge where the synchronous
+       reset cleared the skid buffer, so a line was accepted and lost. Media
+       credits and AXI transfers fell out of step with peers.
+     - high
+     - Every ready and valid at a port is gated by the raw reset of its domain
+       (``port_rst_n`` in the slice), and ``rst_n`` also resets the peers of
+       the host, media and DRAM ports.
+     - slice bench ``+test=reset``, top bench ``+test=reset_core`` and
+       ``+test=reset_csr``
+     - fix in specification and RTL
+   * - DR-7
+     - core reset leaves the DRAM copy inconsistent
+     - With the logs only on chip, a reset left open-epoch shadows in DRAM that
+       the next commit would make live, and half-drained entries that a
+       one-bit epoch tag later read as open shadows.
+     - high
+     - Records reach the DRAM log before any entry with their shadow, the
+       header holds bump pointers and drain progress, and a recover start
+       finishes the drain and reverts the open epoch before the host port
+       opens.
+     - top bench ``+test=reset_core``, message model with a reset at every
+       step
+     - fix in specification and RTL
+   * - DR-8
+     - slice memories do not fit the outline
+     - In 111 um by 155 um the eight memories need 369.6 um of column
+       standing, and the logs fit neither on the columns nor along the outer
+       edge with the FIFO.
+     - high
+     - The columns start at the spine edge (126 um each), the logs lie turned
+       in the outer corners (146.7 um depth), and the FIFO stands beside the
+       east column.
+     - first placed slice, floorplan check in CI
+     - fix in plan and floorplan
+   * - DR-9
+     - spine too thin for the east-west wiring
+     - About 1,200 wires cross the cut between the near and far slices, and a
+       30 um spine has 1,094 tracks on M4 and M6 in all.
+     - high
+     - The spine height comes from the worst cut at 60% track use, about
+       55 um, and the die is about 232 um by 365 um.
+     - top global route without overflow, congestion map in the run record
+     - fix in plan and floorplan
+   * - DR-10
+     - two-entry host skid buffer is too small
+     - A line keeps its entry until its second beat leaves, so two entries
+       with a registered ready take 2 lines in 3 cycles (38.4 GB/s).
+     - high
+     - Three entries, which take a line every cycle (57.6 GB/s).
+     - top bench ``+test=workload`` (``FIGURE hit_mbps``)
+     - fix in specification and RTL
+   * - R2-1
+     - first write to a never-written line logs block 0
+     - A line that was never written has no committed block, yet its first
+       write logged block 0, which the drain then freed although another line
+       may own it. A partial write merged from block 0 and a read of the line
+       read block 0.
+     - high
+     - Log records carry ``no_block``, the entry carries ``live_valid``, and
+       the zero block ``28'hFFF_FFFF`` is the merge source and read target of
+       a line without a committed block.
+     - slice bench ``+test=first_writes``, top bench ``+test=writes`` and
+       ``+test=commit``
+     - fix in specification and RTL
+   * - R2-2
+     - miss fetches an entry that the drain is rewriting in DRAM
+     - A drain rewrite of an uncached entry went through the walker while a
+       host miss to the same line fetched it, so the slice could cache the old
+       entry and later write it back over the rewrite.
+     - high
+     - Every drain request runs through the slice pipeline and fetches on a
+       miss, so the rewrite happens in the cache and is written through. The
+       walker serves one transaction at a time, so fetches follow writes.
+     - top bench ``+test=commit`` and ``+test=misses``, message model
+     - fix in specification and RTL
+   * - R2-3
+     - write in the spine enters a slice during the commit flush
+     - With the reservation at the slice edge, a write still in the router or
+       repeaters when the host port closed could reach a slice during the
+       flush, after it had reported idle. Its record went to the closed log
+       while its entry missed the flush.
+     - high
+     - Reservation happens at the host handshake in the router, and the commit
+       waits until the router, the repeaters and every slice are empty.
+     - top bench ``+test=commit`` and ``+test=full``
+     - fix in specification and RTL
+   * - R2-4
+     - core reset undoes drain rewrites held only in the cache
+     - A drain rewrote a cached entry and freed its block. A core reset then
+       lost the cache, the DRAM copy still held the closed shadow, and the
+       recovered drain freed the block a second time after it had been
+       handed out again.
+     - high
+     - The drain writes the entry through and waits for its response, then
+       the progress is made durable in the header, and only then is the
+       block freed.
+     - top bench ``+test=reset_core``, message model
+     - fix in specification and RTL
+   * - R2-5
+     - media credits taken as proof of durability
+     - A credit means only that the controller has buffer space, so a commit
+       that waited for credits could flip the epoch while shadow data was
+       not yet durable.
+     - high
+     - Each media port has a ``media_done`` input, one pulse per durable
+       write, and the commit waits for all of them. Credits are buffer space
+       only.
+     - slice bench ``+test=backpressure``, top bench ``+test=commit``
+     - fix in specification and RTL
+   * - R2-6
+     - recovery starts before the DRAM bases are set
+     - After a core reset the base registers read zero, and a recovery that
+       started by itself read the header and rewrote entries at DRAM
+       address 0.
+     - high
+     - After a core reset the engine stays stopped until firmware writes
+       ``CTRL.START`` with ``START_MODE`` set to initialise or recover.
+     - top bench ``+test=reset_core``
+     - fix in specification and RTL

@@ -1,0 +1,487 @@
+Kelvin-SCE interface
+====================
+
+Kelvin-SCE translates every host line address to a media address through a
+remap table and never overwrites persistent media in place. This page gives
+what is seen at the ports and registers of the top (``kelvin_sce``) and of the
+hardened slice (``kelvin_slice``), and the outcome wherever two requests meet on
+one line, set or resource. The benches and the reference model are written
+from it.
+
+All signals are active high unless the name ends in ``_n``. Every port of the
+core domain is sampled on the rising edge of ``clk``, and every port of the
+register port on the rising edge of ``csr_clk``.
+
+Data formats
+------------
+
+Remap entry
+~~~~~~~~~~~
+
+One 64-bit entry per host line, kept in the slice's remap cache and in the
+DRAM copy.
+
+============== ======= ===================================================
+field          bits    meaning
+============== ======= ===================================================
+``live``       27:0    media block of the last committed data
+``shadow``     55:28   media block written in epoch ``shadow_epoch``
+``shadow_valid`` 56    a shadow exists
+``shadow_epoch`` 57    parity of the epoch in which the shadow was written
+``valid``      58      the line holds data (it has a live or a shadow block)
+``live_valid`` 59      ``live`` names a block
+spare          63:60   zero
+============== ======= ===================================================
+
+A line whose entry is all zero has never been written. Firmware must zero the
+remap table in DRAM before it starts the engine for the first time.
+
+With ``E0`` the parity of the open epoch ``E``, an entry holds an *open shadow*
+when ``shadow_valid`` is set and ``shadow_epoch`` equals ``E0``, and a *closed
+shadow* when ``shadow_valid`` is set and ``shadow_epoch`` differs from ``E0``.
+A closed shadow is committed data. The *newest block* of a line is ``shadow``
+when ``shadow_valid`` is set, else ``live`` when ``live_valid`` is set, else the
+zero block. The *committed block* ``C`` is ``shadow`` for a closed shadow, else
+``live`` when ``live_valid`` is set, else none.
+
+Zero block
+~~~~~~~~~~
+
+Block ``28'hFFF_FFFF`` is the zero block. It is never allocated. The media
+controller returns zeros when it is read and never writes it. The engine uses it
+as the address of a read of a never-written line, and as the source of a merge
+write to a line that has no committed block.
+
+Epoch log record
+~~~~~~~~~~~~~~~~
+
+============== ======= ===================================================
+field          bits    meaning
+============== ======= ===================================================
+``line``       26:0    slice-local line index
+``block``      54:27   block that the epoch's commit supersedes (``C``)
+``no_block``   55      the line had no committed block, so nothing is freed
+spare          63:56   zero
+============== ======= ===================================================
+
+Media address
+~~~~~~~~~~~~~
+
+A media block is one 64-byte line. The 40-bit media address of block ``B`` is
+``{6'b0, B, 6'b0}``.
+
+Operation
+---------
+
+Reads
+~~~~~
+
+A read is looked up in its slice and passed on to the media port as a read of
+the line's newest block, with the host tag. The engine never sees read data.
+The media controller returns it to the transaction layer by the tag.
+
+Writes
+~~~~~~
+
+With ``e`` the line's entry at the merge stage:
+
+* **In place.** When ``e`` holds an open shadow, the write goes to ``shadow``
+  as a plain write with the host's byte enables. The entry is unchanged.
+* **First write in the epoch.** Otherwise a fresh block ``F`` is taken from the
+  slice's free-block FIFO, and the entry becomes ``live = C`` (``live_valid``
+  set when ``C`` exists), ``shadow = F``, ``shadow_valid = 1``,
+  ``shadow_epoch = E0``, ``valid = 1``. The record (line, ``C``) is appended to
+  the open epoch's log, with ``no_block`` set and ``block = 0`` when there is
+  no ``C``. A write with all 64 byte enables is a plain write of ``F``. A
+  write with fewer is a merge write of ``F`` whose source is ``C``, or the zero
+  block when there is no ``C``.
+
+A write that a later write to the same line follows is issued to the media port
+first. Requests to different lines of one slice leave its media port in the
+order in which they were accepted. Requests to different slices are not ordered
+against one another.
+
+Commit
+~~~~~~
+
+A commit is requested by writing ``CTRL.COMMIT``. The commit sequencer then:
+
+1. waits for any drain of the previous commit to finish,
+2. closes the host port and waits until the router, the spine's repeaters and
+   every slice are empty, and every media write has its ``media_done``,
+3. has every slice write back its dirty remap entries, and waits for all their
+   write responses,
+4. writes each slice's header word with its open log count and ``drain_log =
+   E0``, then writes ``E + 1`` to the header's epoch word and waits for its
+   write response,
+5. increments ``E``, reopens the host port and starts the drain of the closed
+   log in every slice.
+
+``STATUS.COMMIT_BUSY`` is set from the ``CTRL.COMMIT`` write until step 5. A
+second ``CTRL.COMMIT`` while it is set is merged into the first. Writes that the
+host port accepted before step 2 are part of the closed epoch, and writes
+accepted after step 5 are part of the new one.
+
+Drain
+~~~~~
+
+After a commit each slice reads its closed log in order and passes every
+record (line, ``B``) through its pipeline as a drain request:
+
+1. The line is looked up, and fetched on a miss like any other request.
+2. If the entry holds a closed shadow, it is rewritten to the canonical form
+   (``live = shadow``, ``live_valid = 1``, ``shadow_valid = 0``).
+3. If the entry changed or is dirty, it is written through to the DRAM copy and
+   the slice waits for the write response. The cache entry is then clean.
+4. The record goes to the spine on the ``free_*`` port. The spine pushes ``B``
+   onto the channel's free-block stack in DRAM (unless ``no_block`` is set) and
+   writes the slice's header word with the new drain progress and stack top.
+   Only then is ``free_ready`` given.
+
+If the line was written again in the new epoch before its record drained, its
+entry holds the new epoch's shadow, step 2 leaves it alone, and only ``B`` is
+freed. ``STATUS.DRAINING`` is set while any slice is draining. The next commit
+waits until every drain has finished.
+
+Free pool and refill
+~~~~~~~~~~~~~~~~~~~~
+
+The spine keeps each slice's free-block FIFO topped up. A refill takes the top
+of the channel's free-block stack in DRAM when the stack is not empty, and
+otherwise the next block of the bump pointer, which runs from
+``BLOCK_START_c`` up to but not including ``BLOCK_END_c``. The bump pointer is
+made durable in chunks of 16 blocks: the header's bump word is written with the
+end of a chunk before the chunk's first block is used. When both are exhausted,
+``STATUS.POOL_EMPTY`` is set until a block is freed.
+
+Reservation at the host port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router counts, for each slice, the log records and the fresh blocks that are
+free. Every write that the host port accepts reserves one of each in its slice.
+The merge stage releases both when the write turns out to be in place. The host
+port accepts a line only while every slice has at least two records and two
+blocks free, so a write is never accepted that its slice could not complete,
+and the slices can always be emptied for a commit. ``STATUS.LOG_FULL`` is set
+while any slice has fewer than 32 records free, and firmware should then
+commit. ``host_req_ready`` also stays low while any slice has fewer than two
+blocks, so reads wait behind an empty pool.
+
+DRAM copy
+---------
+
+The DRAM port is AXI4, 64 bits wide, with single-beat transfers only
+(``len = 0``, ``size = 3``, ``burst = INCR``). The table walker issues one
+transaction at a time and waits for its response before the next, so every
+write is complete before any later read or write is issued. Fetches of remap
+entries use the slice number as AXI ID, all other transactions ID 4.
+
+Addresses
+~~~~~~~~~
+
+====================== ==================================================
+item                   byte address
+====================== ==================================================
+remap entry            ``{REMAP_BASE[7:0], slice[1:0], line[26:0], 3'b0}``
+header word ``w``      ``{META_BASE[7:0], 32'h0} + 8 * w``
+log record             ``{META_BASE[7:0], 32'h0} + 32'h1000 + slice * 32'h1000 + parity * 32'h800 + 8 * index``
+free-block stack entry ``{STACK_BASE[6:0], channel[1:0], index[27:0], 3'b0}``
+====================== ==================================================
+
+Header
+~~~~~~
+
+====== ===================================================================
+word   contents
+====== ===================================================================
+0      epoch ``E`` in bits 31:0
+1 to 4 slice ``c`` = word - 1: ``count0`` 8:0, ``count1`` 17:9,
+       ``progress`` 26:18, ``drain_log`` 27, stack top 55:28
+5 to 8 channel ``c`` = word - 5: durable bump pointer in bits 27:0
+====== ===================================================================
+
+``count0`` and ``count1`` are the record counts of the two logs at their last
+close. ``progress`` is the number of records of log ``drain_log`` that have
+drained. A drain is finished when ``drain_log`` differs from the closed log
+(``!E0``) or ``progress`` equals that log's count.
+
+Ordering in DRAM
+~~~~~~~~~~~~~~~~
+
+Because the walker serialises its transactions:
+
+* every log record is in DRAM before any remap entry that holds its shadow,
+  because the slice sends the record to the walker before the entry can be
+  written back,
+* every flush write has its response before the header words are written,
+* a drain's entry write has its response before the progress that covers it,
+  and the progress before the freed block can be handed out again,
+* a fetch never passes a write to the same address (design review DR-4).
+
+Start, reset and recovery
+-------------------------
+
+After ``rst_n`` the engine is stopped: the host port is closed and nothing is
+sent to DRAM or media. Firmware programs ``REMAP_BASE``, ``META_BASE``,
+``STACK_BASE`` and the block ranges, then writes ``CTRL.START`` with
+``START_MODE``:
+
+* **Initialise** (``START_MODE = 0``): the header is written with ``E = 0``, both
+  log counts zero, ``drain_log = 1``, ``progress = 0``, stack tops zero and the
+  bump words at ``BLOCK_START_c``.
+* **Recover** (``START_MODE = 1``): the header is read. For each slice, any
+  unfinished drain of the closed log is completed from the DRAM log as in steps
+  2 to 4 of the drain. Then all 256 records of the open log region are read,
+  and every entry that holds an open shadow is reverted (``shadow_valid = 0``,
+  ``valid = live_valid``) and written back, after which its shadow block is
+  pushed onto the stack. Stale records in the region are harmless, because the
+  revert acts only on an entry that holds an open shadow.
+
+``STATUS.STARTING`` is set while either runs. The host port then opens and
+``STATUS.RUNNING`` is set. ``CTRL.START`` is ignored while the engine runs.
+
+Reset of the core domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. It resets the whole core clock domain: any commit, drain,
+recovery or DRAM transaction in progress is abandoned, and the remap caches,
+FIFOs and on-chip logs are cleared. The peers on the host, media and DRAM ports
+are reset by the same signal, so media credits return to eight and both sides
+of the AXI port go idle. ``host_req_ready`` and the DRAM port's valid and
+ready outputs fall in the cycle in which ``rst_n`` falls. ``csr_ack`` belongs to
+the register port's domain and is not gated by ``rst_n``. The
+registers of the core domain return to their reset values, so firmware must
+program them again and write ``CTRL.START`` with ``START_MODE = 1``. A register
+access that is in progress on the register port completes after ``rst_n`` is
+released.
+
+A core reset keeps the DRAM copy consistent. Every open-epoch shadow that
+reached DRAM has its record in the DRAM log and is reverted by the recovery, and
+every committed shadow is either canonical or still covered by the drain
+progress. The following blocks are leaked, which means that no owner holds them
+any more and they are never allocated again:
+
+* blocks in a slice's FIFO or in the spine's refill registers,
+* shadow blocks of the open epoch whose entry had not reached DRAM,
+* up to 15 blocks of each channel's current bump chunk,
+* a block whose drain had advanced the progress in DRAM but whose stack push had
+  not completed, and a reverted shadow whose push had not completed.
+
+No block is ever owned twice, and no write of an aborted epoch becomes live.
+
+Reset of the register port alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``csr_rst_n`` resets the register port's own handshake logic and is released
+through its own synchronizer. The core keeps running, and the registers keep
+their values. ``csr_ack`` falls in the cycle in which ``csr_rst_n`` falls. An
+access that the core had already started is completed in the core domain, and
+its acknowledge is dropped.
+
+Top ports
+---------
+
+================== ===== ====== =================================================
+port               width dir    meaning
+================== ===== ====== =================================================
+``clk``            1     in     core clock, 900 MHz
+``rst_n``          1     in     core reset, asserted asynchronously
+``csr_clk``        1     in     register port clock, 100 MHz, asynchronous
+``csr_rst_n``      1     in     register port reset
+``scan_en``        1     in     scan shift enable
+``test_mode``      1     in     scan test mode, bypasses the reset synchronizers
+``scan_in``        9     in     scan chain inputs, 8 core chains and chain 8 on ``csr_clk``
+``scan_out``       9     out    scan chain outputs
+``host_req_valid`` 1     in     host request valid
+``host_req_ready`` 1     out    host request accepted when both are high
+``host_req_write`` 1     in     write (1) or read (0)
+``host_req_addr``  29    in     line address, bits 34:6 of the byte address
+``host_req_tag``   12    in     host tag, passed to the media port
+``host_req_data``  512   in     write data, byte ``i`` in bits ``8i+7:8i``
+``host_req_strb``  64    in     byte enables of a write
+``mediaN_*``       \     \      media port of channel ``N`` (0 to 3), as the slice's media group
+``dram_aw*``       \     \      AXI4 write address: ``awid[2:0]``, ``awaddr[39:0]``, ``awlen[7:0]``, ``awsize[2:0]``, ``awburst[1:0]``, ``awvalid``, ``awready``
+``dram_w*``        \     \      AXI4 write data: ``wdata[63:0]``, ``wstrb[7:0]``, ``wlast``, ``wvalid``, ``wready``
+``dram_b*``        \     \      AXI4 write response: ``bid[2:0]``, ``bresp[1:0]``, ``bvalid``, ``bready``
+``dram_ar*``       \     \      AXI4 read address, as the write address
+``dram_r*``        \     \      AXI4 read data: ``rid[2:0]``, ``rdata[63:0]``, ``rresp[1:0]``, ``rlast``, ``rvalid``, ``rready``
+``csr_req``        1     in     register request, 4-phase
+``csr_ack``        1     out    register acknowledge
+``csr_write``      1     in     write (1) or read (0)
+``csr_addr``       10    in     word address, bits 11:2
+``csr_wdata``      32    in     write data
+``csr_rdata``      32    out    read data, valid while ``csr_ack`` is high
+================== ===== ====== =================================================
+
+Host port
+~~~~~~~~~
+
+A line is accepted in a cycle in which ``host_req_valid`` and
+``host_req_ready`` are both high. ``host_req_ready`` is registered and is low
+while the engine is stopped, starting, or closed for a commit. Slice ``c`` =
+``host_req_addr[7:6]`` serves the line, and its slice-local line index is
+``host_req_addr[34:8]``. The data and byte enables of a read are ignored.
+
+Register port
+~~~~~~~~~~~~~
+
+A 4-phase handshake on ``csr_clk``. The requester sets ``csr_write``,
+``csr_addr`` and ``csr_wdata`` and then raises ``csr_req``, and holds them until
+``csr_ack`` rises. The engine performs the access in the core domain and raises
+``csr_ack``, with ``csr_rdata`` valid for a read. The requester then drops
+``csr_req``, and the engine drops ``csr_ack``. ``csr_rdata`` is zero for a
+write.
+
+Media ports
+~~~~~~~~~~~
+
+One per slice, on its outer edge. The top's ``mediaN_*`` are the slice's
+``media_*`` of ``u_sliceN``.
+
+====================== ===== ===== ============================================
+port                   width dir   meaning
+====================== ===== ===== ============================================
+``media_req_valid``    1     out   a command beat is valid
+``media_req_op``       2     out   0 read, 1 write, 2 merge write (3 is not used)
+``media_req_addr``     40    out   media address of the target block
+``media_req_src_addr`` 40    out   source block of a merge write, else zero
+``media_req_tag``      12    out   host tag
+``media_req_data``     256   out   write data of this beat
+``media_req_strb``     32    out   byte enables of this beat
+``media_credit``       1     in    pulse: one command slot freed
+``media_done``         1     in    pulse: one write is durable
+====================== ===== ===== ============================================
+
+A read is one beat. A write or merge write is two beats in consecutive cycles,
+bytes 0 to 31 of the line first, with the same op, addresses and tag on both.
+Each command takes one credit. The slice starts with eight credits after reset
+and issues a command only while it holds one. ``media_done`` returns once for
+every write and merge write when its data is durable. The slice keeps at most 63
+writes waiting for ``media_done``, and a commit waits for all of them. A
+merge write fills the bytes whose enables are low from the source block.
+
+Slice ports
+-----------
+
+========================= ===== ===== ============================================
+port                      width dir   meaning
+========================= ===== ===== ============================================
+``clk``                   1     in    core clock
+``rst_n``                 1     in    core reset, synchronous, synchronized and registered by the spine
+``port_rst_n``            1     in    raw core reset, gates ``media_req_valid`` only
+``scan_en``               1     in    scan shift enable
+``test_mode``             1     in    scan test mode
+``scan_in``               8     in    scan chain inputs
+``scan_out``              8     out   scan chain outputs
+``req_valid``             1     in    request beat valid
+``req_ready``             1     out   see below
+``req_write``             1     in    write (1) or read (0)
+``req_line``              27    in    slice-local line index
+``req_tag``               12    in    host tag
+``req_data``              256   in    beat data
+``req_strb``              32    in    beat byte enables
+``req_last``              1     in    0 on beat 0, 1 on beat 1
+``walk_req_valid``        1     out   table walker request
+``walk_req_ready``        1     in    request accepted when both are high
+``walk_req_op``           2     out   0 fetch, 1 write-back, 2 log append, 3 write-through
+``walk_req_line``         27    out   line of a fetch, write-back or write-through
+``walk_req_index``        8     out   log index of a log append
+``walk_req_data``         64    out   entry, or the log record of a log append
+``walk_rsp_valid``        1     in    pulse: response to a fetch or a write-through
+``walk_rsp_data``         64    in    fetched entry
+``refill_valid``          1     in    fresh block offered
+``refill_ready``          1     out   the FIFO has room
+``refill_block``          28    in    the block
+``free_valid``            1     out   drained record
+``free_ready``            1     in    record taken
+``free_line``             27    out   line of the record
+``free_block``            28    out   block of the record
+``free_no_block``         1     out   the record frees nothing
+``cmt_epoch``             1     in    parity ``E0`` of the open epoch
+``cmt_flush``             1     in    pulse: write back every dirty entry
+``cmt_done``              1     out   pulse: the last write-back of the flush has been handed to the walker
+``cmt_drain``             1     in    pulse: drain the closed log
+``cmt_draining``          1     out   the drain has records left
+``cmt_idle``              1     out   no request or miss in progress, walk queue empty, no write awaiting ``media_done``
+``cmt_log_count``         9     out   records in the open log
+``cmt_release``           1     out   pulse: a write was in place, its reservation is returned
+``media_*``               \     \     as in the table above
+========================= ===== ===== ============================================
+
+Every output is a register output, with ``media_req_valid`` also gated by
+``port_rst_n``. Every input is registered before it is used.
+
+Request beats
+~~~~~~~~~~~~~
+
+Every request is two beats in consecutive cycles: beat 0 (``req_last = 0``)
+with the request, the line, the tag and bytes 0 to 31, and beat 1
+(``req_last = 1``) with bytes 32 to 63. A read carries two beats too, and its
+data is ignored. ``req_ready`` is registered. A beat 0 may arrive in cycle
+``t`` when ``req_ready`` was high in any of the cycles ``t - 2`` to ``t``,
+because the spine's router sees ``req_ready`` two register stages late. The
+slice takes every such request. Beat 1 always follows beat 0, and beat 0 never
+arrives in the cycle of a beat 1.
+
+Walker, refill and drain handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are valid and ready handshakes: the sender holds valid and data until the
+cycle in which both are high. The slice sends walker requests in program order
+and has at most one fetch or write-through waiting for ``walk_rsp_valid``. The
+spine accepts a slice's ``free_*`` record only after every walker request that
+slice sent earlier is complete.
+
+Hit latency
+~~~~~~~~~~~
+
+A hit on an idle slice leaves ``media_req_valid`` in the sixth cycle after
+its beat 0 at the slice port, and in the eighth cycle after the host
+handshake. The sustained rate is one line per cycle at the host port with
+uniform interleave.
+
+Registers
+---------
+
+Word addresses are given as byte offsets. Unlisted addresses read zero and
+ignore writes.
+
+======= ================= ==== ================================================
+offset  name              type contents
+======= ================= ==== ================================================
+0x000   ``ID``            RO   ``32'h4B53_4345``
+0x004   ``CTRL``          WO   bit 0 ``START``, bit 1 ``START_MODE`` (1 recover), bit 2 ``COMMIT``
+0x008   ``STATUS``        RO   bit 0 ``RUNNING``, 1 ``STARTING``, 2 ``COMMIT_BUSY``, 3 ``DRAINING``,
+                               4 ``LOG_FULL``, 5 ``POOL_EMPTY``, 6 ``AXI_ERROR`` (sticky)
+0x00C   ``EPOCH``         RO   ``E``
+0x010   ``REMAP_BASE``    RW   bits 7:0, byte address bits 39:32 of the remap table
+0x014   ``META_BASE``     RW   bits 7:0, byte address bits 39:32 of the header and logs
+0x018   ``STACK_BASE``    RW   bits 6:0, byte address bits 39:33 of the free-block stacks
+0x020   ``BLOCK_START_c`` RW   bits 27:0, first block of channel ``c``, at 0x020 + 4c
+0x030   ``BLOCK_END_c``   RW   bits 27:0, end of channel ``c``'s range (exclusive), at 0x030 + 4c
+0x040   ``HITS_c``        RO   host requests of slice ``c`` that hit, at 0x040 + 4c
+0x050   ``MISSES_c``      RO   host requests of slice ``c`` that missed, at 0x050 + 4c
+0x060   ``LOG_COUNT_c``   RO   records in slice ``c``'s open log, at 0x060 + 4c
+======= ================= ==== ================================================
+
+All registers reset to zero with ``rst_n``. The bases and ranges are read at
+``CTRL.START``. A block range must not contain the zero block.
+
+Where requests meet
+-------------------
+
+======================================= =======================================================
+case                                    outcome
+======================================= =======================================================
+two requests to one line in one slice   served in acceptance order, the second sees the first's entry
+two requests to one set                 the later one sees the earlier one's update (bypass)
+a request that misses                   the slice stalls every stage until the fill, then replays it
+a drain request and a host write        in pipeline order, the drain sees the write's entry and frees only ``B``
+a miss and the same line's write-back   the fetch waits for the write's response
+a commit and traffic                    lines accepted before the port closes belong to the closed epoch
+a write with no reservation left        not accepted until the pool or a commit frees one
+two slices' walker requests             served one at a time, round robin, in any order between slices
+a refill and a drain on one slice       both go through the walker, in any order
+a register write during a commit        applied at once, bases and ranges take effect at the next start
+======================================= =======================================================

@@ -1,0 +1,35 @@
+// Deliberate test input for check_macro_pins.py with a wrong pin: we_in is named wen_in
+// Simulation model of the fakeram_256x64 macro (black box in synthesis)
+module fakeram_256x64 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        wen_in,
+    input  wire [7:0]  addr_in,
+    input  wire [63:0] wd_in,
+    output reg  [63:0] rd_out
+);
+
+    reg [63:0] mem [0:255];
+    integer i;
+
+    // The array starts at zero so that no X leaves the model and both
+    // simulators agree. The real macro powers up with random contents.
+    initial begin
+        for (i = 0; i < 256; i = i + 1)
+            mem[i] = 64'd0;
+        rd_out = 64'd0;
+    end
+
+    // write
+    always @(posedge clk) begin
+        if (ce_in && wen_in)
+            mem[addr_in] <= wd_in;
+    end
+
+    // read, output held otherwise
+    always @(posedge clk) begin
+        if (ce_in && !wen_in)
+            rd_out <= mem[addr_in];
+    end
+
+endmodule
