@@ -460,8 +460,8 @@ offset  name              type contents
 0x018   ``STACK_BASE``    RW   bits 6:0, byte address bits 39:33 of the free-block stacks
 0x020   ``BLOCK_START_c`` RW   bits 27:0, first block of channel ``c``, at 0x020 + 4c
 0x030   ``BLOCK_END_c``   RW   bits 27:0, end of channel ``c``'s range (exclusive), at 0x030 + 4c
-0x040   ``HITS_c``        RO   host requests of slice ``c`` that hit, at 0x040 + 4c
-0x050   ``MISSES_c``      RO   host requests of slice ``c`` that missed, at 0x050 + 4c
+0x040   ``REQUESTS_c``    RO   host requests routed to slice ``c``, at 0x040 + 4c
+0x050   ``FETCHES_c``     RO   remap entries fetched for slice ``c``, drains included, at 0x050 + 4c
 0x060   ``LOG_COUNT_c``   RO   records in slice ``c``'s open log, at 0x060 + 4c
 ======= ================= ==== ================================================
 

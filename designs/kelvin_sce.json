@@ -1,0 +1,103 @@
+{
+  "top": "kelvin_sce",
+  "files": [
+    "rtl/common/kelvin_clock_gate.sv",
+    "rtl/common/kelvin_ram_128x64_2p.sv",
+    "rtl/common/kelvin_ram_256x128.sv",
+    "rtl/common/kelvin_ram_256x64.sv",
+    "rtl/common/kelvin_reset_sync.sv",
+    "rtl/common/kelvin_sync2.sv",
+    "rtl/slice/kelvin_slice_allocator.sv",
+    "rtl/slice/kelvin_slice_data_pipe.sv",
+    "rtl/slice/kelvin_slice_drain_handler.sv",
+    "rtl/slice/kelvin_slice_epoch_log.sv",
+    "rtl/slice/kelvin_slice_ingress.sv",
+    "rtl/slice/kelvin_slice_lookup.sv",
+    "rtl/slice/kelvin_slice_merge.sv",
+    "rtl/slice/kelvin_slice_miss_handler.sv",
+    "rtl/slice/kelvin_slice_output.sv",
+    "rtl/slice/kelvin_slice_sweep.sv",
+    "rtl/slice/kelvin_slice_walk_queue.sv",
+    "rtl/slice/kelvin_slice.sv",
+    "rtl/spine/kelvin_spine_axi.sv",
+    "rtl/spine/kelvin_spine_csr_port.sv",
+    "rtl/spine/kelvin_spine_refill.sv",
+    "rtl/spine/kelvin_spine_regs.sv",
+    "rtl/spine/kelvin_spine_repeater.sv",
+    "rtl/spine/kelvin_spine_router.sv",
+    "rtl/spine/kelvin_spine_sequencer.sv",
+    "rtl/spine/kelvin_spine_walker.sv",
+    "rtl/kelvin_sce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "csr_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kelvin_sce_tb",
+    "files": [
+      "tb/top/kelvin_sce_tb_pkg.sv",
+      "tb/top/kelvin_sce_tb_dram.sv",
+      "tb/top/kelvin_sce_tb_media.sv",
+      "tb/top/kelvin_sce_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=writes",
+      "+test=misses",
+      "+test=commit",
+      "+test=full",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/kelvin_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "kelvin_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/kelvin_sce.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_mbps",
+    "claimed": 57600
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
