@@ -1,0 +1,40 @@
+# Kelvin-SCE: RTL checks, physical flow and sign-off
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_JOBS ?= 6
+
+.PHONY: all ci checks bench mutants model pins xcheck model-check
+
+all: slice-place top-place
+
+include flow/Makefile.inc
+
+# landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
+# own checks that need no layout
+checks: pins xcheck model-check
+
+pins:
+	python3 scripts/check_macro_pins.py
+
+xcheck:
+	bash scripts/xcheck.sh
+
+model-check:
+	python3 -m model.selftest
+
+# benches and mutants through the sign-off command, one output folder each
+bench:
+	signoff run signoff/kelvin_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_slice
+	signoff run signoff/kelvin_sce.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_sce
+
+mutants:
+	signoff run signoff/kelvin_slice.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_slice
+	signoff run signoff/kelvin_sce.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_sce
+
+# protocol and pipeline models, outside CI
+model:
+	bash formal/run_models.sh
