@@ -111,9 +111,9 @@ A commit is requested by writing ``CTRL.COMMIT``. The commit sequencer then:
    every slice are empty, and every media write has its ``media_done``,
 3. has every slice write back its dirty remap entries, and waits for all their
    write responses,
-4. writes each slice's header word with its open log count and ``drain_log =
-   E0``, then writes ``E + 1`` to the header's epoch word and waits for its
-   write response,
+4. writes each slice's header word with its open log count, ``drain_log =
+   E0`` and ``progress = 0``, then writes ``E + 1`` to the header's epoch word
+   and waits for its write response,
 5. increments ``E``, reopens the host port and starts the drain of the closed
    log in every slice.
 
@@ -147,8 +147,11 @@ Free pool and refill
 ~~~~~~~~~~~~~~~~~~~~
 
 The spine keeps each slice's free-block FIFO topped up. A refill takes the top
-of the channel's free-block stack in DRAM when the stack is not empty, and
-otherwise the next block of the bump pointer, which runs from
+of the channel's free-block stack in DRAM when the stack is not empty: it reads
+the entry, writes the slice's header word with the lowered stack top, and
+offers the block only after that write's response, so a block is never both on
+the stack in DRAM and in a FIFO. Otherwise it takes the next block of the bump
+pointer, which runs from
 ``BLOCK_START_c`` up to but not including ``BLOCK_END_c``. The bump pointer is
 made durable in chunks of 16 blocks: the header's bump word is written with the
 end of a chunk before the chunk's first block is used. When both are exhausted,
@@ -265,8 +268,7 @@ any more and they are never allocated again:
 * blocks in a slice's FIFO or in the spine's refill registers,
 * shadow blocks of the open epoch whose entry had not reached DRAM,
 * up to 15 blocks of each channel's current bump chunk,
-* a block whose drain had advanced the progress in DRAM but whose stack push had
-  not completed, and a reverted shadow whose push had not completed.
+* a reverted shadow whose stack push had not completed.
 
 No block is ever owned twice, and no write of an aborted epoch becomes live.
 

@@ -7,6 +7,40 @@ synth = "build/top/synth/1_synth.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
 
+[[timing.clock]]
+name = "csr_clk"
+modes = ["func"]
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "media*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "dram_*"
+modes = ["shift"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = ["csr_req", "csr_ack", "csr_write", "csr_addr", "csr_wdata", "csr_rdata"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "kelvin_slice"
 lef = "build/slice/views/kelvin_slice.lef"

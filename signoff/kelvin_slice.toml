@@ -18,6 +18,18 @@ model = ["sim/macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
+[[timing.port]]
+name = "*"
+input_ns = [-0.025, 0.34]
+output_ns = [-0.02, 0.30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "media_*"
+input_ns = [-0.03, 0.50]
+output_ns = [-0.03, 0.50]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kelvin_slice.func.sdc"]

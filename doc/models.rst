@@ -1,0 +1,283 @@
+Kelvin-SCE models
+=================
+
+We check the commit protocol and the slice pipeline with two Murphi models
+before the RTL is written. Both are explicit-state models for Rumur and sit in
+``formal/``. They are run at the smallest size at which requests collide: two
+or three lines in one cache set, a few media blocks, and one core reset or two.
+The message model checks the engine's protocol between the slice, the table
+walker, the DRAM copy, the free pool, the commit sequencer and the drain across
+core resets. The pipeline model checks that the slice's cycle-by-cycle pipeline
+gives the same result as handling one request at a time, which is how the
+message model treats the slice.
+
+Message model
+-------------
+
+``formal/kelvin_messages.m`` has one slice with two host lines that map to one
+set of a one-way remap cache, so a request to one line evicts the other. Each
+rule is one atomic step of one actor:
+
+============== ================================================================
+actor          contents
+============== ================================================================
+host port      reads and writes to both lines, the reservation of a record and
+               a block at the handshake, a one-entry router
+slice          the cache entry with its dirty bit, one request at a time
+               (lookup, miss, write-through), a walk queue of three requests,
+               the ping-pong log on chip, the free-block FIFO, the ``free_*``
+               port, media writes waiting for ``media_done``
+table walker   one DRAM transaction at a time. A write first lands in DRAM and
+               its response comes in a later step, so a reset can fall between.
+DRAM copy      both remap entries, the epoch word, the slice's header word
+               (``count0``, ``count1``, ``progress``, ``drain_log``, stack top),
+               the bump word, both log regions and the free-block stack
+free pool      pushes from the drain and from recovery, refills from the stack
+               or from the bump pointer, one at a time
+sequencer      the five commit steps of "Kelvin-SCE interface", section Commit
+reset          ``rst_n`` at any step, then ``CTRL.START`` with recover
+============== ================================================================
+
+Lines and blocks are scalarsets, so states that differ only in the naming of
+blocks are stored once. Idle fields (empty queue slots, stack entries above the
+top, log records already drained, block fields of records in the open log
+region) are undefined, because otherwise they multiply the state count without
+changing what can happen next.
+
+The model checks:
+
+* Ownership. Every block has exactly one owner as the running engine sees it
+  (the stack below the spine's top, the bump range, the FIFO, a line's
+  committed block or open shadow, a closed record not yet freed, or a reverted
+  shadow waiting for its push), except blocks leaked by a reset, which have
+  none and are never handed out again. At every step, no block has two owners
+  in the DRAM copy as a recovery would read it. At a reset, every block that
+  loses its last owner must be one that "Kelvin-SCE interface" lists as leaked.
+* Data. Each line's entry gives the newest and the committed block of the
+  reference, a read goes to the newest block, a write never goes to a committed
+  block, and a merge write takes the committed block (or the zero block) as its
+  source. The epoch word lands only after every media write is durable. After
+  recovery every DRAM entry holds exactly the block committed before the reset
+  and no shadow. Every open shadow in DRAM has its record in the DRAM log.
+* Order. A fetch is never issued while a write to the same entry is queued or
+  in flight, and no request is left in the router or the slice once the flush
+  has started.
+* Deadlock. No state is stuck, and from every state the commit and the drain
+  can finish (liveness).
+
+Cover statements show that the cases of "Design review" are reached: a first
+write to a never-written line (``no_block``), a first write before the line's
+record drained, a drain that finds the new epoch's shadow and only frees, a
+host miss that fetches a line whose drain rewrite is pending, the host port
+closing with a write in the router, and a reset after a drain rewrite held only
+in the cache, after the epoch write landed, during the flush and during
+recovery.
+
+Pipeline model
+--------------
+
+``formal/kelvin_pipeline.m`` has one rule per clock cycle. In each cycle the
+environment chooses whether a request arrives at the spine edge (read, write,
+drain record or none), whether the spine writes a refill block into the FIFO,
+and whether the table walker finishes its next transaction. The slice follows
+the stage table of "Kelvin-SCE plan", section Slice:
+
+===== =====================================================================
+stage model
+===== =====================================================================
+0     spine-edge register, taken when the registered ready was high
+1     set index to the tag and data memories
+2     memory output latch, captured into the stage 3 register
+3     tag compare on the registered outputs
+4     way select, epoch select, FIFO head, merged entry, write-back register
+5     outer-edge register, the request leaves in acceptance order
+===== =====================================================================
+
+The set has two ways and three lines map to it. The tag memory holds the tag,
+valid and dirty bits of both ways in one word, which is always written whole.
+The data memory has one entry per way. A request is accepted at most every
+second cycle, and lookup reads take the memory port first. An update leaves
+stage 4 in the write-back register and is written in the next cycle without a
+lookup read. The two bypasses are the plan's bypass of updates in flight to the
+same set:
+
+* when the memory outputs are captured in the cycle in which the write-back
+  register is written, the captured set takes the register's content,
+* tag compare applies the write-back register while it is still waiting.
+
+The miss handler is blocking. The missed request leaves stage 3, the stages
+behind it hold, a dirty victim goes to the walker ahead of the fetch, and the
+fill waits until the write-back register is empty. The request then re-enters
+stage 3 with the filled set. The FIFO is the two-port memory with two slots
+that returns the old word when a slot is read and written in one cycle. Its
+head register is read again from the memory in the cycle of a pop. Lines 0
+and 2 start with closed shadows whose drain records are pending, lines 0 and 1
+are cached, and three fresh blocks can be refilled.
+
+The model checks:
+
+* Data. The merge stage sees exactly the entry that handling the requests one
+  at a time in acceptance order gives, and every fetch returns that entry.
+* Order. Requests leave stage 5 in acceptance order.
+* Ownership. A first write always finds a block at the FIFO head, the head is
+  the oldest block refilled and not yet taken, no block is the shadow of two
+  lines, a line sits in one way only, and no update overwrites a write-back
+  that has not been written.
+* Deadlock. No state is stuck, and from every state the pipeline can empty.
+
+Running
+-------
+
+``formal/run_models.sh`` is the ``make model`` target and runs outside CI. It
+needs ``rumur`` and a C compiler and fails when either is missing. For each run
+it sets the model's constants, generates the verifier, compiles it with
+``cc -O2 -mcx16 -lpthread`` and runs it with a limit of 300 s. A run that hits
+the limit fails. The last six runs put back a known fault and pass only when
+the model still finds it, so we know the checks can fail. They use one thread,
+so that the first counterexample found is always the same, and the others use
+four. Run names given as arguments select runs. The verifiers and their logs go
+to ``build/models/``.
+
+Runs of ``formal/run_models.sh`` on this machine gave (times in seconds,
+with the verifier's own count of states and fired rules):
+
+===================== =================================================== ========= ========== ==== =============================================================
+run                   constants changed from the file                     states    rules      time result
+===================== =================================================== ========= ========== ==== =============================================================
+``messages``          ``RESETS = 0``                                      1,164,335 3,244,273  25   no error
+``messages_reset``    none (``RESETS = 1``, four blocks)                  5,512,341 15,917,783 118  no error
+``messages_resets``   ``RESETS = 2``, ``BLOCKS = 3``                      3,482,212 9,951,342  112  no error, every cover hit
+``pipeline``          none                                                2,125,922 9,047,022  169  no error, every cover hit
+``messages_pop``      ``POP_WRITES_TOP = false``                          68,676    201,964    6    no block is owned twice in the DRAM copy
+``messages_reserve``  ``RESERVE = false``, ``RESETS = 0``, ``BLOCKS = 3`` 306,531   1,051,254  25   deadlock
+``messages_progress`` ``COMMIT_CLEARS_PROGRESS = false``                  78,424    233,120    8    core reset leaks a block that the specification does not list
+``pipeline_spacing``  ``INGRESS_SPACING = false``                         123,384   406,362    4    merge stage sees a stale entry
+``pipeline_capture``  ``CAPTURE_BYPASS = false``                          30,958    73,538     1    merge stage sees a stale entry
+``pipeline_pending``  ``PENDING_BYPASS = false``                          16,572    44,514     1    merge stage sees a stale entry
+===================== =================================================== ========= ========== ==== =============================================================
+
+The state counts of the last six runs are those explored up to the first
+counterexample. A larger message configuration (five blocks, a FIFO of two
+blocks, two media writes outstanding, one reset) was run once for 290 s with
+four threads. It explored about 32.6 million states without a violation but
+did not finish, so it is not one of the runs above.
+
+The message model without a reset (``messages``) is what proves the liveness
+properties, because a reset always lets the engine reach an idle state and would
+hide a deadlock. Once the last allowed reset has been used, the later states are
+again free of that help.
+
+Decisions
+---------
+
+The models needed these choices, and each is a rule of the specification:
+
+* A refill that pops the free-block stack writes the slice's header word with
+  the new stack top, and waits for its response, before the block enters the
+  FIFO. Otherwise the block is still on the stack in DRAM while it is already a
+  shadow, and a recovery pushes it a second time (run ``messages_pop``).
+* The commit's write of a slice's header word in step 4 sets ``progress`` to
+  zero. The step names only the count and ``drain_log``, and a ``progress``
+  left from the previous drain can equal the new count (run
+  ``messages_progress``).
+* Every write of a slice's header word carries the spine's copy of all its
+  fields. Pool and commit writes go through the one walker, so neither loses
+  the other's fields.
+* The free pool handles one push or one refill at a time.
+* Recovery reads and writes the DRAM copy through the walker with the remap
+  cache empty, and refills may run while it does.
+* The drain sends its next record only after the previous one has been taken on
+  the ``free_*`` port, so the slice never has two write-throughs outstanding and
+  its walk queue needs three places (a write-through, a victim write-back and a
+  fetch).
+* A DRAM write that has left the walker may or may not have landed at a reset,
+  and a media write without its ``media_done`` is lost.
+* The pipeline's stage 0 passes its request to stage 1 only when stage 1 is
+  empty. Because ``req_ready`` is registered, a request can arrive in the cycle
+  in which a miss is found, and without this rule it follows its predecessor by
+  one cycle after the fill, out of reach of both bypasses (run
+  ``pipeline_spacing``).
+* Stage 1 does not read while the miss handler stalls the pipeline, so the fill
+  and the write-back have the memory port to themselves.
+* The router's reservation counts every write up to and including the merge
+  stage. A write in stage 4 has not yet taken its block.
+* The FIFO head is read only from slots written in an earlier cycle, so the
+  two-port memory never returns the old word of a slot being refilled.
+
+The leak list of "Kelvin-SCE interface", section Reset of the core domain
+alone, names a block whose drain advanced the progress before its push
+completed. With the stack entry written before the header word that carries
+both the progress and the stack top, this never happens in the model. The
+item is harmless in the list.
+
+Counterexamples
+---------------
+
+``messages_pop``: with the stack top kept only on chip, a block popped by a
+refill stays below the top in the DRAM header. In the trace, a commit is
+requested while line 0, never written, takes its first shadow from the bump
+pointer. The commit's flush writes the entry back, and a reset comes before the
+header words. Recovery reverts line 0 and pushes the block, so the DRAM stack
+holds it with top 1. A refill pops it with the top changed on chip only, line 0
+is written again and takes the same block, and the next commit's flush writes
+the entry back. The block is now on the DRAM stack and the open shadow of
+line 0 in the DRAM copy, and another reset would have recovery push it twice.
+It becomes a case of the top bench's ``reset_core`` run: a refill from the
+stack, a first write that takes the popped block, a write-back of that entry,
+then ``rst_n`` and recovery, and a check that every block has one owner.
+
+``messages_progress``: the commit's header write keeps ``progress`` from the
+previous drain. Line 0 is written and committed, and written again before its
+record drains. The drain of that record then leaves ``progress`` at 1, and the
+next commit writes the header with a count of 1 and a ``progress`` of 1 for
+the closed log. A reset just after the epoch word lands finds that drain
+already finished, so the block superseded by the commit is owned by nobody and
+the closed shadow is never made canonical, which two epochs later would read as
+an open shadow. It becomes a case of the top bench's ``reset_core`` run: two
+commits with a first write to one line before each, the second write before
+the first drain reaches the line, then ``rst_n`` right after the second epoch
+write, and a check of the recovered entries and of every block's owner.
+
+``pipeline_spacing``: the first search that found this fault gave the
+following trace. A read of line 2 is accepted and misses with a clean victim.
+A first write to line 1 follows two cycles later and is in stage 1 when the
+miss is found, and a read of line 1 arrives at the spine edge in that cycle.
+After the fill the write and the read move on together, one cycle apart, and
+the read's tag compare runs in the write's merge cycle. It sees the entry
+without the write's shadow and reads the committed block instead of the new
+one. The one-thread run in the table finds the same fault with a drain record
+of line 2 in place of the write, so the read after it sees the closed shadow
+that the drain has just rewritten. Searches with more threads also find it as a
+request held in stage 2 through a fill, which then compares tags read before
+the fill, and as two updates in consecutive cycles, where the second
+overwrites a write-back that has not been written. It becomes a case of the
+slice bench's ``misses`` run with the first sequence, checked against the
+media address of the read.
+
+``messages_reserve``, ``pipeline_capture`` and ``pipeline_pending`` put back
+faults that the plan already rules out: a write accepted without a reserved
+block (design review DR-3), which deadlocks the commit with the pool empty, and
+each of the two bypasses removed, after which a request two or four cycles
+behind an update of its line sees the entry without that update. They are covered by the
+slice bench's ``full_log``, ``misses`` and ``hits`` runs.
+
+What the models leave out
+-------------------------
+
+The message model has one slice. The other slices add only contention for the
+walker, which serves one transaction at a time in any case, and the router's
+wait for every slice. It leaves out the register port and ``csr_rst_n``, a
+reset during the initialise step, media credits, byte enables and write data,
+the 32-bit epoch beyond its parity, the spine's refill register (a refill goes
+straight into the FIFO), and DRAM errors. Its sizes are cut so that
+each run stays within five minutes: one cache way, a FIFO of one block, four
+media blocks (three with two resets), logs of two records, so the log-full
+reservation is never the limit, one media write awaiting ``media_done``, and at
+most two resets in a run.
+
+The pipeline model has one open epoch, because the sequencer flips the epoch
+only when the slice is empty. It leaves out the skid buffer at the spine edge
+(a request arrives only when the registered ready allows it), the two beats and
+the write-data pipe, media credits and ``media_done``, the log appends and the
+``free_*`` port, and the second set. A walker transaction finishes in any later
+cycle, one at a time.

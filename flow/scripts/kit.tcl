@@ -1,0 +1,92 @@
+# ASAP7 views and settings shared by every stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set memories {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+
+# Every session is pinned to 8 threads; the machine is shared.
+set_thread_count 8
+
+# One corner a session: SS unless CORNER names TT or FF.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+proc read_kit_lefs {} {
+    global platform memories
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L SL R} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach memory $memories {
+        read_lef $platform/lef/$memory.lef
+    }
+}
+
+proc read_kit_liberty {} {
+    global platform memories corner
+    source $platform/liberty_suppressions.tcl
+    set dir $platform/lib/NLDM
+    foreach vt {LVT SLVT RVT} {
+        foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+            read_liberty $dir/asap7sc7p5t_[string map [list % ${vt}_${corner}_nldm] $group]
+        }
+    }
+    foreach memory $memories {
+        read_liberty $dir/$memory.lib
+    }
+}
+
+proc kit_dont_use {} {
+    # As in synthesis: no x1p/xp sizes, no DFFHQx4 (it has no scan twin),
+    # scan flops and clock gates only where placed on purpose, and RVT for
+    # nothing but the clock-gate wrapper.
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
+}
+
+proc kit_rc {} {
+    global platform
+    source $platform/setRC.tcl
+    # Clock wires run on M5, whose 19 ohm/um the stock 51 overstates.
+    set_wire_rc -clock -layer M5
+}
+
+# A stage's database with the timing views and constraints of its level
+# (KELVIN_LEVEL slice or top); the top reads the slice's placed view.
+proc open_level {odb} {
+    global corner
+    set level $::env(KELVIN_LEVEL)
+    read_db $odb
+    read_kit_liberty
+    if {$level eq "top"} {
+        read_liberty build/slice/views/kelvin_slice_$corner.lib
+    }
+    set design [expr {$level eq "top" ? "kelvin_sce" : "kelvin_slice"}]
+    read_sdc constraints/$design.func.sdc
+    # The flow leaves scan_en and test_mode free, so that their nets get a
+    # buffer tree and shift paths are repaired with the rest; sign-off holds
+    # them in each mode.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    kit_rc
+    kit_dont_use
+
+    # The slice routes signals up to M6; the top adds M7.
+    if {$level eq "top"} {
+        set_routing_layers -signal M2-M7 -clock M4-M7
+    } else {
+        source flow/slice/settings.tcl
+        set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    }
+}
+
+proc report_stage {name} {
+    set dir build/$::env(KELVIN_LEVEL)/reports
+    file mkdir $dir
+    report_design_area
+    report_worst_slack -max
+    report_tns
+    report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $dir/$name.setup.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$name.electrical.rpt
+    set summary [open $dir/$name.summary w]
+    puts $summary "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+    puts $summary "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+    close $summary
+}

@@ -1,0 +1,132 @@
+# kelvin_sce floorplan: die from the slice abstract, four slices, spine, pins, taps
+
+source flow/scripts/kit.tcl
+source flow/top/settings.tcl
+read_kit_lefs
+read_lef build/slice/views/kelvin_slice.lef
+read_kit_liberty
+read_liberty build/slice/views/kelvin_slice_$corner.lib
+read_verilog build/top/synth/1_synth.v
+link_design kelvin_sce
+read_sdc constraints/kelvin_sce.func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# slices, by name u_slice0 to u_slice3
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "kelvin_slice"} {
+        if {![regexp {u_slice(\d)$} [$inst getName] -> index]} {
+            error "slice instance [$inst getName] is not named u_sliceN"
+        }
+        dict set slices $index $inst
+    }
+}
+if {[dict size $slices] != 4} {
+    error "expected four kelvin_slice instances, found [dict size $slices]"
+}
+set master [[dict get $slices 0] getMaster]
+set slice_width [expr {[$master getWidth] / double($dbu)}]
+set slice_depth [expr {[$master getHeight] / double($dbu)}]
+
+# outline
+# Two slices and their channel across, two rows, the spine and the outer
+# bands up the die, inside a margin of one row and four sites.
+set margin_x 0.216
+set margin_y 0.27
+set width [expr {2 * $slice_width + $slice_channel + 2 * $margin_x}]
+set height [expr {2 * ($slice_depth + $outer_band + $margin_y) + $spine_height}]
+set width [expr {ceil($width / 0.432) * 0.432}]
+set height [expr {ceil($height / 0.54) * 0.54}]
+puts [format "outline: slices %.2f x %.2f um, die %.2f x %.2f um, spine %.1f um" $slice_width $slice_depth $width $height $spine_height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Slices 0 (north-west) and 1 (north-east) face the spine with their
+# spine edge down; 2 and 3 below it are mirrored about the spine axis.
+set south_y [expr {$margin_y + $outer_band}]
+set spine_y [expr {$south_y + $slice_depth}]
+set north_y [expr {$spine_y + $spine_height}]
+set east_x [expr {$margin_x + $slice_width + $slice_channel}]
+set places [dict create \
+    0 [list $margin_x $north_y R0] 1 [list $east_x $north_y R0] \
+    2 [list $margin_x $south_y MX] 3 [list $east_x $south_y MX]]
+dict for {index place} $places {
+    lassign $place x y orient
+    place_macro -macro_name [[dict get $slices $index] getName] -location [list $x $y] -orientation $orient
+    [dict get $slices $index] setPlacementStatus FIRM
+}
+
+# pins
+# Spread a list of pins evenly over [y1, y2] of the west or east edge,
+# alternating over the layers, each pin on its layer's track.
+proc place_side {names edge y1 y2 layers} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set step [expr {($y2 - $y1) / double([llength $names])}]
+    set x [expr {$edge eq "west" ? [$die xMin] + 0.2 * $dbu : [$die xMax] - 0.2 * $dbu}]
+    set i 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$i % [llength $layers]}]]
+        set grid [$block findTrackGrid [$tech findLayer $layer]]
+        lassign [$grid getGridY] origin next
+        set pitch [expr {$next - $origin}]
+        set y [expr {round(($y1 + ($i + 0.5) * $step) * $dbu)}]
+        set y [expr {$origin + round(double($y - $origin) / $pitch) * $pitch}]
+        set pin_width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+        place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -pin_size [list 0.4 $pin_width] -force_to_die_boundary
+        incr i
+    }
+}
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set group {}
+        foreach port [get_ports $pattern] { lappend group [get_name $port] }
+        lappend names {*}[lsort -dictionary $group]
+    }
+    return $names
+}
+
+# West end of the spine: clock and reset in the middle, the host port around them.
+set spine_low [expr {$spine_y + 1.0}]
+set spine_high [expr {$north_y - 1.0}]
+set spine_middle [expr {($spine_y + $north_y) / 2.0}]
+place_pin -pin_name clk -layer M6 -location [list 0.2 $spine_middle] -pin_size {0.4 0.032} -force_to_die_boundary
+place_side [port_names {rst_n}] west [expr {$spine_middle + 0.3}] [expr {$spine_middle + 0.6}] {M4}
+set host [port_names {host_*}]
+set half [expr {[llength $host] / 2}]
+place_side [lrange $host 0 [expr {$half - 1}]] west $spine_low [expr {$spine_middle - 0.5}] $side_pin_layers
+place_side [lrange $host $half end] west [expr {$spine_middle + 1.0}] $spine_high $side_pin_layers
+
+# East end: DRAM and register ports, scan and the rest.
+place_side [port_names {dram_* csr_* scan_* test_mode}] east $spine_low $spine_high $side_pin_layers
+
+# Media ports straight above (north) or below (south) their slice's pins.
+set die [$block getDieArea]
+foreach index {0 1 2 3} {
+    set slice [dict get $slices $index]
+    set edge_y [expr {$index < 2 ? [$die yMax] / double($dbu) - 0.2 : 0.2}]
+    foreach iterm [$slice getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match media_* $pin]} continue
+        set port "media${index}[string range $pin 5 end]"
+        set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+        place_pin -pin_name $port -layer $media_pin_layer -location [list $x $edge_y] -pin_size {0.024 0.4} -force_to_die_boundary
+    }
+}
+
+# taps, with the rows cut around the slices
+# The sideways halo takes half the channel from each slice, so the channel
+# between the two slices of a row has no rows and holds no cells.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x [expr {$slice_channel / 2 + 0.1}] -halo_width_y $slice_halo
+
+report_design_area
+write_db build/top/2_floorplan.odb

@@ -1,0 +1,21 @@
+# kelvin_slice floorplan settings, read by the flow and by scripts/check_floorplan.py
+
+set utilization 0.53
+set aspect 1.4
+set repair_growth 0.10
+
+# keep-outs (um)
+set macro_halo 2.0
+set fifo_channel 8.0
+set log_gap_min 10.0
+
+# pins: spine edge at the bottom, outer edge at the top
+set spine_edge bottom
+set spine_pin_layers {M3 M5}
+set outer_edge top
+set outer_pin_layers {M5}
+set outer_groups {media_*}
+
+# routing
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}

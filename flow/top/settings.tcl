@@ -1,0 +1,13 @@
+# kelvin_sce floorplan settings
+
+# spine between the two rows of slices, and the channel within a row (um)
+set spine_height 55.0
+set slice_channel 8.64
+
+# Band between each slice's outer edge and the die edge, where the media
+# ports get their buffers and the M5 wires from the slice pins.
+set outer_band 5.4
+
+set slice_halo 1.0
+set side_pin_layers {M4 M6}
+set media_pin_layer M5

@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# Generate, compile and run the Murphi models of Kelvin-SCE (make model); names as arguments select runs
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${MODEL_BUILD:-$root/build/models}
+limit=${MODEL_TIME_LIMIT:-300}
+threads=${MODEL_THREADS:-4}
+
+for tool in rumur cc timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL: $tool not found (install the rumur package)" >&2
+    exit 1
+  fi
+done
+mkdir -p "$work" || exit 1
+
+failed=0
+summary=()
+selected=" $* "
+
+# run NAME MODEL EXPECT COVERS [CONST=VALUE ...]
+# EXPECT is "pass" or a pattern (grep -E) for the message that the run must fail with.
+# COVERS is "covers" when every cover statement must be hit.
+run() {
+  local name=$1 model=$2 expect=$3 covers=$4
+  shift 4
+  if [ "$selected" != "  " ] && [[ $selected != *" $name "* ]]; then
+    return
+  fi
+  local source=$work/$name.m
+  cp "$root/formal/$model" "$source"
+  for setting in "$@"; do
+    local const=${setting%%=*} value=${setting#*=}
+    if ! grep -Eq "^ *$const :" "$source"; then
+      echo "FAIL: $name: no constant $const in $model" >&2
+      failed=1
+      return
+    fi
+    sed -E -i "s/^( *$const :) [^;]*;/\1 $value;/" "$source"
+  done
+
+  # one thread for the known counterexamples, so the first one found is always the same
+  local count=$threads
+  [ "$expect" = pass ] || count=1
+  if ! rumur --quiet --threads "$count" --deadlock-detection stuck --colour off \
+       --output "$work/$name.c" "$source"; then
+    echo "FAIL: $name: rumur could not generate the verifier" >&2
+    failed=1
+    return
+  fi
+  if ! cc -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread 2> "$work/$name.cc.log"; then
+    echo "FAIL: $name: the verifier does not compile (see $work/$name.cc.log)" >&2
+    failed=1
+    return
+  fi
+
+  local start=$SECONDS
+  timeout "$limit" "$work/$name" > "$work/$name.log" 2>&1
+  local status=$? seconds=$((SECONDS - start))
+  local explored states rules
+  explored=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$work/$name.log" | tail -1)
+  states=${explored%% states*}
+  rules=$(echo "$explored" | grep -Eo '[0-9]+ rules' | grep -Eo '[0-9]+')
+  local result
+
+  if [ "$status" -eq 124 ]; then
+    result="FAIL (time limit of ${limit} s)"
+  elif [ "$expect" = pass ]; then
+    # the verifier counts a cover that is never hit as an error, and that is allowed only in plain runs
+    if grep -q 'error trace for' "$work/$name.log" || ! grep -q 'State Space Explored' "$work/$name.log"; then
+      result="FAIL ($(grep -m1 -A2 'error trace for' "$work/$name.log" | tail -1 | sed 's/^[[:space:]]*//'))"
+    elif [ "$covers" = covers ] && grep -q 'not hit' "$work/$name.log"; then
+      result="FAIL (cover not hit)"
+      grep 'not hit' "$work/$name.log" >&2
+    elif [ "$(grep -Eo '[0-9]+ error\(s\) found' "$work/$name.log" | grep -Eo '^[0-9]+' || echo 0)" \
+           -ne "$(grep -c 'not hit' "$work/$name.log")" ]; then
+      result="FAIL ($(grep -m1 -E 'violated|failed' "$work/$name.log" | sed 's/^[[:space:]]*//'))"
+    else
+      result=PASS
+    fi
+  else
+    if grep -Eq 'error trace for|violated' "$work/$name.log" && grep -qE "$expect" "$work/$name.log"; then
+      result="PASS (fails as expected: $(grep -m1 -Eo "$expect" "$work/$name.log"))"
+    else
+      result="FAIL (expected the counterexample: $expect)"
+    fi
+  fi
+
+  case $result in
+    PASS*) ;;
+    *) failed=1 ;;
+  esac
+  summary+=("$(printf '%-18s %9s %10s %5s  %s' "$name" "${states:--}" "${rules:--}" "$seconds" "$result")")
+  echo "${summary[-1]}"
+}
+
+# checked configurations
+run messages          kelvin_messages.m pass plain RESETS=0
+run messages_reset    kelvin_messages.m pass plain RESETS=1
+run messages_resets   kelvin_messages.m pass covers RESETS=2 BLOCKS=3
+run pipeline          kelvin_pipeline.m pass covers
+
+# known counterexamples, which must still be found
+run messages_pop      kelvin_messages.m "no block is owned twice in the DRAM copy" plain POP_WRITES_TOP=false
+run messages_reserve  kelvin_messages.m "deadlock" plain RESERVE=false RESETS=0 BLOCKS=3
+run messages_progress kelvin_messages.m "core reset leaks a block that the specification does not list" plain COMMIT_CLEARS_PROGRESS=false
+run pipeline_spacing  kelvin_pipeline.m "merge stage sees a stale entry" plain INGRESS_SPACING=false
+run pipeline_capture  kelvin_pipeline.m "merge stage sees a stale entry" plain CAPTURE_BYPASS=false
+run pipeline_pending  kelvin_pipeline.m "merge stage sees a stale entry" plain PENDING_BYPASS=false
+
+echo
+printf '%-18s %9s %10s %5s  %s\n' run states rules "s" result
+printf '%s\n' "${summary[@]}"
+if [ "$failed" -ne 0 ]; then
+  echo "MODEL CHECK FAILED"
+  exit 1
+fi
+echo "MODEL CHECK PASSED"
