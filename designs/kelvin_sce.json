@@ -63,7 +63,32 @@
       "tb/top/kelvin_sce_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/top_commit_dram.hex",
+      "tests/cases/top_commit_media0.hex",
+      "tests/cases/top_commit_media1.hex",
+      "tests/cases/top_commit_media2.hex",
+      "tests/cases/top_commit_media3.hex",
+      "tests/cases/top_commit_stim.hex",
+      "tests/cases/top_latency_dram.hex",
+      "tests/cases/top_latency_media0.hex",
+      "tests/cases/top_latency_media1.hex",
+      "tests/cases/top_latency_media2.hex",
+      "tests/cases/top_latency_media3.hex",
+      "tests/cases/top_latency_stim.hex",
+      "tests/cases/top_misses_dram.hex",
+      "tests/cases/top_misses_media0.hex",
+      "tests/cases/top_misses_media1.hex",
+      "tests/cases/top_misses_media2.hex",
+      "tests/cases/top_misses_media3.hex",
+      "tests/cases/top_misses_stim.hex",
+      "tests/cases/top_writes_dram.hex",
+      "tests/cases/top_writes_media0.hex",
+      "tests/cases/top_writes_media1.hex",
+      "tests/cases/top_writes_media2.hex",
+      "tests/cases/top_writes_media3.hex",
+      "tests/cases/top_writes_stim.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -74,7 +99,10 @@
       "+test=full",
       "+test=reset_core",
       "+test=reset_csr",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
