@@ -76,7 +76,7 @@ A synchronous reset reaches the registers one edge late, so a registered ready
 could still accept a transfer in the cycle in which reset falls. To avoid this,
 every ready and valid output at a port is ANDed with the raw reset of its domain
 (``host_req_ready`` and the valid and ready outputs of the DRAM port at the
-top, ``csr_ack`` by both resets, and ``media_req_valid`` in the slice through
+top, ``csr_ack`` by ``csr_rst_n``, and ``media_req_valid`` in the slice through
 ``port_rst_n``).
 Otherwise every port is registered on both sides and no path runs from an
 input to an output. These reset gating paths are the one exception. They are
@@ -131,6 +131,13 @@ cycle stage
 5     media address and command formed, registered at the outer edge
 6     ``media_req_valid`` with the first beat (the second follows in cycle 7)
 ===== =======================================================================
+
+A new request enters cycle 1 only when the request ahead of it has left
+cycle 2, so two lookups are always at least two cycles apart, also right after
+the miss handler's fill, when the stalled requests move again. Without that
+rule a request accepted during the stall reached its tag compare in the merge
+cycle of an earlier write to the same line, which neither bypass covers (the
+pipeline model's counterexample, see "Kelvin-SCE models").
 
 The memories, clock gates and synchronizers sit behind the wrappers in
 ``rtl/common``. The platform's memory models cannot be simulated as they are

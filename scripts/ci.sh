@@ -24,22 +24,16 @@ step() {
     fi
 }
 
-# Verdict of a sign-off run: PARTIAL or OPEN passes, anything else fails
-verdict() {
-    "$@"
-    local status=$?
-    [ $status -eq 0 ] || return $status
-}
-
 step macro_pins python3 scripts/check_macro_pins.py
 step model_selftest python3 -m model.selftest
 step xcheck bash scripts/xcheck.sh
-step slice_bench verdict signoff run signoff/kelvin_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_bench
-step top_bench verdict signoff run signoff/kelvin_sce.toml --only lock,design,bench,mutants --out build/signoff/ci_top_bench
+step slice_bench signoff run signoff/kelvin_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_slice_bench
+step top_bench signoff run signoff/kelvin_sce.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top_bench
 step slice_place make slice-place
-step slice_floorplan python3 scripts/check_floorplan.py
-step slice_early verdict signoff run signoff/kelvin_slice.toml --early build/slice/3_place.odb --out build/signoff/ci_slice_early
-step top_early verdict signoff run signoff/kelvin_sce.toml --early build/top/synth/1_synth.v --out build/signoff/ci_top_early
+step slice_floorplan make slice-check
+step slice_early signoff run signoff/kelvin_slice.toml --early build/slice/6_detail_place.odb -j 4 --out build/signoff/ci_slice_early
+step top_synth make top-synth
+step top_early signoff run signoff/kelvin_sce.toml --early build/top/synth/1_synth.v -j 4 --out build/signoff/ci_top_early
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ $failed -eq 0 ]
