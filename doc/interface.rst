@@ -101,6 +101,18 @@ first. Requests to different lines of one slice leave its media port in the
 order in which they were accepted. Requests to different slices are not ordered
 against one another.
 
+Remap cache
+~~~~~~~~~~~
+
+Each slice caches remap entries in 256 sets of four ways, and the set of a
+line is ``line[7:0]``. An entry is written back to DRAM only when it is dirty,
+either on eviction or by the flush of a commit. On a miss the victim is the
+lowest-numbered invalid way of the set. When every way is valid, the victim is
+the way named by a slice-wide counter, which starts at 0 after reset and
+advances by one (wrapping after way 3) at every such eviction. A request that
+misses stalls the slice until its entry has been fetched and filled, so the
+engine never holds two fetches of one slice.
+
 Commit
 ~~~~~~
 
