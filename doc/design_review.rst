@@ -4,7 +4,9 @@ Design review
 Before design work the plan was reviewed by working concrete cases through it,
 and each fault below was shown by its failing case and then fixed in the plan
 and the specification. Rows DR-1 to DR-10 come from that review, and rows R2-1
-to R2-6 from a second reading of the fixed plan. The fixes refer to
+to R2-6 from a second reading of the fixed plan. Rows M-1 to M-3 are
+counterexamples that the protocol and pipeline models found later (see
+"Kelvin-SCE models"). The fixes refer to
 "Kelvin-SCE interface" and "Kelvin-SCE plan", and the runs to the test plan in
 the latter.
 
@@ -198,3 +200,39 @@ the latter.
        ``CTRL.START`` with ``START_MODE`` set to initialise or recover.
      - top bench ``+test=reset_core``
      - fix in specification and RTL
+   * - M-1
+     - a stack pop lives only on chip
+     - A shadow reached DRAM in a flush, a core reset came before the epoch
+       write, and recovery pushed the reverted shadow's block. A refill then
+       popped it, changing the stack top on chip only, and the line took the
+       block again. The block was both on the DRAM stack and a shadow in
+       DRAM, so a second reset would push it twice (message model run
+       ``messages_pop``).
+     - high
+     - A refill writes the header word with the lowered stack top and waits
+       for its response before it offers the block.
+     - top bench ``+test=reset_core``, message model
+     - fix in specification and RTL
+   * - M-2
+     - the commit left the drain progress of the previous drain
+     - The previous drain left ``progress`` equal to the new log's count. A
+       reset right after the epoch write found the new drain finished, so a
+       closed shadow was never made canonical and read as an open shadow two
+       epochs later (message model run ``messages_progress``).
+     - high
+     - Commit step 4 writes ``progress = 0`` with the log count and
+       ``drain_log``.
+     - top bench ``+test=reset_core``, message model
+     - fix in specification and RTL
+   * - M-3
+     - two lookups one cycle apart after a fill
+     - A read missed while a first write to another line sat in stage 1, and
+       a read of that line was accepted during the stall. After the fill the
+       two moved one cycle apart, so the read's tag compare fell in the
+       write's merge cycle, which neither bypass covers, and the read went to
+       the old block (pipeline model run ``pipeline_spacing``).
+     - high
+     - A request enters stage 1 only when stage 2 is empty, so lookups stay
+       two cycles apart after a fill too.
+     - slice bench ``+test=misses``, pipeline model
+     - fix in plan and RTL
