@@ -95,8 +95,11 @@ set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 
 # raw resets
 # Zero input delays give the resets' paths a start point for their bounds.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$csr_outside 0 [get_ports csr_rst_n]
+# They count from the clock edge, not from a reference pin: once the tree is
+# built, a reference pin would add its insertion delay to bounds that ignore
+# clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock csr_clk 0 [get_ports csr_rst_n]
 # rst_n is asserted asynchronously. It reaches the two flops of its reset
 # synchronizer and gates host_req_ready, the DRAM port's valid and ready
 # outputs and, through each slice's port_rst_n, media_req_valid. The bound is

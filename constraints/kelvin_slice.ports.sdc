@@ -67,8 +67,11 @@ set_output_delay {*}$outside -max 500 $media_outputs
 set_output_delay {*}$outside -min -30 $media_outputs
 
 # raw reset
-# A zero input delay gives the reset's paths a start point for the bound.
-set_input_delay {*}$outside 0 [get_ports port_rst_n]
+# A zero input delay gives the reset's paths a start point for the bound. It
+# counts from the clock edge, not from a reference pin: once the tree is
+# built, a reference pin would add its insertion delay to a bound that
+# ignores clock latency.
+set_input_delay -clock clk 0 [get_ports port_rst_n]
 # port_rst_n is the core reset before its synchronizer and only gates
 # media_req_valid, so it is asynchronous to clk. The bound is taken at the
 # far side of the media port's 500 ps outside delay and leaves 250 ps from

@@ -18,6 +18,7 @@ OUTER_PIN_LAYERS = {"M5"}
 OUTER_GROUPS = ["media_*"]
 CLOCK_OFFSET_UM = 2.0
 GRID_UM = 0.005
+M4_PITCH_UM = 0.048            # memories stand on the M4 track grid, up to a pitch inside the core
 ROW_HEIGHT_UM = 0.27
 
 MEMORIES = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64")
@@ -149,11 +150,16 @@ def main():
         check(m["orient"] == "R0", f"memories: {m['name']} is {m['orient']}, east column is R0 (pins to the centre)")
     for column in (west, east):
         if column:
-            check(near(min(m["box"][1] for m in column), core[1]), "memories: a column does not start at the spine edge")
+            start = min(m["box"][1] for m in column) - core[1]
+            check(-GRID_UM <= start < M4_PITCH_UM, "memories: a column does not start at the spine edge")
     for m in logs:
-        check(m["orient"] in ("R90", "MXR90"), f"memories: log {m['name']} is {m['orient']}, turned with pins down (R90 or MXR90)")
-        check(near(m["box"][3], core[3]), f"memories: log {m['name']} is not flush with the outer edge")
-        check(near(m["box"][0], core[0]) or near(m["box"][2], core[2]), f"memories: log {m['name']} is not in an outer corner")
+        check(-GRID_UM <= core[3] - m["box"][3] < M4_PITCH_UM, f"memories: log {m['name']} is not flush with the outer edge")
+        if near(m["box"][0], core[0]):
+            check(m["orient"] == "MY", f"memories: log {m['name']} is {m['orient']}, the west log is MY (pins to the centre)")
+        elif near(m["box"][2], core[2]):
+            check(m["orient"] == "R0", f"memories: log {m['name']} is {m['orient']}, the east log is R0 (pins to the centre)")
+        else:
+            check(False, f"memories: log {m['name']} is not in an outer corner")
     if fifo and east:
         box = fifo[0]["box"]
         east_x = min(m["box"][0] for m in east)

@@ -43,3 +43,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after synthesis by the project's own scan stage"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass; the port stays so that every slice takes the same scan and test wiring from the spine"
+
+[[allow]]
+what = "constant_output"
+names = ["media_req_addr[0]", "media_req_addr[1]", "media_req_addr[2]", "media_req_addr[3]", "media_req_addr[4]", "media_req_addr[5]",
+         "media_req_addr[34]", "media_req_addr[35]", "media_req_addr[36]", "media_req_addr[37]", "media_req_addr[38]", "media_req_addr[39]",
+         "media_req_src_addr[0]", "media_req_src_addr[1]", "media_req_src_addr[2]", "media_req_src_addr[3]", "media_req_src_addr[4]", "media_req_src_addr[5]",
+         "media_req_src_addr[34]", "media_req_src_addr[35]", "media_req_src_addr[36]", "media_req_src_addr[37]", "media_req_src_addr[38]", "media_req_src_addr[39]"]
+reason = "a media address is {6'b0, block, 6'b0} on the 40-bit port: a 64-byte block of 2^28 per channel, so the low six and the top six bits are zero"

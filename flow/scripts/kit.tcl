@@ -6,8 +6,10 @@ set memories {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 # Every session is pinned to 8 threads; the machine is shared.
 set_thread_count 8
 
-# One corner a session: SS unless CORNER names TT or FF.
+# One corner a session: SS unless CORNER names TT or FF. The repair stages
+# after the tree load SS and FF together (KELVIN_CORNERS).
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(KELVIN_CORNERS)] ? $::env(KELVIN_CORNERS) : [list $corner]}]
 
 proc read_kit_lefs {} {
     global platform memories
@@ -21,16 +23,32 @@ proc read_kit_lefs {} {
 }
 
 proc read_kit_liberty {} {
-    global platform memories corner
+    global platform memories corners
     source $platform/liberty_suppressions.tcl
     set dir $platform/lib/NLDM
-    foreach vt {LVT SLVT RVT} {
-        foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
-            read_liberty $dir/asap7sc7p5t_[string map [list % ${vt}_${corner}_nldm] $group]
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach name $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+        foreach vt {LVT SLVT RVT} {
+            foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+                read_liberty {*}$option $dir/asap7sc7p5t_[string map [list % ${vt}_${name}_nldm] $group]
+            }
+        }
+        # The memories have a typical view only, which serves every corner.
+        foreach memory $memories {
+            read_liberty {*}$option $dir/$memory.lib
         }
     }
-    foreach memory $memories {
-        read_liberty $dir/$memory.lib
+}
+
+# The top reads the slice's view of each corner.
+proc read_slice_views {} {
+    global corners
+    foreach name $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+        read_liberty {*}$option build/slice/views/kelvin_slice_$name.lib
     }
 }
 
@@ -50,20 +68,19 @@ proc kit_rc {} {
 
 # A stage's database with the timing views and constraints of its level
 # (KELVIN_LEVEL slice or top); the top reads the slice's placed view.
+# After the tree (KELVIN_TREE), clocks are propagated and the port budgets
+# take their reference pins from it.
 proc open_level {odb} {
-    global corner
     set level $::env(KELVIN_LEVEL)
     read_db $odb
     read_kit_liberty
     if {$level eq "top"} {
-        read_liberty build/slice/views/kelvin_slice_$corner.lib
+        read_slice_views
     }
-    set design [expr {$level eq "top" ? "kelvin_sce" : "kelvin_slice"}]
-    read_sdc constraints/$design.func.sdc
-    # The flow leaves scan_en and test_mode free, so that their nets get a
-    # buffer tree and shift paths are repaired with the rest; sign-off holds
-    # them in each mode.
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    if {[info exists ::env(KELVIN_TREE)]} {
+        set ::clock_tree_built 1
+    }
+    read_level_sdc
     kit_rc
     kit_dont_use
 
@@ -76,17 +93,34 @@ proc open_level {odb} {
     }
 }
 
+proc read_level_sdc {} {
+    set design [expr {$::env(KELVIN_LEVEL) eq "top" ? "kelvin_sce" : "kelvin_slice"}]
+    read_sdc constraints/$design.func.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    # The flow leaves scan_en and test_mode free, so that their nets get a
+    # buffer tree and shift paths are repaired with the rest; sign-off holds
+    # them in each mode.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 proc report_stage {name} {
     set dir build/$::env(KELVIN_LEVEL)/reports
     file mkdir $dir
     report_design_area
     report_worst_slack -max
     report_tns
+    report_worst_slack -min
     report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $dir/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $dir/$name.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$name.electrical.rpt
     set summary [open $dir/$name.summary w]
     puts $summary "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
     puts $summary "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+    puts $summary "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+    puts $summary "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1]"
     close $summary
 }

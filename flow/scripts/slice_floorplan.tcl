@@ -61,15 +61,19 @@ set placed_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_growth)
 set core_area [expr {($placed_cell_area + $macro_area) / $utilization}]
 set width [expr {sqrt($core_area / $aspect)}]
 
-# The memories set a floor: two turned logs and the output registers across
-# the outer edge, and a 126 um column, a routing gap and a log in depth.
+# The memories set a floor on the depth: a 126 um column with an upright
+# log above it, each flush with its edge. The logs stand upright because the
+# fakeram pins are single M4 squares inside the M4 obstruction, which the
+# router can leave only along M4; turned, every pin faces the wrong way
+# (DRT-0073). The width then follows at the upper end of the aspect's range.
 set column 126.0
-set width_floor [expr {max(2 * 42.0 + 20.0, ($column + $log_gap_min + 16.72 + 0.54) / $aspect)}]
+set depth_floor [expr {$column + $log_gap + 42.0 + 0.54 + 2 * 0.048}]
+set width_floor [expr {$depth_floor / ($aspect + $aspect_range)}]
 set width [expr {max($width, $width_floor)}]
 
 # Width on 0.432 um (sites and M5 tracks), depth on an even number of rows.
 set width [expr {ceil($width / 0.432) * 0.432}]
-set depth [expr {ceil($width * $aspect / 0.54) * 0.54}]
+set depth [expr {ceil(max($width * $aspect, $depth_floor) / 0.54) * 0.54}]
 puts [format "outline: cells %.1f um2 (+%.1f scan, +%.0f%% repair), macros %.1f um2, die %.1f x %.1f um, planned utilization %.1f%%" \
     $cell_area $scan_growth [expr {100 * $repair_growth}] $macro_area $width $depth \
     [expr {100 * ($placed_cell_area + $macro_area) / ($width * $depth)}]]
@@ -93,27 +97,32 @@ proc put {inst x y orient} {
 }
 set tag [lindex $tags 0]
 set tag_height [expr {[[$tag getMaster] getHeight] / double($dbu)}]
-put $tag $margin_x $margin_y MY
-put [lindex $ways 0] $margin_x [expr {$margin_y + $tag_height}] MY
+# The memories' pins are M4 squares on a 0.048 um pitch, one on every M4
+# track in front of the memory. Each memory stands on the M4 track grid, so
+# that every pin leaves straight along its own track; 0.018 um off the grid,
+# the pins of the east column found no path out (DRT-0255).
+set memory_y [expr {ceil($margin_y / 0.048) * 0.048}]
+put $tag $margin_x $memory_y MY
+put [lindex $ways 0] $margin_x [expr {$memory_y + $tag_height}] MY
 
 set east_x [expr {$width - $margin_x - 16.72}]
 for {set i 1} {$i < 4} {incr i} {
-    put [lindex $ways $i] $east_x [expr {$margin_y + ($i - 1) * 42.0}] R0
+    put [lindex $ways $i] $east_x [expr {$memory_y + ($i - 1) * 42.0}] R0
 }
 
-# The logs lie turned in the outer corners, flush with the outer edge, with
-# their pins facing down into the gap above the columns.
-set log_y [expr {$depth - $margin_y - 16.72}]
-if {$log_y - $margin_y - $column < $log_gap_min} {
-    error "the logs leave less than $log_gap_min um above the columns"
+# The logs stand in the outer corners above the columns, flush with the
+# outer edge, with their pins facing the centre as the columns' do.
+set log_y [expr {floor(($depth - $margin_y - 42.0) / 0.048) * 0.048}]
+if {$log_y - $memory_y - $column < $log_gap - 0.001} {
+    error "the logs leave less than $log_gap um above the columns"
 }
-put [lindex $logs 0] $margin_x $log_y R90
-put [lindex $logs 1] [expr {$width - $margin_x - 42.0}] $log_y R90
+put [lindex $logs 0] $margin_x $log_y MY
+put [lindex $logs 1] $east_x $log_y R0
 
 # The FIFO stands beside the top of the east column, 8 um clear of the
 # column's pins so that they escape behind it.
 set fifo_x [expr {$east_x - $fifo_channel - 8.36}]
-set column_top [expr {$margin_y + $column}]
+set column_top [expr {$memory_y + $column}]
 set fifo_y [expr {$column_top - 33.6}]
 put [lindex $fifo 0] $fifo_x $fifo_y R0
 
@@ -127,8 +136,6 @@ proc soft_blockage {x1 y1 x2 y2} {
     $blockage setSoft
 }
 soft_blockage $fifo_x [expr {$fifo_y - 2}] $east_x $column_top
-soft_blockage $margin_x $column_top [expr {$margin_x + 42.0}] $log_y
-soft_blockage [expr {$width - $margin_x - 42.0}] $column_top [expr {$width - $margin_x}] $log_y
 
 # pins
 # Spread a group evenly over [x1, x2] of the bottom (spine) or top (outer)

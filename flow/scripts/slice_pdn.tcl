@@ -19,14 +19,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# upright memories: their M4 rails are crossed by the M5 straps
+# memories, all upright: their M4 rails are crossed by the M5 straps
 define_pdn_grid -name memories -macro -orient {R0 MY MX R180} -halo {2 2 2 2} -voltage_domains CORE -default
 add_pdn_connect -grid memories -layers {M4 M5}
-
-# The turned logs have their M4 rails upright, parallel to M5, so they
-# reach the M6 straps through stacked vias instead.
-define_pdn_grid -name logs -macro -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2} -voltage_domains CORE -default
-add_pdn_connect -grid logs -layers {M4 M6}
 
 pdngen
 

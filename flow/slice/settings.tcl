@@ -2,12 +2,13 @@
 
 set utilization 0.53
 set aspect 1.4
+set aspect_range 0.02
 set repair_growth 0.10
 
 # keep-outs (um)
 set macro_halo 2.0
 set fifo_channel 8.0
-set log_gap_min 10.0
+set log_gap 0.384
 
 # pins: spine edge at the bottom, outer edge at the top
 set spine_edge bottom
