@@ -38,3 +38,12 @@ mutants:
 # protocol and pipeline models, outside CI
 model:
 	bash formal/run_models.sh
+
+# every level from a clean checkout to GDS, the sign-off command on each, then the own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-final slice-views
+	signoff run signoff/kelvin_slice.toml -j 8 --out build/signoff/slice_full
+	$(MAKE) top-final
+	signoff run signoff/kelvin_sce.toml -j 8 --out build/signoff/top_full
+	$(MAKE) scan-sim flat-timing clock-report slvt-share checks

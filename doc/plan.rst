@@ -223,22 +223,28 @@ At 3,200 um2 of cells after scan and repair, (3,200 + 5,899) / 0.53 =
 111 um by 155 um until the first synthesis gives the real cell area.
 
 Standing, the eight memories need 6 x 42 + 84 + 33.6 = 369.6 um of column,
-and two columns give only 2 x 155 um, so the logs lie turned. Seen from a north
-slice with its spine edge at the bottom:
+and two columns give only 2 x 155 um at the first estimate. We first laid the
+logs turned in the outer corners, but a turned ``fakeram`` has its M4 pins
+along its bottom edge, where M4 runs parallel to the edge, and the router found
+no access point for them (``runs/004_upright_logs.rst``). The logs therefore
+stand upright above the columns, and the slice grows to fit them. Seen from a
+north slice with its spine edge at the bottom:
 
 * The five lookup memories stand in two columns against the west and east
   edges, starting at the spine edge, with their pins facing the centre. The tag
   memory and one data memory are on the west (MY, 84 + 42 = 126 um), three
   data memories on the east (R0, 3 x 42 = 126 um).
-* The two log memories lie turned (42 um by 16.72 um) in the outer corners
-  above the columns, pins facing the merge stage. The depth is
-  126 + 2 + 16.72 + 2 = 146.7 um with the halos, within 155 um (design review
-  DR-8). They take 84 um of the outer edge and leave about 27 um in the middle
-  for the output registers. The media pins run on M5 along the whole outer
-  edge, over the logs where needed, because the memories block only M1 to M4.
+* The two log memories stand upright in the outer corners above the columns,
+  the west one MY and the east one R0, so their pins face the centre too. The
+  depth floor is 126 + 0.384 + 42 = 168.4 um, which sets the core at
+  118.8 um by 168.5 um, a depth of 1.42 times the width (design review DR-8).
+  The media pins run on M5 along the outer edge, over the logs where needed,
+  because the memories block only M1 to M4.
+* Every memory sits on the M4 track grid (48 nm), because pins 30 nm off their
+  tracks had no way out (``runs/005_memory_track_grid.rst``).
 * The FIFO (8.36 um by 33.6 um) stands beside the east column next to the merge
   stage. Macros and halos take 2 x (16.72 + 2) + 8.36 + 2 = 47.8 um of the
-  width, which leaves a centre channel of about 63 um for the pipeline.
+  width, which leaves a centre channel of about 70 um for the pipeline.
 * The write-data pipe runs up the centre beside the lookup stages, stage by
   stage, so that it stays aligned with them.
 * Spine-edge pins are on M5 and M3, centred on the slice, with ``clk`` in the
@@ -268,6 +274,10 @@ tracks the spine needs 1,196 / (36 x 0.6) = about 55 um (design review DR-9),
 and the die is 232 um by 2 x 155 + 55 = 365 um. Spine logic sits in three
 regions from west to east: host ingress and router, the far-pair repeaters,
 then the table walker, commit sequencer and register port.
+
+With the slice at its built size (119.2 um by 169.0 um) and a 5.4 um band at
+each outer edge for the media wiring, the die of the current floorplan is
+247.5 um by 404.5 um.
 
 Clock tree
 ----------

@@ -39,6 +39,9 @@ for edge in (box(x1, y1, x2, y1 + 0.3), box(x1, y2 - 0.3, x2, y2), box(x1, y1, x
 
 components = re.search(r"COMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S).group(1)
 for master, x, y, orient in re.findall(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", components):
+    # fill and decap cells would paint every row grey
+    if master.startswith(("FILLER", "DECAP")):
+        continue
     width, height = sizes.get(master, (0.0, 0.0))
     if orient in ("W", "E", "FW", "FE"):
         width, height = height, width

@@ -9,35 +9,42 @@ block, and a commit flips one global epoch. The design is four mirrored
 instances of one hardened slice (`kelvin_slice`, 8 SRAMs each) around a spine
 (`kelvin_sce`), 32 SRAMs in all.
 
-![Placed slice: lookup memories in two columns from the spine edge (bottom), logs turned in the outer corners, FIFO beside the east column](doc/images/kelvin_slice_placed.png)
+![Routed slice, spine edge at the bottom: lookup memories in two columns, logs upright above them, FIFO beside the east column](doc/images/kelvin_slice_routed.png)
 
-The picture is the placed slice of `make slice-image` (cells grey, memories
-blue). The documents are in `doc/`: the plan (`plan.rst`), the interface
-specification that the benches are written from (`interface.rst`), the design
-review table, the budgets, the models and the integration notes.
+The picture is the routed slice of `make slice-image` (standard cells grey
+without fill, memories blue). The documents are in `doc/`: the plan
+(`plan.rst`), the interface specification that the benches are written from
+(`interface.rst`), the design review table, the budgets, the models and the
+integration notes. `runs/` keeps the table of flow runs and a record of each
+run that decided something.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size, the
-benches pass, and the models pass. Clock trees, routing, GDS and the full
-sign-off run are open.
+The design is **not signed off**. The slice is routed and its full sign-off
+run ends SIGNOFF OPEN, with five items open. The top is placed, its clock tree
+is built and it is globally routed, but detailed routing stops at pin access on
+two slice pins, so the top has no GDS and its sign-off run ends SIGNOFF FAIL.
+Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz (1111 ps) at SS | slice WNS +16.1 ps, top WNS +0.1 ps, placed, ideal clocks (estimate) | `make slice-place`, `make top-place` at 94fa6bc |
+| core clock, slice, setup | 1111 ps at SS, both modes | +21.7 ps func, +22.5 ps shift (extracted) | slice sign-off run at 1240ba5 |
+| core clock, slice, hold | no negative slack at SS and FF | +16.8 ps at SS, -12.3 ps at FF on 5 endpoints (open) | slice sign-off run at 1240ba5 |
+| core clock, top | 1111 ps | +2.1 ps setup after repair, -25.5 ps at global route (open) | `make top-route` at 1240ba5 |
 | host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, sign-off bench run at 298cc21 |
 | host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at 298cc21 |
-| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits` at 3840c2d |
-| memories | 32 | 32 (8 per slice) | synthesis at 94fa6bc |
-| cells | about 99,000 | 145,727 (slice 26,671, spine 39,043) | synthesis at 94fa6bc, see `runs/001_trial_synthesis.rst` |
-| SLVT share | at most 25% | slice 18.3%, spine 23.4% of synthesized cells | synthesis at 94fa6bc |
-| slice outline | depth 1.4 x width, 53% | 118.4 x 165.8 um, 50.0% placed | `make slice-place` at 94fa6bc |
-| setup, hold, both modes and corners, extracted | no negative slack | not yet run | |
-| static IR drop | 1.0% slice, 1.5% top | not yet run | |
-| DRC, LVS, antennas | clean | not yet run | |
+| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, slice sign-off run at 1240ba5 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 17, top 26 and 19 | `make mutants` at cb7d481 |
+| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches | slice sign-off run at 1240ba5 |
+| memories | 32 | 32 (8 per slice) | synthesis |
+| cells | about 99,000 | 145,743 synthesized (slice 26,651, spine 39,135) | sign-off and flow runs at 1240ba5 |
+| SLVT share | at most 25% | slice 13.5%, spine 18.8% | `scripts/slvt_share` at 1240ba5 |
+| slice outline | depth 1.4 x width, 53% | 119.2 x 169.0 um (1.42), 53.8% with fill-free cells and memories | slice sign-off run at 1240ba5 |
+| static IR drop | 1.0% slice, 1.5% top | slice VSS 19.2% (open, not yet traced); top not run | slice sign-off run at 1240ba5 |
+| DRC, LVS | clean | slice clean; slice router check has 3 M4 markers (open); top not run | slice sign-off run at 1240ba5 |
 
 The timing figures use typical-only SRAM views with a 10% derate, so they are
-estimates. Open items stand in `signoff/pending`.
+estimates.
 
 ## Running
 
