@@ -424,7 +424,8 @@ port                      width dir   meaning
 ========================= ===== ===== ============================================
 
 Every output is a register output, with ``media_req_valid`` also gated by
-``port_rst_n``. Every input is registered before it is used.
+``port_rst_n`` and ``rst_n``, so that it is low from the start of a core reset
+until the first command after it, however short the reset. Every input is registered before it is used.
 
 Request beats
 ~~~~~~~~~~~~~

@@ -9,6 +9,10 @@ import sys
 # Targets of the slice floorplan
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.04   # placed cells, taps and memories over the core
+# Before the clock tree, the tree and hold repair are still to come: they took
+# the slice from 48.7% placed to 53.8% routed, so a placed database may lie
+# that much lower.
+TREE_AND_REPAIR_GROWTH = 0.06
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.02
 MIN_HALO_UM = 2.0
@@ -103,6 +107,11 @@ def main():
     sizes = read_lef_sizes(lefs)
     die, core, instances, pins = read_def(args.def_file, sizes)
 
+    # Rows are cut under the memories, so the core also spans the memories' boxes.
+    for memory in (i for i in instances if i["placed"] and i["master"] in MEMORIES):
+        core = [min(core[0], memory["box"][0]), min(core[1], memory["box"][1]),
+                max(core[2], memory["box"][2]), max(core[3], memory["box"][3])]
+
     # settings against the targets
     check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-9, f"settings: utilization {settings['utilization']}, target {UTILIZATION}")
     check(abs(float(settings["aspect"]) - ASPECT) < 1e-9, f"settings: aspect {settings['aspect']}, target {ASPECT}")
@@ -125,8 +134,12 @@ def main():
     area = sum((i["box"][2] - i["box"][0]) * (i["box"][3] - i["box"][1]) for i in placed)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization: {100 * utilization:.1f}% of the core, target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
+    has_tree = any(i["master"].startswith("BUFx") and "clk" in i["name"].lower() for i in placed) or \
+        any(i["master"].startswith(("FILLER", "DECAP")) for i in placed)
+    low = UTILIZATION - UTILIZATION_TOLERANCE - (0.0 if has_tree else TREE_AND_REPAIR_GROWTH)
+    check(low <= utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+          f"utilization: {100 * utilization:.1f}% of the core, target {100 * UTILIZATION:.0f}% "
+          f"(from {100 * low:.0f}% {'routed' if has_tree else 'before the tree'} to {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%)")
 
     # memories
     macros = [i for i in placed if i["master"] in MEMORIES]
