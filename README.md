@@ -44,7 +44,26 @@ Every open item stands in `signoff/pending` with its figure.
 | DRC, LVS | clean | slice clean; slice router check has 3 M4 markers (open); top not run | slice sign-off run at 1240ba5 |
 
 The timing figures use typical-only SRAM views with a 10% derate, so they are
-estimates.
+estimates. The routed slice was built from the RTL of 1240ba5. Commit 09d5624
+also gates `media_req_valid` with the slice's `rst_n` (a media beat leaked after
+a core reset shorter than a period), so the slice must be rebuilt before its
+next sign-off run.
+
+Closed: the specification, the review table, the two models, the reference
+model, the RTL of both levels at full size, both benches with their figures,
+mutants and coverage of the slice, the slice's layout through GDS with its
+sign-off run, and the scan shift simulation of both levels.
+
+Open, each with its figure in `signoff/pending`:
+
+- top detailed routing (no access point for `cmt_done` of `u_slice0` and
+  `u_slice2`), so the top has no GDS, no extracted timing, IR drop, DRC or LVS,
+- slice hold at FF (-12.3 ps on five log-memory data pins), scan-enable slew,
+  three M4 router markers, and a VSS drop of 19.2% that is not yet traced,
+- the flat timing across both levels with extracted parasitics, the rebudget
+  and the second slice budget set, and the RTL freeze,
+- a top bench seed outside the listed runs that hangs after a recovery, and a
+  register write taken by the core while the register port is in reset.
 
 ## Running
 
