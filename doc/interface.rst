@@ -291,7 +291,11 @@ Reset of the register port alone
 through its own synchronizer. The core keeps running, and the registers keep
 their values. ``csr_ack`` falls in the cycle in which ``csr_rst_n`` falls. An
 access that the core had already started is completed in the core domain, and
-its acknowledge is dropped.
+its acknowledge is dropped. A request raised while ``csr_rst_n`` is low is
+not taken: the register port registers ``csr_req`` on ``csr_clk`` and holds
+that register low until the port's reset has been released through its
+synchronizer; a request still high then is taken on the next rising edge of
+``csr_clk``.
 
 Top ports
 ---------

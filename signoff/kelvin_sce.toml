@@ -132,10 +132,10 @@ reason = "the table walker keeps one transaction in flight and every read is one
 # register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["csr_req"]
+from = ["u_csr_port.request_held"]
 to = ["u_csr_port.u_request_sync.sync_stage1"]
 modes = ["func"]
-reason = "the register port's request enters the core through a two-flop synchronizer"
+reason = "the register port's request, registered on csr_clk, enters the core through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

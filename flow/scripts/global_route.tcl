@@ -1,12 +1,44 @@
-# Global route, judged on its overflow and on global-route parasitics
+# Global route, then electrical and timing repair on global-route
+# parasitics at SS and FF together, judged on its overflow and slack
+#
+# Placement parasitics understate the long M2 and M3 wires: the first routed
+# slice came out with 1,552 scan-enable pins over the slew limit and five
+# memory write-data pins short of hold at FF, both clean at placement. So the
+# repair of the tree stage is repeated here, on the routed wire lengths.
 
 source flow/scripts/kit.tcl
 open_level $::env(KELVIN_IN)
 
 set level $::env(KELVIN_LEVEL)
 set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
+set report_dir build/$level/reports
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# electrical repair, with margin against the extracted wires
+repair_design -slew_margin 15 -cap_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+# setup, then hold: functional paths with scan shift held off and a margin
+# of 10 ps, shift paths with 4 ps (as after the tree)
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 4 -max_buffer_percent 20
+kit_dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+check_placement
 
 # ASAP7's technology LEF has no antenna rules, so there is nothing for
 # repair_antennas to mend; the check is run to show that.

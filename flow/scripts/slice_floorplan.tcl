@@ -66,7 +66,9 @@ set width [expr {sqrt($core_area / $aspect)}]
 # fakeram pins are single M4 squares inside the M4 obstruction, which the
 # router can leave only along M4; turned, every pin faces the wrong way
 # (DRT-0073). The width then follows at the upper end of the aspect's range.
-set column 126.0
+# Stacked memories stand stack_gap apart, so that the end pins of one and
+# the edge of the next keep the M4 spacing (three markers with none).
+set column [expr {126.0 + 2 * $stack_gap}]
 set depth_floor [expr {$column + $log_gap + 42.0 + 0.54 + 2 * 0.048}]
 set width_floor [expr {$depth_floor / ($aspect + $aspect_range)}]
 set width [expr {max($width, $width_floor)}]
@@ -103,11 +105,11 @@ set tag_height [expr {[[$tag getMaster] getHeight] / double($dbu)}]
 # the pins of the east column found no path out (DRT-0255).
 set memory_y [expr {ceil($margin_y / 0.048) * 0.048}]
 put $tag $margin_x $memory_y MY
-put [lindex $ways 0] $margin_x [expr {$memory_y + $tag_height}] MY
+put [lindex $ways 0] $margin_x [expr {$memory_y + $tag_height + $stack_gap}] MY
 
 set east_x [expr {$width - $margin_x - 16.72}]
 for {set i 1} {$i < 4} {incr i} {
-    put [lindex $ways $i] $east_x [expr {$memory_y + ($i - 1) * 42.0}] R0
+    put [lindex $ways $i] $east_x [expr {$memory_y + ($i - 1) * (42.0 + $stack_gap)}] R0
 }
 
 # The logs stand in the outer corners above the columns, flush with the
@@ -138,29 +140,60 @@ proc soft_blockage {x1 y1 x2 y2} {
 soft_blockage $fifo_x [expr {$fifo_y - 2}] $east_x $column_top
 
 # pins
-# Spread a group evenly over [x1, x2] of the bottom (spine) or top (outer)
-# edge, alternating over the given layers, each pin on its layer's track.
-proc place_group {names edge x1 x2 layers} {
+# Each pin stands on a slot: a track of its layer, a whole number of steps
+# from the edge, clear of the M5 strap pairs of the grid by strap_clearance,
+# so that the edge rail's via stacks to the straps have room beside the
+# pins. An M3 pin is left only downwards through the memories' M1 to M4
+# obstruction, so M3 slots lie in the channel between the memory columns;
+# M5 passes over the memories, so M5 slots run along the whole edge. In the
+# first layout an M3 pin in front of the east column was reached only by a
+# wire along the edge strip, and the top found no access point to it
+# (DRT-0073).
+proc track_slots {layer x1 x2 step} {
     set tech [ord::get_db_tech]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    set origin [lindex [$grid getGridX] 0]
+    set pitch [expr {[lindex [$grid getGridX] 1] - $origin}]
+    set stride [expr {max(1, round($step * $dbu / double($pitch)))}]
+    set first [expr {int(ceil(($x1 * $dbu - $origin) / double($pitch)))}]
+    set slots {}
+    for {set k $first} {$origin + $k * $pitch <= $x2 * $dbu} {incr k $stride} {
+        set x [expr {($origin + $k * $pitch) / double($dbu)}]
+        if {![near_strap $x]} { lappend slots [list $x $layer] }
+    }
+    return $slots
+}
+proc near_strap {x} {
+    global m5_strap_offset m5_strap_pitch m5_strap_width m5_strap_spacing strap_clearance margin_x
+    # The first strap's centre is offset from the core's edge; its pair
+    # spans two widths and the spacing.
+    set lo [expr {$margin_x + $m5_strap_offset - $m5_strap_width / 2.0 - $strap_clearance}]
+    set span [expr {2 * $m5_strap_width + $m5_strap_spacing + 2 * $strap_clearance}]
+    set phase [expr {fmod($x - $lo, $m5_strap_pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $m5_strap_pitch}] }
+    return [expr {$phase < $span}]
+}
+# Merge the slots of the layers, west to east, and give the names of a
+# group slots spread evenly over them, in order.
+proc edge_slots {ranges} {
+    set slots {}
+    foreach {layer x1 x2 step} $ranges { lappend slots {*}[track_slots $layer $x1 $x2 $step] }
+    return [lsort -real -index 0 $slots]
+}
+proc place_on_slots {names slots edge} {
     set count [llength $names]
-    set step [expr {($x2 - $x1) / double($count)}]
+    if {$count > [llength $slots]} { error "[llength $slots] pin slots for $count pins on the $edge edge" }
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
     # place_pin takes the pin's centre, 0.2 um inside the edge
-    set y [expr {$edge eq "bottom" ? [$die yMin] + 0.2 * $dbu : [$die yMax] - 0.2 * $dbu}]
-    set i 0
-    foreach name $names {
-        set layer [lindex $layers [expr {$i % [llength $layers]}]]
-        set grid [$block findTrackGrid [$tech findLayer $layer]]
-        set pitch [lindex [$grid getGridX] 1]
-        set origin [lindex [$grid getGridX] 0]
-        set pitch [expr {$pitch - $origin}]
-        set x [expr {round(($x1 + ($i + 0.5) * $step) * $dbu)}]
-        set x [expr {$origin + round(double($x - $origin) / $pitch) * $pitch}]
-        place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -pin_size {0.024 0.4} -force_to_die_boundary
-        incr i
+    set y [expr {$edge eq "bottom" ? [$die yMin] / double($dbu) + 0.2 : [$die yMax] / double($dbu) - 0.2}]
+    set step [expr {[llength $slots] / double($count)}]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $slots [expr {int(($i + 0.5) * $step)}]] x layer
+        place_pin -pin_name [lindex $names $i] -layer $layer -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
     }
 }
 proc port_names {patterns} {
@@ -176,14 +209,19 @@ proc port_names {patterns} {
 # Spine edge, west to east: scan, request group, clk in the middle, then the
 # walker, refill, drain and commit groups that run east to the table walker.
 set middle [expr {$width / 2.0}]
-place_pin -pin_name clk -layer [lindex $spine_pin_layers end] -location [list $middle 0.2] -pin_size {0.024 0.4} -force_to_die_boundary
+set channel_x1 [expr {$margin_x + 16.72 + $macro_halo}]
+set channel_x2 [expr {$east_x - $macro_halo}]
+set clk_slot [lindex [edge_slots [list M5 [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_step]] 0]
+place_pin -pin_name clk -layer M5 -location [list [lindex $clk_slot 0] 0.2] -pin_size {0.024 0.4} -force_to_die_boundary
 set request [port_names {scan_in* scan_out* rst_n req_*}]
 set control [port_names {walk_* refill_* free_* cmt_* port_rst_n scan_en test_mode}]
-place_group $request $spine_edge [expr {$middle - 48.0}] [expr {$middle - 1.0}] $spine_pin_layers
-place_group $control $spine_edge [expr {$middle + 1.0}] [expr {$middle + 48.0}] $spine_pin_layers
+set west_end [expr {[lindex $clk_slot 0] - $pin_step}]
+set east_start [expr {[lindex $clk_slot 0] + $pin_step}]
+place_on_slots $request [edge_slots [list M3 $channel_x1 $west_end $pin_step M5 1.0 $west_end $pin_step]] $spine_edge
+place_on_slots $control [edge_slots [list M3 $east_start $channel_x2 $pin_step M5 $east_start [expr {$width - 1.0}] $pin_step]] $spine_edge
 
 # Outer edge: the media group on M5 along the whole edge, over the logs.
-place_group [port_names $outer_groups] $outer_edge 1.0 [expr {$width - 1.0}] $outer_pin_layers
+place_on_slots [port_names $outer_groups] [edge_slots [list M5 1.0 [expr {$width - 1.0}] $pin_step]] $outer_edge
 
 # taps and keep-outs
 # Rows are cut macro_halo around every memory, which is the memories' keep-out.

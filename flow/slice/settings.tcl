@@ -9,6 +9,7 @@ set repair_growth 0.10
 set macro_halo 2.0
 set fifo_channel 8.0
 set log_gap 0.384
+set stack_gap 0.288
 
 # pins: spine edge at the bottom, outer edge at the top
 set spine_edge bottom
@@ -16,6 +17,16 @@ set spine_pin_layers {M3 M5}
 set outer_edge top
 set outer_pin_layers {M5}
 set outer_groups {media_*}
+# pin slots: every third M5 track, every fourth M3 track, clear of the M5
+# straps
+set pin_step 0.144
+set strap_clearance 0.25
+
+# grid: M5 strap pairs (VSS then VDD), read by the floorplan's pin slots
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
 
 # routing
 set signal_layers {M2 M6}
