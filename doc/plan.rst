@@ -233,11 +233,13 @@ north slice with its spine edge at the bottom:
 * The five lookup memories stand in two columns against the west and east
   edges, starting at the spine edge, with their pins facing the centre. The tag
   memory and one data memory are on the west (MY, 84 + 42 = 126 um), three
-  data memories on the east (R0, 3 x 42 = 126 um).
+  data memories on the east (R0, 3 x 42 = 126 um). Stacked memories stand
+  0.288 um apart, since the end pins of one and the edge of the next broke the
+  M4 spacing when they touched, so each column is 126.6 um.
 * The two log memories stand upright in the outer corners above the columns,
   the west one MY and the east one R0, so their pins face the centre too. The
-  depth floor is 126 + 0.384 + 42 = 168.4 um, which sets the core at
-  118.8 um by 168.5 um, a depth of 1.42 times the width (design review DR-8).
+  depth floor is 126.6 + 0.384 + 42 = 169.0 um, which sets the die at
+  120.1 um by 170.1 um, a depth of 1.42 times the width (design review DR-8).
   The media pins run on M5 along the outer edge, over the logs where needed,
   because the memories block only M1 to M4.
 * Every memory sits on the M4 track grid (48 nm), because pins 30 nm off their
@@ -247,8 +249,13 @@ north slice with its spine edge at the bottom:
   width, which leaves a centre channel of about 70 um for the pipeline.
 * The write-data pipe runs up the centre beside the lookup stages, stage by
   stage, so that it stays aligned with them.
-* Spine-edge pins are on M5 and M3, centred on the slice, with ``clk`` in the
-  middle. Outer-edge pins are on M5 above the output registers.
+* Spine-edge pins are on M5 and M3, with ``clk`` on M5 in the middle, the
+  request group west of it and the walker, refill, drain and commit groups
+  east. M3 pins stand only in the channel between the columns, because the
+  memories block M1 to M4 and an M3 pin in front of them can be left only
+  along the edge. M5 pins run along the whole edge. Outer-edge pins are on M5.
+  Each pin keeps 0.25 um clear of the M5 strap pairs, so that the edge rows'
+  rails get their via stacks to the straps (``runs/010_slice_pins_and_rails.rst``).
 
 Macros keep a halo for their pins, the channels between macros get soft
 blockages, and a gap between a macro and the slice edge is either zero or wide
@@ -275,9 +282,12 @@ and the die is 232 um by 2 x 155 + 55 = 365 um. Spine logic sits in three
 regions from west to east: host ingress and router, the far-pair repeaters,
 then the table walker, commit sequencer and register port.
 
-With the slice at its built size (119.2 um by 169.0 um) and a 5.4 um band at
+With the slice at its built size (120.1 um by 170.1 um) and a 5.4 um band at
 each outer edge for the media wiring, the die of the current floorplan is
-247.5 um by 404.5 um.
+250.1 um by 406.6 um. The channel between the slices of a row is widened from
+8.64 um until the east slices stand a whole M5 strap pitch (5.4 um) from the
+west ones, so that the top's straps, set one core margin in, run in phase with
+every slice's own and clear of their pins and the media ports.
 
 Clock tree
 ----------

@@ -84,6 +84,11 @@ proc open_level {odb} {
     kit_rc
     kit_dont_use
 
+    # Global-route parasitics put the scan-enable leaves at 264 ps, which
+    # came out over 600 ps once extracted (138 loads over 45 um of M2 and
+    # M3). A fanout limit in the flow alone keeps such nets short.
+    set_max_fanout 24 [current_design]
+
     # The slice routes signals up to M6; the top adds M7.
     if {$level eq "top"} {
         set_routing_layers -signal M2-M7 -clock M4-M7

@@ -70,7 +70,7 @@ set width [expr {sqrt($core_area / $aspect)}]
 # the edge of the next keep the M4 spacing (three markers with none).
 set column [expr {126.0 + 2 * $stack_gap}]
 set depth_floor [expr {$column + $log_gap + 42.0 + 0.54 + 2 * 0.048}]
-set width_floor [expr {$depth_floor / ($aspect + $aspect_range)}]
+set width_floor [expr {ceil($depth_floor / 0.54) * 0.54 / ($aspect + $aspect_range)}]
 set width [expr {max($width, $width_floor)}]
 
 # Width on 0.432 um (sites and M5 tracks), depth on an even number of rows.

@@ -35,7 +35,11 @@ set slice_depth [expr {[$master getHeight] / double($dbu)}]
 # bands up the die, inside a margin of one row and four sites.
 set margin_x 0.216
 set margin_y 0.27
-set width [expr {2 * $slice_width + $slice_channel + 2 * $margin_x}]
+# The channel is widened until the east slices stand a whole M5 strap pitch
+# from the west ones, so that every slice's pins, which keep clear of its
+# own straps, keep clear of the top's as well.
+set channel [expr {5.4 * ceil(($slice_width + $slice_channel) / 5.4) - $slice_width}]
+set width [expr {2 * $slice_width + $channel + 2 * $margin_x}]
 set height [expr {2 * ($slice_depth + $outer_band + $margin_y) + $spine_height}]
 set width [expr {ceil($width / 0.432) * 0.432}]
 set height [expr {ceil($height / 0.54) * 0.54}]
@@ -50,7 +54,7 @@ source $platform/openRoad/make_tracks.tcl
 set south_y [expr {$margin_y + $outer_band}]
 set spine_y [expr {$south_y + $slice_depth}]
 set north_y [expr {$spine_y + $spine_height}]
-set east_x [expr {$margin_x + $slice_width + $slice_channel}]
+set east_x [expr {$margin_x + $slice_width + $channel}]
 set places [dict create \
     0 [list $margin_x $north_y R0] 1 [list $east_x $north_y R0] \
     2 [list $margin_x $south_y MX] 3 [list $east_x $south_y MX]]
@@ -126,7 +130,7 @@ foreach index {0 1 2 3} {
 # The sideways halo takes half the channel from each slice, so the channel
 # between the two slices of a row has no rows and holds no cells.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x [expr {$slice_channel / 2 + 0.1}] -halo_width_y $slice_halo
+    -halo_width_x [expr {$channel / 2 + 0.1}] -halo_width_y $slice_halo
 
 report_design_area
 write_db build/top/2_floorplan.odb

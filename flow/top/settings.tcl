@@ -1,6 +1,6 @@
 # kelvin_sce floorplan settings
 
-# spine between the two rows of slices, and the channel within a row (um)
+# spine between the two rows of slices, and the least channel within a row (um)
 set spine_height 55.0
 set slice_channel 8.64
 
