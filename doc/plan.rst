@@ -255,7 +255,7 @@ north slice with its spine edge at the bottom:
   memories block M1 to M4 and an M3 pin in front of them can be left only
   along the edge. M5 pins run along the whole edge. Outer-edge pins are on M5.
   Each pin keeps 0.25 um clear of the M5 strap pairs, so that the edge rows'
-  rails get their via stacks to the straps (``runs/010_slice_pins_and_rails.rst``).
+  rails get their via stacks to the straps (``runs/009_slice_rails_and_slew.rst``).
 
 Macros keep a halo for their pins, the channels between macros get soft
 blockages, and a gap between a macro and the slice edge is either zero or wide

@@ -12,6 +12,11 @@ open_level $::env(KELVIN_IN)
 set level $::env(KELVIN_LEVEL)
 set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
 set report_dir build/$level/reports
+
+if {$level eq "slice"} {
+    source flow/scripts/slice_strip.tcl
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M4] {*}[pin_strip_box]
+}
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 
