@@ -397,3 +397,12 @@ unknown after reset, and a scan shift simulation drives a pattern through every
 chain of the netlist (8 in the slice, 9 at the top). Mutants run in CI from the
 first landing whose benches pass, and coverage from RTL freeze. The findings of
 the review and the run that covers each are listed in "Design review".
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit cb4741a, in which the register
+port began to register its request on ``csr_clk``. The layouts of this round
+are built from it. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and its commit message gives that reason.
+

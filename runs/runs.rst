@@ -19,8 +19,13 @@ run level stage reached                             WNS    TNS  hold  overflow D
 7   top   placed on early views (before this round) +0.1   0    -     -        -     -              94fa6bc
 8   top   repair after the tree                     +2.1   0    +10.0 -        -     86,303         cb7d481 007_top_pin_access
 9   top   global route, detailed route stopped      -25.5  -581 -29.9 0        -     86,303         cb7d481 007_top_pin_access
+10  slice rebuilt, routed, signed off               +46.0  0    +3.1  0        0     10,670         0149412 009_slice_rails_and_slew
+11  slice rebuilt with memory clock buffers         +36.5  0    -10.1 0        0     10,668         39cef3f 009_slice_rails_and_slew
+12  top   detailed route stopped after 25 passes    +3.3   0    +4.7  0        3,076 -              39cef3f 010_top_routed_markers
+13  top   three routing passes, filled, GDS         +2.6   0    +24.5 0        3,168 -              62f8840 010_top_routed_markers
 === ===== ========================================= ====== ==== ===== ======== ===== ============== ======= =======================
 
-Row 6 takes its slack from the sign-off run (setup at SS, hold at FF), and
-rows 4, 5 and 9 from global-route parasitics. Area is the stage report's
+Rows 6, 10 and 11 take their slack from the sign-off run (setup at SS, hold
+at FF), rows 4, 5, 9 and 12 from global-route parasitics, and row 13 from the
+flow's own extraction at SS. Area is the stage report's
 design area, which at the top holds the four slices.

@@ -20,50 +20,59 @@ run that decided something.
 
 ## Status
 
-The design is **not signed off**. The slice is routed and its full sign-off
-run ends SIGNOFF OPEN, with five items open. The top is placed, its clock tree
-is built and it is globally routed, but detailed routing stops at pin access on
-two slice pins, so the top has no GDS and its sign-off run ends SIGNOFF FAIL.
-Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The slice is rebuilt and routed clean, and
+its full sign-off run (`build/signoff/slice_full`, slice layout of 39cef3f)
+fails only on hold at FF: 24 checks pass, `slack` is open on its pending row,
+and four checks fail only because pending rows that the run no longer needs
+were still listed then (they are gone in 62f8840). The top now passes pin
+access and routes, but its detailed routing does not converge (3,168 markers,
+3,048 of them Rect Only on M3 where top wires meet the slices' 24 nm M3 pins),
+so the top has a GDS with router markers and no full sign-off run. Every open
+item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slice, setup | 1111 ps at SS, both modes | +21.7 ps func, +22.5 ps shift (extracted) | slice sign-off run at 1240ba5 |
-| core clock, slice, hold | no negative slack at SS and FF | +16.8 ps at SS, -12.3 ps at FF on 5 endpoints (open) | slice sign-off run at 1240ba5 |
-| core clock, top | 1111 ps | +2.1 ps setup after repair, -25.5 ps at global route (open) | `make top-route` at 1240ba5 |
-| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, sign-off bench run at 298cc21 |
-| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at 298cc21 |
-| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, slice sign-off run at 1240ba5 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 30 and 19 | `.ci/run` on a clean clone at 09d5624 |
-| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.6% lines, 98.6% branches | `signoff run --only coverage` at 605a256 |
+| core clock, slice, setup | 1111 ps at SS, both modes | +36.5 ps func (extracted, SS) | slice sign-off run, layout of 39cef3f |
+| core clock, slice, hold | no negative slack at SS and FF | +25.1 ps at SS, -10.1 ps at FF on 5 log-memory pins (open) | slice sign-off run, layout of 39cef3f |
+| core clock, top | 1111 ps | +2.6 ps setup, +24.5 ps hold at SS (flow's extraction of the top with 3,168 router markers) | `make top-final` at 62f8840 |
+| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, sign-off bench run at d2046fd |
+| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at d2046fd |
+| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, slice sign-off run |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 30 and 19 | slice sign-off run; top bench run at d2046fd |
+| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.6% lines, 98.6% branches | slice sign-off run; top at 605a256 |
 | memories | 32 | 32 (8 per slice) | synthesis |
-| cells | about 99,000 | 145,743 synthesized (slice 26,651, spine 39,135) | sign-off and flow runs at 1240ba5 |
-| SLVT share | at most 25% | slice 13.5%, spine 18.8% | `scripts/slvt_share` at 1240ba5 |
-| slice outline | depth 1.4 x width, 53% | 119.2 x 169.0 um (1.42), 53.8% with fill-free cells and memories | slice sign-off run at 1240ba5 |
-| static IR drop | 1.0% slice, 1.5% top | slice VSS 19.2% (open, not yet traced); top not run | slice sign-off run at 1240ba5 |
-| DRC, LVS | clean | slice clean; slice router check has 3 M4 markers (open); top not run | slice sign-off run at 1240ba5 |
+| slice outline | depth 1.4 x width, 53% | 120.1 x 170.1 um (1.42), 52.6% | slice sign-off run |
+| clock slew, skew at the slice's port registers | 60 ps at TT, 30 ps | 26.4 ps, 11.7 ps | slice sign-off run |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.85%; top not run | slice sign-off run |
+| DRC, LVS | clean | slice clean (stock markers only), LVS passes; top not run | slice sign-off run |
 
 The timing figures use typical-only SRAM views with a 10% derate, so they are
-estimates. The routed slice was built from the RTL of 1240ba5. Commit 09d5624
-also gates `media_req_valid` with the slice's `rst_n` (a media beat leaked after
-a core reset shorter than a period), so the slice must be rebuilt before its
-next sign-off run.
+estimates. `.ci/run` on a clean clone of 62f8840 gave "ci: 10 passed, 0
+failed" in about 25 minutes, coverage of both levels included.
+
+The RTL is frozen at cb4741a, the last commit that changed `rtl/`. A later
+RTL change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason.
 
 Closed: the specification, the review table, the two models, the reference
 model, the RTL of both levels at full size, both benches with their figures,
-mutants and coverage of the slice, the slice's layout through GDS with its
-sign-off run, and the scan shift simulation of both levels.
+mutants and coverage, the slice's layout through GDS with every check of its
+sign-off run but hold at FF, the top's pin access, the register port during
+its own reset (the request is now registered on `csr_clk`), and the hang of
+top bench seed 26 (the bench did not allow for a merged commit).
 
 Open, each with its figure in `signoff/pending`:
 
-- top detailed routing (no access point for `cmt_done` of `u_slice0` and
-  `u_slice2`), so the top has no GDS, no extracted timing, IR drop, DRC or LVS,
-- slice hold at FF (-12.3 ps on five log-memory data pins), scan-enable slew,
-  three M4 router markers, and a VSS drop of 19.2% that is not yet traced,
-- the flat timing across both levels with extracted parasitics, the rebudget
-  and the second slice budget set, and the RTL freeze,
-- a top bench seed outside the listed runs that hangs after a recovery, and a
-  register write taken by the core while the register port is in reset.
+- the slice's M3 pins must be drawn 18 nm wide, and the top's east pins kept
+  clear of its M6 straps, before the top can route clean; then the top's GDS,
+  extraction, IR drop, DRC, LVS and full sign-off run,
+- slice hold at FF (-10.1 ps on five write-data pins of the west log memory,
+  whose clock buffer hangs on a leaf 81 um away),
+- the flat timing across both levels on extracted parasitics of a clean top,
+  and the rebudget with the second slice budget set,
+- mutant 95 of the top's control draw survives; the top's ports cannot show
+  it (the spine sends the same tag on both beats), and the slice bench kills
+  it in the slice's own runs.
 
 ## Running
 
@@ -74,7 +83,7 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks: pin check, model self-test, four-state check, benches and mutants of both levels, slice flow to placement with the floorplan check, early sign-off of both levels |
+| `bash .ci/run` | the landing checks: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels |
 | `make bench` | both benches through the sign-off command |
 | `make mutants` | mutants of both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan flops, power grid and placement |
