@@ -11,8 +11,11 @@ instances of one hardened slice (`kelvin_slice`, 8 SRAMs each) around a spine
 
 ![Routed slice, spine edge at the bottom: lookup memories in two columns, logs upright above them, FIFO beside the east column](doc/images/kelvin_slice_routed.png)
 
-The picture is the routed slice of `make slice-image` (standard cells grey
-without fill, memories blue). The documents are in `doc/`: the plan
+![Top after three routing passes: four slices (blue) around the spine, the channel between the slices of each row empty](doc/images/kelvin_sce_routed.png)
+
+The pictures are the routed slice of `make slice-image` and the top's final
+DEF of 62f8840 drawn by the same script (standard cells grey
+without fill, memories and slices blue). The documents are in `doc/`: the plan
 (`plan.rst`), the interface specification that the benches are written from
 (`interface.rst`), the design review table, the budgets, the models and the
 integration notes. `runs/` keeps the table of flow runs and a record of each
