@@ -30,14 +30,17 @@ and four checks fail only because pending rows that the run no longer needs
 were still listed then (they are gone in 62f8840). The top now passes pin
 access and routes, but its detailed routing does not converge (3,168 markers,
 3,048 of them Rect Only on M3 where top wires meet the slices' 24 nm M3 pins),
-so the top has a GDS with router markers and no full sign-off run. Every open
+so the top has a GDS with router markers and no full sign-off run. A run of
+the timing checks alone on that layout meets setup and hold in both modes at
+every corner. Every open
 item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, slice, setup | 1111 ps at SS, both modes | +36.5 ps func (extracted, SS) | slice sign-off run, layout of 39cef3f |
 | core clock, slice, hold | no negative slack at SS and FF | +25.1 ps at SS, -10.1 ps at FF on 5 log-memory pins (open) | slice sign-off run, layout of 39cef3f |
-| core clock, top | 1111 ps | +2.6 ps setup, +24.5 ps hold at SS (flow's extraction of the top with 3,168 router markers) | `make top-final` at 62f8840 |
+| core clock, top | 1111 ps | +2.6 ps setup, +4.9 ps hold, both modes, every corner (top with 3,168 router markers) | `signoff run --only parasitics,slack,clocks,electrical` on the top of 62f8840 |
+| flat timing, both levels | no negative slack | setup met; hold -0.8 ps (SS) and -3.7 ps (FF) at host inputs, -10.1 ps (FF) in each slice (open) | `make flat-timing`, `runs/011_flat_timing_extracted.rst` |
 | host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, sign-off bench run at d2046fd |
 | host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at d2046fd |
 | slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, slice sign-off run |
@@ -71,8 +74,11 @@ Open, each with its figure in `signoff/pending`:
   extraction, IR drop, DRC, LVS and full sign-off run,
 - slice hold at FF (-10.1 ps on five write-data pins of the west log memory,
   whose clock buffer hangs on a leaf 81 um away),
-- the flat timing across both levels on extracted parasitics of a clean top,
-  and the rebudget with the second slice budget set,
+- flat timing (run on extracted parasitics of both levels, with the top still
+  holding its router markers) misses hold at the host inputs by 3.7 ps and
+  inside each slice by 10.1 ps at FF, and the second slice budget set that it
+  calls for is not yet written,
+- 105 slew misses at the top (worst 1.0 ns at `_011_/A`), not traced,
 - mutant 95 of the top's control draw survives; the top's ports cannot show
   it (the spine sends the same tag on both beats), and the slice bench kills
   it in the slice's own runs.
