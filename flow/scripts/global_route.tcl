@@ -34,12 +34,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # of 10 ps, shift paths with 4 ps (as after the tree)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 20
-kit_dont_use
+repair_hold 10 4 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt

@@ -59,6 +59,23 @@ proc kit_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 }
 
+# Hold repair of the stages after the tree. The HB delay cells are barred
+# with the other xp sizes, but serve hold repair with half the cells of plain
+# buffers. Functional paths go first, with scan shift held off and the
+# functional margin: the memories need about 50 ps of hold at every corner,
+# and a block's hold reads a few ps worse in the assembled design. Shift
+# paths follow with a small margin, since most of them run from a register's
+# output straight into the next register's scan input, and the functional
+# margin there would double the hold buffers.
+proc repair_hold {func_margin shift_margin buffer_percent} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -hold -hold_margin $func_margin -max_buffer_percent $buffer_percent
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $shift_margin -max_buffer_percent $buffer_percent
+    kit_dont_use
+}
+
 proc kit_rc {} {
     global platform
     source $platform/setRC.tcl

@@ -14,21 +14,7 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# The HB delay cells are barred with the other xp sizes, but serve hold
-# repair with half the cells of plain buffers.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-
-# Functional hold first, with scan shift held off. The memories need about
-# 50 ps of hold at every corner, and a block's hold reads a few ps worse in
-# the assembled design, so functional paths get a margin of 10 ps.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
-
-# Shift paths then, most of them a register's output straight into the next
-# register's scan input. They need no more than a small margin, and giving
-# them the functional one would double the hold buffers.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 60
+repair_hold 10 4 60
 
 detailed_placement
 check_placement

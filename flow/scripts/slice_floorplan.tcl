@@ -182,6 +182,12 @@ proc edge_slots {ranges} {
     foreach {layer x1 x2 step} $ranges { lappend slots {*}[track_slots $layer $x1 $x2 $step] }
     return [lsort -real -index 0 $slots]
 }
+# A pin is drawn at its layer's wire width: M3 pins drawn at M5's 24 nm met
+# the top's 18 nm M3 wires with a Rect Only marker at every joint.
+proc layer_width {name} {
+    set width [[[ord::get_db_tech] findLayer $name] getWidth]
+    return [expr {$width / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 proc place_on_slots {names slots edge} {
     set count [llength $names]
     if {$count > [llength $slots]} { error "[llength $slots] pin slots for $count pins on the $edge edge" }
@@ -193,7 +199,7 @@ proc place_on_slots {names slots edge} {
     set step [expr {[llength $slots] / double($count)}]
     for {set i 0} {$i < $count} {incr i} {
         lassign [lindex $slots [expr {int(($i + 0.5) * $step)}]] x layer
-        place_pin -pin_name [lindex $names $i] -layer $layer -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
+        place_pin -pin_name [lindex $names $i] -layer $layer -location [list $x $y] -pin_size [list [layer_width $layer] 0.4] -force_to_die_boundary
     }
 }
 proc port_names {patterns} {
@@ -212,7 +218,7 @@ set middle [expr {$width / 2.0}]
 set channel_x1 [expr {$margin_x + 16.72 + $macro_halo}]
 set channel_x2 [expr {$east_x - $macro_halo}]
 set clk_slot [lindex [edge_slots [list M5 [expr {$middle - 0.5}] [expr {$middle + 0.5}] $pin_step]] 0]
-place_pin -pin_name clk -layer M5 -location [list [lindex $clk_slot 0] 0.2] -pin_size {0.024 0.4} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list [lindex $clk_slot 0] 0.2] -pin_size [list [layer_width M5] 0.4] -force_to_die_boundary
 set request [port_names {scan_in* scan_out* rst_n req_*}]
 set control [port_names {walk_* refill_* free_* cmt_* port_rst_n scan_en test_mode}]
 set west_end [expr {[lindex $clk_slot 0] - $pin_step}]

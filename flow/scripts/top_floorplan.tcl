@@ -66,26 +66,59 @@ dict for {index place} $places {
 
 # pins
 # Spread a list of pins evenly over [y1, y2] of the west or east edge,
-# alternating over the layers, each pin on its layer's track.
+# alternating over the layers, each pin on its layer's track. On M6 a track
+# within strap_clearance of an M6 strap pair is left out: the straps end
+# 0.34 um inside the die edge, and pins beside them broke metal spacing.
+proc near_m6_strap {y} {
+    global m6_strap_offset m6_strap_pitch m6_strap_width m6_strap_spacing strap_clearance margin_y
+    # The first strap's centre is offset from the core's edge; its pair
+    # spans two widths and the spacing between them.
+    set lo [expr {$margin_y + $m6_strap_offset - $m6_strap_width / 2.0 - $strap_clearance}]
+    set span [expr {2 * $m6_strap_width + $m6_strap_spacing + 2 * $strap_clearance}]
+    set phase [expr {fmod($y - $lo, $m6_strap_pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $m6_strap_pitch}] }
+    return [expr {$phase < $span}]
+}
+proc side_slots {layer y1 y2} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    lassign [$grid getGridY] origin next
+    set pitch [expr {$next - $origin}]
+    set first [expr {int(ceil((round($y1 * $dbu) - $origin) / double($pitch)))}]
+    set last [expr {int(floor((round($y2 * $dbu) - $origin) / double($pitch)))}]
+    set slots {}
+    for {set k $first} {$k <= $last} {incr k} {
+        set y [expr {($origin + $k * $pitch) / double($dbu)}]
+        if {$layer eq "M6" && [near_m6_strap $y]} continue
+        lappend slots $y
+    }
+    return $slots
+}
 proc place_side {names edge y1 y2 layers} {
     set tech [ord::get_db_tech]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    set step [expr {($y2 - $y1) / double([llength $names])}]
-    set x [expr {$edge eq "west" ? [$die xMin] + 0.2 * $dbu : [$die xMax] - 0.2 * $dbu}]
-    set i 0
-    foreach name $names {
-        set layer [lindex $layers [expr {$i % [llength $layers]}]]
-        set grid [$block findTrackGrid [$tech findLayer $layer]]
-        lassign [$grid getGridY] origin next
-        set pitch [expr {$next - $origin}]
-        set y [expr {round(($y1 + ($i + 0.5) * $step) * $dbu)}]
-        set y [expr {$origin + round(double($y - $origin) / $pitch) * $pitch}]
+    set x [expr {$edge eq "west" ? [$die xMin] / double($dbu) + 0.2 : [$die xMax] / double($dbu) - 0.2}]
+    set layer_count [llength $layers]
+    for {set l 0} {$l < $layer_count} {incr l} {
+        set layer [lindex $layers $l]
+        set share {}
+        for {set i $l} {$i < [llength $names]} {incr i $layer_count} { lappend share [lindex $names $i] }
+        if {![llength $share]} continue
+        set slots [side_slots $layer $y1 $y2]
+        if {[llength $share] > [llength $slots]} {
+            error "[llength $slots] $layer slots for [llength $share] pins on the $edge edge"
+        }
+        set step [expr {[llength $slots] / double([llength $share])}]
         set pin_width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
-        place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -pin_size [list 0.4 $pin_width] -force_to_die_boundary
-        incr i
+        for {set i 0} {$i < [llength $share]} {incr i} {
+            set y [lindex $slots [expr {int(($i + 0.5) * $step)}]]
+            place_pin -pin_name [lindex $share $i] -layer $layer -location [list $x $y] \
+                -pin_size [list 0.4 $pin_width] -force_to_die_boundary
+        }
     }
 }
 proc port_names {patterns} {
@@ -124,6 +157,18 @@ foreach index {0 1 2 3} {
         set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
         place_pin -pin_name $port -layer $media_pin_layer -location [list $x $edge_y] -pin_size {0.024 0.4} -force_to_die_boundary
     }
+}
+
+# Constant outputs: one tie cell each, beside its port. Synthesis drove the
+# 96 media address bits that are always zero, and scan and AXI constants,
+# from one TIELO across the die, which read 1.0 ns of slew at the port
+# buffers (320 ps allowed).
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+# The new ties stand beside their loads, some of them in the channels without
+# rows; they are left unplaced for global placement, as the others are.
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} { $inst setPlacementStatus NONE }
 }
 
 # taps, with the rows cut around the slices

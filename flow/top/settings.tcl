@@ -11,3 +11,10 @@ set outer_band 5.4
 set slice_halo 1.0
 set side_pin_layers {M4 M6}
 set media_pin_layer M5
+
+# grid: M6 strap pairs across the die, read by the floorplan's side pins
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set strap_clearance 0.25
