@@ -89,13 +89,19 @@ if {$before < $func_margin} {
 
     set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
     set_routing_layers -signal M2-$top_layer
-    detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
+    # the same pass limit as the routing stage (detail_route.tcl)
+    set iterations [expr {$level eq "top" ? [list -droute_end_iter 3] : {}}]
+    detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1 {*}$iterations
     global_connect
+    write_db $::env(KELVIN_OUT)
 
+    # Extraction rewrites the database's wires (a DEF written after it lost
+    # 44% of its size, and a database saved after it failed sign-off's
+    # routing and DRC checks by the thousand), so it comes after write_db.
     extract_corners eco_after
     report_worst_slack -max
     set after [hold_by_corner after]
 } else {
     puts "eco: nothing to mend"
+    file copy -force $::env(KELVIN_IN) $::env(KELVIN_OUT)
 }
-write_db $::env(KELVIN_OUT)
