@@ -23,9 +23,11 @@ run level stage reached                             WNS    TNS  hold  overflow D
 11  slice rebuilt with memory clock buffers         +36.5  0    -10.1 0        0     10,668         39cef3f 009_slice_rails_and_slew
 12  top   detailed route stopped after 25 passes    +3.3   0    +4.7  0        3,076 -              39cef3f 010_top_routed_markers
 13  top   three routing passes, filled, GDS         +2.6   0    +24.5 0        3,168 -              62f8840 010_top_routed_markers
+14  slice rebuilt, hold ECO on extracted routing    +37.0  0    +6.6  0        0     10,669         deac191 012_hold_eco_and_pin_width
+15  top   three routing passes, filled, GDS         +1.4   0    +7.5  0        95    -              deac191 012_hold_eco_and_pin_width
 === ===== ========================================= ====== ==== ===== ======== ===== ============== ======= =======================
 
-Rows 6, 10 and 11 take their slack from the sign-off run (setup at SS, hold
-at FF), rows 4, 5, 9 and 12 from global-route parasitics, and row 13 from the
-flow's own extraction at SS. Area is the stage report's
+Rows 6, 10, 11 and 14 take their slack from the sign-off run (setup at SS, hold
+at FF), rows 4, 5, 9 and 12 from global-route parasitics, and rows 13 and 15 from the
+flow's own extraction (row 15: setup at SS, hold at FF from the ECO stage). Area is the stage report's
 design area, which at the top holds the four slices.
