@@ -70,3 +70,20 @@ always zero, at the north and south edges of the die. The top's floorplan
 now runs ``repair_tie_fanout``, which gave 160 TIELO and 15 TIEHI cells, one
 beside each load. Sign-off's electrical check had not been read on the
 rebuilt top when this record was written.
+
+Sign-off runs
+-------------
+
+On the slice above, ``signoff run --record`` printed SIGNOFF PASS
+(``build/signoff/slice_full4``, 28 checks) once the stale hold row was gone.
+
+The top's full run on the rebuilt layouts (``build/signoff/top_full2``,
+started before the pending rows were brought up to date, so several checks
+failed only on rows that no longer had a miss under them): slack, clocks,
+parasitics, corners, power, grid, equivalence, bench, coverage and mutants
+met their limits. Open: static IR drop 4.43% on VDD and 7.19% on VSS
+(1.5% allowed), the 95 routing markers and 16 LVS shorts, 14 pins over the
+slew limit at SS (worst ``u_walker/_10674_/Y``, 373.5 ps; the tie net's
+misses are gone), and no ``[[timing.port]]`` entry for the scan ports in
+the configuration. Its DRC result had not been read when this record was
+written.

@@ -23,21 +23,23 @@ run that decided something.
 
 ## Status
 
-The design is **not signed off**. The slice is rebuilt from the flow of
-deac191, with a hold ECO on its extracted routing, and its sign-off run
-(`build/signoff/slice_full3`) passed every check but `slack`, which failed
-only on the pending row of the old hold miss; that row is gone (ad39a57), and
-a run with `--record` on the same layout was started at this landing and is
-not read here. The top routes with 95 router markers after three passes
-(3,168 before the slices' M3 pins were drawn at wire width), so it has a GDS
-with markers; its full sign-off run was started at this landing and is not
-read here. Every open item stands in `signoff/pending` with its figure.
+The slice is **signed off**: `signoff run` on the slice built by the flow
+of deac191, with a hold ECO on its extracted routing, printed SIGNOFF PASS
+(`build/signoff/slice_full4`, 28 checks, figures in `runs/signoff.csv`). The
+top is **not signed off**. It routes with 95 router markers after three
+passes (3,168 before the slices' M3 pins were drawn at wire width). Its full
+sign-off run (`build/signoff/top_full2`, on the same layouts) meets slack,
+clocks, parasitics, corners, power, equivalence, benches, coverage and
+mutants, and misses IR drop (4.43% VDD, 7.19% VSS against 1.5%), routing and
+LVS (the router's markers and 16 shorts), 14 slew pins and the scan ports'
+entries in its configuration; its DRC result was not read at this landing.
+Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, slice, setup | 1111 ps at SS, both modes | +37.0 ps (extracted, SS) | slice sign-off run `slice_full3`, flow of deac191 |
 | core clock, slice, hold | no negative slack at SS and FF | +6.6 ps at FF (11 ECO buffers; -10.2 ps before) | slice sign-off run `slice_full3` |
-| core clock, top | 1111 ps | +1.4 ps setup at SS, +7.5 ps hold at FF (flow's own extraction, top with 95 router markers) | top flow of deac191, `runs/012_hold_eco_and_pin_width.rst` |
+| core clock, top | 1111 ps | slack check passes in both modes at every corner; +1.4 ps setup at SS, +7.5 ps hold at FF in the flow's own extraction (top with 95 router markers) | top sign-off run `top_full2`; top flow of deac191 |
 | flat timing, both levels | no negative slack | setup met; hold -0.8 ps (SS) and -3.7 ps (FF) at host inputs, -10.1 ps (FF) in each slice (layouts before this rebuild; open) | `make flat-timing`, `runs/011_flat_timing_extracted.rst` |
 | host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, sign-off bench run at d2046fd |
 | host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at d2046fd |
@@ -47,12 +49,12 @@ read here. Every open item stands in `signoff/pending` with its figure.
 | memories | 32 | 32 (8 per slice) | synthesis |
 | slice outline | depth 1.4 x width, 53% | 120.1 x 170.1 um (1.42), 52.6% | slice sign-off run |
 | clock slew, skew at the slice's port registers | 60 ps at TT, 30 ps | 24.7 ps, 11.4 ps (SS) | slice sign-off run `slice_full3` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.86%; top not read | slice sign-off run `slice_full3` |
-| DRC, LVS | clean | slice passes both; top not read | slice sign-off run `slice_full3` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.86%; top 4.43% VDD, 7.19% VSS (open) | slice sign-off run `slice_full3` |
+| DRC, LVS | clean | slice passes both; top LVS 16 shorts (open), DRC not read | slice sign-off run `slice_full3`, top `top_full2` |
 
 The timing figures use typical-only SRAM views with a 10% derate, so they are
-estimates. `.ci/run` on a clean clone of aa086a3 gave "ci: 10 passed, 0
-failed" in about 20 minutes, coverage of both levels included.
+estimates. `.ci/run` on a clean clone of 33fc2b5 gave "ci: 10 passed, 0
+failed" (top bench step 1,167 s), coverage of both levels included.
 
 The RTL is frozen at cb4741a, the last commit that changed `rtl/`. A later
 RTL change needs a reason from a report, a review or a failing test, and the
@@ -68,11 +70,14 @@ port during its own reset, and the hang of top bench seed 26.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's 95 router markers after three passes (42 EOL keep-out, 23
-  shorts); whether more passes clear them has not been run; then the top's
-  full sign-off run (started at this landing, not read),
-- the 105 slew misses at the top were one tie cell driving 96 constant media
-  address bits; each now has its own tie cell, not yet judged by sign-off,
+- the top's 95 router markers after three passes (39 EOL keep-out on M2, 23
+  shorts); whether more passes clear them has not been run; LVS then (16
+  shorts) and DRC,
+- top IR drop: 4.43% on VDD and 7.19% on VSS against 1.5%, not traced,
+- 14 slew pins at the top (worst 373.5 ps against 320); the 105 misses of
+  1.0 ns before were one tie cell driving 96 constant media address bits,
+  and each now has its own tie cell,
+- the scan ports have no `[[timing.port]]` entry in the top's configuration,
 - flat timing has not been rerun on the rebuilt layouts; on the layouts
   before, host inputs missed hold by 3.7 ps at FF, since their minimum delay
   counts from the mean arrival of all registers, slice registers included,
