@@ -1,11 +1,11 @@
-# Hold ECO on the routed database, at SS and FF on extracted parasitics
+# Hold and slew ECO on the routed database, at SS and FF on extracted parasitics
 #
 # Repair on global-route parasitics leaves paths that extraction shows short
 # of hold: the first rebuilt slice missed hold at FF by 10.1 ps on five
 # write-data pins of a memory, which global route had left 10 ps clear. This
-# stage extracts the routed design, repairs hold at both corners with the
-# placed cells locked, so that only the new buffers are placed, and routes
-# the touched nets again. With nothing to mend, it passes the database on.
+# stage extracts the routed design, repairs slew and hold at both corners,
+# places only the new and resized cells, and routes the design again along
+# its guides. With nothing to mend, it passes the database on.
 
 source flow/scripts/kit.tcl
 open_level $::env(KELVIN_IN)
@@ -46,22 +46,35 @@ report_worst_slack -max
 set before [hold_by_corner before]
 set cells_before [llength [$block getInsts]]
 
+# Routed wires can still push a few pins over Liberty's slew limit at SS
+# (14 at the first routed top, behind one register of the walker), which the
+# repair on global-route parasitics had left 15 ps clear.
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over their slew limit"
+
 # A miss under the functional margin is mended; shift paths keep their small
 # margin of the stages before.
-if {$before < $func_margin} {
-    # placed cells stay where they are
+if {$before < $func_margin || $slew_misses > 0} {
+    set old_masters [dict create]
+    foreach inst [$block getInsts] { dict set old_masters [$inst getName] [[$inst getMaster] getName] }
+
+    global_route -start_incremental
+    if {$slew_misses > 0} {
+        repair_design
+    }
+    repair_hold $func_margin 2 5
+
+    # Cells that kept their master stay where they are, so that only new and
+    # resized cells move.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
+            && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
-    set old_insts [dict create]
-    foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
-
-    global_route -start_incremental
-    repair_hold $func_margin 2 5
     detailed_placement
     check_placement
 
@@ -71,7 +84,8 @@ if {$before < $func_margin} {
     # its guides, which global route has updated only for the touched nets.
     set touched {}
     foreach inst [$block getInsts] {
-        if {[dict exists $old_insts [$inst getName]]} continue
+        set name [$inst getName]
+        if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
@@ -89,9 +103,7 @@ if {$before < $func_margin} {
 
     set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
     set_routing_layers -signal M2-$top_layer
-    # the same pass limit as the routing stage (detail_route.tcl)
-    set iterations [expr {$level eq "top" ? [list -droute_end_iter 3] : {}}]
-    detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1 {*}$iterations
+    detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1 {*}[route_pass_options $level]
     global_connect
     write_db $::env(KELVIN_OUT)
 

@@ -146,3 +146,24 @@ proc report_stage {name} {
     puts $summary "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1]"
     close $summary
 }
+
+# True when a track at coordinate c (um) falls within clearance of a strap
+# pair: the first strap's centre lies offset from the core edge at edge, and
+# a pair spans two widths and the spacing between them. The slice keeps its
+# M3 pins off the M5 pairs with it, the top its M6 side pins off the M6 pairs.
+proc in_strap_pair {c edge offset pitch width spacing clearance} {
+    set lo [expr {$edge + $offset - $width / 2.0 - $clearance}]
+    set span [expr {2 * $width + $spacing + 2 * $clearance}]
+    set phase [expr {fmod($c - $lo, $pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $pitch}] }
+    return [expr {$phase < $span}]
+}
+
+# Options of detailed_route for a level. With the slice pins at wire width
+# (slice_floorplan.tcl), the top's markers fell from 16,860 to 95 in three
+# passes (run 012); the top now goes on for at most 16 passes, so that a
+# router that stops converging ends with its markers listed instead of
+# running the default 64.
+proc route_pass_options {level} {
+    return [expr {$level eq "top" ? [list -droute_end_iter 16] : {}}]
+}

@@ -167,13 +167,7 @@ proc track_slots {layer x1 x2 step} {
 }
 proc near_strap {x} {
     global m5_strap_offset m5_strap_pitch m5_strap_width m5_strap_spacing strap_clearance margin_x
-    # The first strap's centre is offset from the core's edge; its pair
-    # spans two widths and the spacing.
-    set lo [expr {$margin_x + $m5_strap_offset - $m5_strap_width / 2.0 - $strap_clearance}]
-    set span [expr {2 * $m5_strap_width + $m5_strap_spacing + 2 * $strap_clearance}]
-    set phase [expr {fmod($x - $lo, $m5_strap_pitch)}]
-    if {$phase < 0} { set phase [expr {$phase + $m5_strap_pitch}] }
-    return [expr {$phase < $span}]
+    return [in_strap_pair $x $margin_x $m5_strap_offset $m5_strap_pitch $m5_strap_width $m5_strap_spacing $strap_clearance]
 }
 # Merge the slots of the layers, west to east, and give the names of a
 # group slots spread evenly over them, in order.

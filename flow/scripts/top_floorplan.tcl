@@ -71,13 +71,7 @@ dict for {index place} $places {
 # 0.34 um inside the die edge, and pins beside them broke metal spacing.
 proc near_m6_strap {y} {
     global m6_strap_offset m6_strap_pitch m6_strap_width m6_strap_spacing strap_clearance margin_y
-    # The first strap's centre is offset from the core's edge; its pair
-    # spans two widths and the spacing between them.
-    set lo [expr {$margin_y + $m6_strap_offset - $m6_strap_width / 2.0 - $strap_clearance}]
-    set span [expr {2 * $m6_strap_width + $m6_strap_spacing + 2 * $strap_clearance}]
-    set phase [expr {fmod($y - $lo, $m6_strap_pitch)}]
-    if {$phase < 0} { set phase [expr {$phase + $m6_strap_pitch}] }
-    return [expr {$phase < $span}]
+    return [in_strap_pair $y $margin_y $m6_strap_offset $m6_strap_pitch $m6_strap_width $m6_strap_spacing $strap_clearance]
 }
 proc side_slots {layer y1 y2} {
     set tech [ord::get_db_tech]
