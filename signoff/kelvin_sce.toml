@@ -44,6 +44,17 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# core chains on clk, and the register port's chain on csr_clk
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "kelvin_slice"
 lef = "build/slice/views/kelvin_slice.lef"
