@@ -93,9 +93,9 @@ names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches, one where each core chain passes into a slice"
 
 [power]
-# Bump sites on the M9 straps, 40 um apart on each rail and staggered between the rails.
-sources.VDD = [["M9", 5.416, 20.0], ["M9", 5.416, 60.0], ["M9", 5.416, 100.0], ["M9", 5.416, 140.0], ["M9", 5.416, 180.0], ["M9", 5.416, 220.0], ["M9", 5.416, 260.0], ["M9", 5.416, 300.0], ["M9", 5.416, 340.0], ["M9", 5.416, 380.0], ["M9", 45.416, 20.0], ["M9", 45.416, 60.0], ["M9", 45.416, 100.0], ["M9", 45.416, 140.0], ["M9", 45.416, 180.0], ["M9", 45.416, 220.0], ["M9", 45.416, 260.0], ["M9", 45.416, 300.0], ["M9", 45.416, 340.0], ["M9", 45.416, 380.0], ["M9", 85.416, 20.0], ["M9", 85.416, 60.0], ["M9", 85.416, 100.0], ["M9", 85.416, 140.0], ["M9", 85.416, 180.0], ["M9", 85.416, 220.0], ["M9", 85.416, 260.0], ["M9", 85.416, 300.0], ["M9", 85.416, 340.0], ["M9", 85.416, 380.0], ["M9", 125.416, 20.0], ["M9", 125.416, 60.0], ["M9", 125.416, 100.0], ["M9", 125.416, 140.0], ["M9", 125.416, 180.0], ["M9", 125.416, 220.0], ["M9", 125.416, 260.0], ["M9", 125.416, 300.0], ["M9", 125.416, 340.0], ["M9", 125.416, 380.0], ["M9", 165.416, 20.0], ["M9", 165.416, 60.0], ["M9", 165.416, 100.0], ["M9", 165.416, 140.0], ["M9", 165.416, 180.0], ["M9", 165.416, 220.0], ["M9", 165.416, 260.0], ["M9", 165.416, 300.0], ["M9", 165.416, 340.0], ["M9", 165.416, 380.0], ["M9", 205.416, 20.0], ["M9", 205.416, 60.0], ["M9", 205.416, 100.0], ["M9", 205.416, 140.0], ["M9", 205.416, 180.0], ["M9", 205.416, 220.0], ["M9", 205.416, 260.0], ["M9", 205.416, 300.0], ["M9", 205.416, 340.0], ["M9", 205.416, 380.0], ["M9", 245.416, 20.0], ["M9", 245.416, 60.0], ["M9", 245.416, 100.0], ["M9", 245.416, 140.0], ["M9", 245.416, 180.0], ["M9", 245.416, 220.0], ["M9", 245.416, 260.0], ["M9", 245.416, 300.0], ["M9", 245.416, 340.0], ["M9", 245.416, 380.0]]
-sources.VSS = [["M9", 22.216, 40.0], ["M9", 22.216, 80.0], ["M9", 22.216, 120.0], ["M9", 22.216, 160.0], ["M9", 22.216, 200.0], ["M9", 22.216, 240.0], ["M9", 22.216, 280.0], ["M9", 22.216, 320.0], ["M9", 22.216, 360.0], ["M9", 62.216, 40.0], ["M9", 62.216, 80.0], ["M9", 62.216, 120.0], ["M9", 62.216, 160.0], ["M9", 62.216, 200.0], ["M9", 62.216, 240.0], ["M9", 62.216, 280.0], ["M9", 62.216, 320.0], ["M9", 62.216, 360.0], ["M9", 102.216, 40.0], ["M9", 102.216, 80.0], ["M9", 102.216, 120.0], ["M9", 102.216, 160.0], ["M9", 102.216, 200.0], ["M9", 102.216, 240.0], ["M9", 102.216, 280.0], ["M9", 102.216, 320.0], ["M9", 102.216, 360.0], ["M9", 142.216, 40.0], ["M9", 142.216, 80.0], ["M9", 142.216, 120.0], ["M9", 142.216, 160.0], ["M9", 142.216, 200.0], ["M9", 142.216, 240.0], ["M9", 142.216, 280.0], ["M9", 142.216, 320.0], ["M9", 142.216, 360.0], ["M9", 182.216, 40.0], ["M9", 182.216, 80.0], ["M9", 182.216, 120.0], ["M9", 182.216, 160.0], ["M9", 182.216, 200.0], ["M9", 182.216, 240.0], ["M9", 182.216, 280.0], ["M9", 182.216, 320.0], ["M9", 182.216, 360.0], ["M9", 222.216, 40.0], ["M9", 222.216, 80.0], ["M9", 222.216, 120.0], ["M9", 222.216, 160.0], ["M9", 222.216, 200.0], ["M9", 222.216, 240.0], ["M9", 222.216, 280.0], ["M9", 222.216, 320.0], ["M9", 222.216, 360.0]]
+# 16 um bump pads on a 40 um pitch for each rail, five feed points a pad, written by scripts/bump_sources --width 250.13 --height 406.62
+sources.VDD = [["M9", 14.166, 12.000], ["M9", 14.166, 16.000], ["M9", 14.166, 20.000], ["M9", 14.166, 24.000], ["M9", 14.166, 28.000], ["M9", 14.166, 52.000], ["M9", 14.166, 56.000], ["M9", 14.166, 60.000], ["M9", 14.166, 64.000], ["M9", 14.166, 68.000], ["M9", 14.166, 92.000], ["M9", 14.166, 96.000], ["M9", 14.166, 100.000], ["M9", 14.166, 104.000], ["M9", 14.166, 108.000], ["M9", 14.166, 132.000], ["M9", 14.166, 136.000], ["M9", 14.166, 140.000], ["M9", 14.166, 144.000], ["M9", 14.166, 148.000], ["M9", 14.166, 172.000], ["M9", 14.166, 176.000], ["M9", 14.166, 180.000], ["M9", 14.166, 184.000], ["M9", 14.166, 188.000], ["M9", 14.166, 212.000], ["M9", 14.166, 216.000], ["M9", 14.166, 220.000], ["M9", 14.166, 224.000], ["M9", 14.166, 228.000], ["M9", 14.166, 252.000], ["M9", 14.166, 256.000], ["M9", 14.166, 260.000], ["M9", 14.166, 264.000], ["M9", 14.166, 268.000], ["M9", 14.166, 292.000], ["M9", 14.166, 296.000], ["M9", 14.166, 300.000], ["M9", 14.166, 304.000], ["M9", 14.166, 308.000], ["M9", 14.166, 332.000], ["M9", 14.166, 336.000], ["M9", 14.166, 340.000], ["M9", 14.166, 344.000], ["M9", 14.166, 348.000], ["M9", 14.166, 372.000], ["M9", 14.166, 376.000], ["M9", 14.166, 380.000], ["M9", 14.166, 384.000], ["M9", 14.166, 388.000], ["M9", 54.166, 12.000], ["M9", 54.166, 16.000], ["M9", 54.166, 20.000], ["M9", 54.166, 24.000], ["M9", 54.166, 28.000], ["M9", 54.166, 52.000], ["M9", 54.166, 56.000], ["M9", 54.166, 60.000], ["M9", 54.166, 64.000], ["M9", 54.166, 68.000], ["M9", 54.166, 92.000], ["M9", 54.166, 96.000], ["M9", 54.166, 100.000], ["M9", 54.166, 104.000], ["M9", 54.166, 108.000], ["M9", 54.166, 132.000], ["M9", 54.166, 136.000], ["M9", 54.166, 140.000], ["M9", 54.166, 144.000], ["M9", 54.166, 148.000], ["M9", 54.166, 172.000], ["M9", 54.166, 176.000], ["M9", 54.166, 180.000], ["M9", 54.166, 184.000], ["M9", 54.166, 188.000], ["M9", 54.166, 212.000], ["M9", 54.166, 216.000], ["M9", 54.166, 220.000], ["M9", 54.166, 224.000], ["M9", 54.166, 228.000], ["M9", 54.166, 252.000], ["M9", 54.166, 256.000], ["M9", 54.166, 260.000], ["M9", 54.166, 264.000], ["M9", 54.166, 268.000], ["M9", 54.166, 292.000], ["M9", 54.166, 296.000], ["M9", 54.166, 300.000], ["M9", 54.166, 304.000], ["M9", 54.166, 308.000], ["M9", 54.166, 332.000], ["M9", 54.166, 336.000], ["M9", 54.166, 340.000], ["M9", 54.166, 344.000], ["M9", 54.166, 348.000], ["M9", 54.166, 372.000], ["M9", 54.166, 376.000], ["M9", 54.166, 380.000], ["M9", 54.166, 384.000], ["M9", 54.166, 388.000], ["M9", 94.166, 12.000], ["M9", 94.166, 16.000], ["M9", 94.166, 20.000], ["M9", 94.166, 24.000], ["M9", 94.166, 28.000], ["M9", 94.166, 52.000], ["M9", 94.166, 56.000], ["M9", 94.166, 60.000], ["M9", 94.166, 64.000], ["M9", 94.166, 68.000], ["M9", 94.166, 92.000], ["M9", 94.166, 96.000], ["M9", 94.166, 100.000], ["M9", 94.166, 104.000], ["M9", 94.166, 108.000], ["M9", 94.166, 132.000], ["M9", 94.166, 136.000], ["M9", 94.166, 140.000], ["M9", 94.166, 144.000], ["M9", 94.166, 148.000], ["M9", 94.166, 172.000], ["M9", 94.166, 176.000], ["M9", 94.166, 180.000], ["M9", 94.166, 184.000], ["M9", 94.166, 188.000], ["M9", 94.166, 212.000], ["M9", 94.166, 216.000], ["M9", 94.166, 220.000], ["M9", 94.166, 224.000], ["M9", 94.166, 228.000], ["M9", 94.166, 252.000], ["M9", 94.166, 256.000], ["M9", 94.166, 260.000], ["M9", 94.166, 264.000], ["M9", 94.166, 268.000], ["M9", 94.166, 292.000], ["M9", 94.166, 296.000], ["M9", 94.166, 300.000], ["M9", 94.166, 304.000], ["M9", 94.166, 308.000], ["M9", 94.166, 332.000], ["M9", 94.166, 336.000], ["M9", 94.166, 340.000], ["M9", 94.166, 344.000], ["M9", 94.166, 348.000], ["M9", 94.166, 372.000], ["M9", 94.166, 376.000], ["M9", 94.166, 380.000], ["M9", 94.166, 384.000], ["M9", 94.166, 388.000], ["M9", 134.166, 12.000], ["M9", 134.166, 16.000], ["M9", 134.166, 20.000], ["M9", 134.166, 24.000], ["M9", 134.166, 28.000], ["M9", 134.166, 52.000], ["M9", 134.166, 56.000], ["M9", 134.166, 60.000], ["M9", 134.166, 64.000], ["M9", 134.166, 68.000], ["M9", 134.166, 92.000], ["M9", 134.166, 96.000], ["M9", 134.166, 100.000], ["M9", 134.166, 104.000], ["M9", 134.166, 108.000], ["M9", 134.166, 132.000], ["M9", 134.166, 136.000], ["M9", 134.166, 140.000], ["M9", 134.166, 144.000], ["M9", 134.166, 148.000], ["M9", 134.166, 172.000], ["M9", 134.166, 176.000], ["M9", 134.166, 180.000], ["M9", 134.166, 184.000], ["M9", 134.166, 188.000], ["M9", 134.166, 212.000], ["M9", 134.166, 216.000], ["M9", 134.166, 220.000], ["M9", 134.166, 224.000], ["M9", 134.166, 228.000], ["M9", 134.166, 252.000], ["M9", 134.166, 256.000], ["M9", 134.166, 260.000], ["M9", 134.166, 264.000], ["M9", 134.166, 268.000], ["M9", 134.166, 292.000], ["M9", 134.166, 296.000], ["M9", 134.166, 300.000], ["M9", 134.166, 304.000], ["M9", 134.166, 308.000], ["M9", 134.166, 332.000], ["M9", 134.166, 336.000], ["M9", 134.166, 340.000], ["M9", 134.166, 344.000], ["M9", 134.166, 348.000], ["M9", 134.166, 372.000], ["M9", 134.166, 376.000], ["M9", 134.166, 380.000], ["M9", 134.166, 384.000], ["M9", 134.166, 388.000], ["M9", 174.166, 12.000], ["M9", 174.166, 16.000], ["M9", 174.166, 20.000], ["M9", 174.166, 24.000], ["M9", 174.166, 28.000], ["M9", 174.166, 52.000], ["M9", 174.166, 56.000], ["M9", 174.166, 60.000], ["M9", 174.166, 64.000], ["M9", 174.166, 68.000], ["M9", 174.166, 92.000], ["M9", 174.166, 96.000], ["M9", 174.166, 100.000], ["M9", 174.166, 104.000], ["M9", 174.166, 108.000], ["M9", 174.166, 132.000], ["M9", 174.166, 136.000], ["M9", 174.166, 140.000], ["M9", 174.166, 144.000], ["M9", 174.166, 148.000], ["M9", 174.166, 172.000], ["M9", 174.166, 176.000], ["M9", 174.166, 180.000], ["M9", 174.166, 184.000], ["M9", 174.166, 188.000], ["M9", 174.166, 212.000], ["M9", 174.166, 216.000], ["M9", 174.166, 220.000], ["M9", 174.166, 224.000], ["M9", 174.166, 228.000], ["M9", 174.166, 252.000], ["M9", 174.166, 256.000], ["M9", 174.166, 260.000], ["M9", 174.166, 264.000], ["M9", 174.166, 268.000], ["M9", 174.166, 292.000], ["M9", 174.166, 296.000], ["M9", 174.166, 300.000], ["M9", 174.166, 304.000], ["M9", 174.166, 308.000], ["M9", 174.166, 332.000], ["M9", 174.166, 336.000], ["M9", 174.166, 340.000], ["M9", 174.166, 344.000], ["M9", 174.166, 348.000], ["M9", 174.166, 372.000], ["M9", 174.166, 376.000], ["M9", 174.166, 380.000], ["M9", 174.166, 384.000], ["M9", 174.166, 388.000], ["M9", 214.166, 12.000], ["M9", 214.166, 16.000], ["M9", 214.166, 20.000], ["M9", 214.166, 24.000], ["M9", 214.166, 28.000], ["M9", 214.166, 52.000], ["M9", 214.166, 56.000], ["M9", 214.166, 60.000], ["M9", 214.166, 64.000], ["M9", 214.166, 68.000], ["M9", 214.166, 92.000], ["M9", 214.166, 96.000], ["M9", 214.166, 100.000], ["M9", 214.166, 104.000], ["M9", 214.166, 108.000], ["M9", 214.166, 132.000], ["M9", 214.166, 136.000], ["M9", 214.166, 140.000], ["M9", 214.166, 144.000], ["M9", 214.166, 148.000], ["M9", 214.166, 172.000], ["M9", 214.166, 176.000], ["M9", 214.166, 180.000], ["M9", 214.166, 184.000], ["M9", 214.166, 188.000], ["M9", 214.166, 212.000], ["M9", 214.166, 216.000], ["M9", 214.166, 220.000], ["M9", 214.166, 224.000], ["M9", 214.166, 228.000], ["M9", 214.166, 252.000], ["M9", 214.166, 256.000], ["M9", 214.166, 260.000], ["M9", 214.166, 264.000], ["M9", 214.166, 268.000], ["M9", 214.166, 292.000], ["M9", 214.166, 296.000], ["M9", 214.166, 300.000], ["M9", 214.166, 304.000], ["M9", 214.166, 308.000], ["M9", 214.166, 332.000], ["M9", 214.166, 336.000], ["M9", 214.166, 340.000], ["M9", 214.166, 344.000], ["M9", 214.166, 348.000], ["M9", 214.166, 372.000], ["M9", 214.166, 376.000], ["M9", 214.166, 380.000], ["M9", 214.166, 384.000], ["M9", 214.166, 388.000]]
+sources.VSS = [["M9", 35.166, 32.000], ["M9", 35.166, 36.000], ["M9", 35.166, 40.000], ["M9", 35.166, 44.000], ["M9", 35.166, 48.000], ["M9", 35.166, 72.000], ["M9", 35.166, 76.000], ["M9", 35.166, 80.000], ["M9", 35.166, 84.000], ["M9", 35.166, 88.000], ["M9", 35.166, 112.000], ["M9", 35.166, 116.000], ["M9", 35.166, 120.000], ["M9", 35.166, 124.000], ["M9", 35.166, 128.000], ["M9", 35.166, 152.000], ["M9", 35.166, 156.000], ["M9", 35.166, 160.000], ["M9", 35.166, 164.000], ["M9", 35.166, 168.000], ["M9", 35.166, 192.000], ["M9", 35.166, 196.000], ["M9", 35.166, 200.000], ["M9", 35.166, 204.000], ["M9", 35.166, 208.000], ["M9", 35.166, 232.000], ["M9", 35.166, 236.000], ["M9", 35.166, 240.000], ["M9", 35.166, 244.000], ["M9", 35.166, 248.000], ["M9", 35.166, 272.000], ["M9", 35.166, 276.000], ["M9", 35.166, 280.000], ["M9", 35.166, 284.000], ["M9", 35.166, 288.000], ["M9", 35.166, 312.000], ["M9", 35.166, 316.000], ["M9", 35.166, 320.000], ["M9", 35.166, 324.000], ["M9", 35.166, 328.000], ["M9", 35.166, 352.000], ["M9", 35.166, 356.000], ["M9", 35.166, 360.000], ["M9", 35.166, 364.000], ["M9", 35.166, 368.000], ["M9", 75.166, 32.000], ["M9", 75.166, 36.000], ["M9", 75.166, 40.000], ["M9", 75.166, 44.000], ["M9", 75.166, 48.000], ["M9", 75.166, 72.000], ["M9", 75.166, 76.000], ["M9", 75.166, 80.000], ["M9", 75.166, 84.000], ["M9", 75.166, 88.000], ["M9", 75.166, 112.000], ["M9", 75.166, 116.000], ["M9", 75.166, 120.000], ["M9", 75.166, 124.000], ["M9", 75.166, 128.000], ["M9", 75.166, 152.000], ["M9", 75.166, 156.000], ["M9", 75.166, 160.000], ["M9", 75.166, 164.000], ["M9", 75.166, 168.000], ["M9", 75.166, 192.000], ["M9", 75.166, 196.000], ["M9", 75.166, 200.000], ["M9", 75.166, 204.000], ["M9", 75.166, 208.000], ["M9", 75.166, 232.000], ["M9", 75.166, 236.000], ["M9", 75.166, 240.000], ["M9", 75.166, 244.000], ["M9", 75.166, 248.000], ["M9", 75.166, 272.000], ["M9", 75.166, 276.000], ["M9", 75.166, 280.000], ["M9", 75.166, 284.000], ["M9", 75.166, 288.000], ["M9", 75.166, 312.000], ["M9", 75.166, 316.000], ["M9", 75.166, 320.000], ["M9", 75.166, 324.000], ["M9", 75.166, 328.000], ["M9", 75.166, 352.000], ["M9", 75.166, 356.000], ["M9", 75.166, 360.000], ["M9", 75.166, 364.000], ["M9", 75.166, 368.000], ["M9", 115.166, 32.000], ["M9", 115.166, 36.000], ["M9", 115.166, 40.000], ["M9", 115.166, 44.000], ["M9", 115.166, 48.000], ["M9", 115.166, 72.000], ["M9", 115.166, 76.000], ["M9", 115.166, 80.000], ["M9", 115.166, 84.000], ["M9", 115.166, 88.000], ["M9", 115.166, 112.000], ["M9", 115.166, 116.000], ["M9", 115.166, 120.000], ["M9", 115.166, 124.000], ["M9", 115.166, 128.000], ["M9", 115.166, 152.000], ["M9", 115.166, 156.000], ["M9", 115.166, 160.000], ["M9", 115.166, 164.000], ["M9", 115.166, 168.000], ["M9", 115.166, 192.000], ["M9", 115.166, 196.000], ["M9", 115.166, 200.000], ["M9", 115.166, 204.000], ["M9", 115.166, 208.000], ["M9", 115.166, 232.000], ["M9", 115.166, 236.000], ["M9", 115.166, 240.000], ["M9", 115.166, 244.000], ["M9", 115.166, 248.000], ["M9", 115.166, 272.000], ["M9", 115.166, 276.000], ["M9", 115.166, 280.000], ["M9", 115.166, 284.000], ["M9", 115.166, 288.000], ["M9", 115.166, 312.000], ["M9", 115.166, 316.000], ["M9", 115.166, 320.000], ["M9", 115.166, 324.000], ["M9", 115.166, 328.000], ["M9", 115.166, 352.000], ["M9", 115.166, 356.000], ["M9", 115.166, 360.000], ["M9", 115.166, 364.000], ["M9", 115.166, 368.000], ["M9", 155.166, 32.000], ["M9", 155.166, 36.000], ["M9", 155.166, 40.000], ["M9", 155.166, 44.000], ["M9", 155.166, 48.000], ["M9", 155.166, 72.000], ["M9", 155.166, 76.000], ["M9", 155.166, 80.000], ["M9", 155.166, 84.000], ["M9", 155.166, 88.000], ["M9", 155.166, 112.000], ["M9", 155.166, 116.000], ["M9", 155.166, 120.000], ["M9", 155.166, 124.000], ["M9", 155.166, 128.000], ["M9", 155.166, 152.000], ["M9", 155.166, 156.000], ["M9", 155.166, 160.000], ["M9", 155.166, 164.000], ["M9", 155.166, 168.000], ["M9", 155.166, 192.000], ["M9", 155.166, 196.000], ["M9", 155.166, 200.000], ["M9", 155.166, 204.000], ["M9", 155.166, 208.000], ["M9", 155.166, 232.000], ["M9", 155.166, 236.000], ["M9", 155.166, 240.000], ["M9", 155.166, 244.000], ["M9", 155.166, 248.000], ["M9", 155.166, 272.000], ["M9", 155.166, 276.000], ["M9", 155.166, 280.000], ["M9", 155.166, 284.000], ["M9", 155.166, 288.000], ["M9", 155.166, 312.000], ["M9", 155.166, 316.000], ["M9", 155.166, 320.000], ["M9", 155.166, 324.000], ["M9", 155.166, 328.000], ["M9", 155.166, 352.000], ["M9", 155.166, 356.000], ["M9", 155.166, 360.000], ["M9", 155.166, 364.000], ["M9", 155.166, 368.000], ["M9", 195.166, 32.000], ["M9", 195.166, 36.000], ["M9", 195.166, 40.000], ["M9", 195.166, 44.000], ["M9", 195.166, 48.000], ["M9", 195.166, 72.000], ["M9", 195.166, 76.000], ["M9", 195.166, 80.000], ["M9", 195.166, 84.000], ["M9", 195.166, 88.000], ["M9", 195.166, 112.000], ["M9", 195.166, 116.000], ["M9", 195.166, 120.000], ["M9", 195.166, 124.000], ["M9", 195.166, 128.000], ["M9", 195.166, 152.000], ["M9", 195.166, 156.000], ["M9", 195.166, 160.000], ["M9", 195.166, 164.000], ["M9", 195.166, 168.000], ["M9", 195.166, 192.000], ["M9", 195.166, 196.000], ["M9", 195.166, 200.000], ["M9", 195.166, 204.000], ["M9", 195.166, 208.000], ["M9", 195.166, 232.000], ["M9", 195.166, 236.000], ["M9", 195.166, 240.000], ["M9", 195.166, 244.000], ["M9", 195.166, 248.000], ["M9", 195.166, 272.000], ["M9", 195.166, 276.000], ["M9", 195.166, 280.000], ["M9", 195.166, 284.000], ["M9", 195.166, 288.000], ["M9", 195.166, 312.000], ["M9", 195.166, 316.000], ["M9", 195.166, 320.000], ["M9", 195.166, 324.000], ["M9", 195.166, 328.000], ["M9", 195.166, 352.000], ["M9", 195.166, 356.000], ["M9", 195.166, 360.000], ["M9", 195.166, 364.000], ["M9", 195.166, 368.000], ["M9", 235.166, 32.000], ["M9", 235.166, 36.000], ["M9", 235.166, 40.000], ["M9", 235.166, 44.000], ["M9", 235.166, 48.000], ["M9", 235.166, 72.000], ["M9", 235.166, 76.000], ["M9", 235.166, 80.000], ["M9", 235.166, 84.000], ["M9", 235.166, 88.000], ["M9", 235.166, 112.000], ["M9", 235.166, 116.000], ["M9", 235.166, 120.000], ["M9", 235.166, 124.000], ["M9", 235.166, 128.000], ["M9", 235.166, 152.000], ["M9", 235.166, 156.000], ["M9", 235.166, 160.000], ["M9", 235.166, 164.000], ["M9", 235.166, 168.000], ["M9", 235.166, 192.000], ["M9", 235.166, 196.000], ["M9", 235.166, 200.000], ["M9", 235.166, 204.000], ["M9", 235.166, 208.000], ["M9", 235.166, 232.000], ["M9", 235.166, 236.000], ["M9", 235.166, 240.000], ["M9", 235.166, 244.000], ["M9", 235.166, 248.000], ["M9", 235.166, 272.000], ["M9", 235.166, 276.000], ["M9", 235.166, 280.000], ["M9", 235.166, 284.000], ["M9", 235.166, 288.000], ["M9", 235.166, 312.000], ["M9", 235.166, 316.000], ["M9", 235.166, 320.000], ["M9", 235.166, 324.000], ["M9", 235.166, 328.000], ["M9", 235.166, 352.000], ["M9", 235.166, 356.000], ["M9", 235.166, 360.000], ["M9", 235.166, 364.000], ["M9", 235.166, 368.000]]
 
 [[allow]]
 what = "constant_output"

@@ -18,3 +18,13 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
 set strap_clearance 0.25
+
+# M8 and M9 mesh, power only, one VSS and one VDD strap a pitch
+# At about 3 W/mm2 the mesh of 1.6 um straps on a 20 um pitch dropped 4.4% on
+# VDD and 7.2% on VSS from the bumps (run 012). Straps just under the deck's
+# 2 um width limit on an 8 um pitch give each rail 24% of the layer, three
+# times the metal, and the bump pitch of 40 um stays a whole number of pitches.
+set mesh_width 1.9
+set mesh_spacing 1.1
+set mesh_pitch 8.0
+set mesh_offset 2.0
