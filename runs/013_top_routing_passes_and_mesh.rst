@@ -90,3 +90,27 @@ slices' registers. The top alone meets them. The host inputs lost 7.7 ps
 against record 011 (-8.5 against -0.8 at SS), which was not traced. The
 second budget set, or a hold margin at the top's inputs, is still to be
 written.
+
+The top's sign-off run (``build/signoff/top_full``) read the new grid:
+
+============ ========================== ==================================
+rail         record 012                 this run
+============ ========================== ==================================
+VDD          4.43% (at ``u_slice3``)    2.08% (at ``u_slice1``)
+VSS          7.19% (west edge, row at   6.87% (same row)
+             y 229.77 um)
+============ ========================== ==================================
+
+On VDD only the four slice instances' supply points lie over 1.5%, and every
+spine cell is under it. On VSS the worst point did not move. It is one row,
+the spine's top row at y 229.77 um right under the north slices' edge, where
+986 cells read 48 mV, nearly flat along the row. The rest of the spine is
+under 1.5%. Such a flat drop means that the row's rail is fed from far off,
+perhaps because no via stack is placed within the slices' 1 um halo; this
+was not traced before this landing.
+
+Its electrical check still finds 13 pins over the slew limit at SS (worst
+``u_walker/_10715_/Y``, 346.5 ps against 320), where the ECO's own
+extraction had seen 12 and judged them mended. The ECO's slew repair needs a
+margin. The run's routing, DRC and LVS results were not read before this
+record was written.
