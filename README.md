@@ -32,15 +32,17 @@ edges (16,860 markers after the first pass). Its full sign-off run
 (`build/signoff/top_full`, same layouts) meets slack, clocks, constraints,
 the port entries of the scan ports, parasitics, corners, power,
 equivalence, crossings, benches, gate-level simulation, coverage and
-mutants. IR drop and slew are open, and its routing, DRC and LVS results
-were not read at this landing. Every open item stands in `signoff/pending`
+mutants, DRC (on the 214 windows the command draws) and the levels check,
+which counts the slice's pass. It prints SIGNOFF OPEN once its stale pending
+rows are gone (setup +5.6 ps at SS, hold +6.3 ps at FF, 252 mW). Routing
+(4 markers, 2 shorts), LVS (the same 2 shorts), IR drop and slew are open. Every open item stands in `signoff/pending`
 with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, slice, setup | 1111 ps at SS, both modes | +37.0 ps (extracted, SS) | slice sign-off run `slice_full`, flow of 1b54901 |
 | core clock, slice, hold | no negative slack at SS and FF | +6.6 ps at FF (11 ECO buffers; -10.2 ps before) | slice sign-off run `slice_full` |
-| core clock, top | 1111 ps | slack check met in both modes at every corner; hold +26.9 ps at SS and +6.3 ps at FF | top sign-off run `top_full`, flow of 1b54901 |
+| core clock, top | 1111 ps | setup +5.6 ps at SS, hold +6.3 ps at FF, both modes | top sign-off run `top_full`, flow of 1b54901 |
 | flat timing, both levels | no negative slack | setup met (+8.1 ps at SS); hold met inside every slice (+6.7 ps at FF); hold missed at host inputs (-8.5 ps SS, -8.1 ps FF), DRAM inputs (-3.0 ps FF) and scan inputs (-0.3 ps FF) | `make flat-timing` on `top_full` and `slice_full`, `runs/013_top_routing_passes_and_mesh.rst` |
 | host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, sign-off bench run at d2046fd |
 | host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at d2046fd |
@@ -54,7 +56,7 @@ with its figure.
 | SLVT share | at most 25% of cells | slice 13.7%, top 17.3%, top with its slices 14.6% | `make slvt-share` on `top_full` and `slice_full` |
 | scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (31,494) pass | `make scan-sim` on `top_full` and `slice_full` |
 | static IR drop | 1.0% slice, 1.5% top | slice 0.86%; top 2.08% VDD (slice instances only), 6.87% VSS (one spine row) (open) | slice sign-off run `slice_full`; top `top_full` |
-| DRC, LVS | clean | slice passes both; top not read at this landing (open) | slice sign-off run `slice_full`, top `top_full` |
+| DRC, LVS | clean | slice passes both; top DRC met, LVS 2 shorts (open) | slice sign-off run `slice_full`, top `top_full` |
 
 The timing figures use typical-only SRAM views with a 10% derate, so they are
 estimates. `.ci/run` on a clean clone of 1b54901 gave "ci: 10 passed, 0
@@ -75,8 +77,9 @@ reset, and the hang of top bench seed 26.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's last router markers, 4 M3 shorts where a top wire runs 0.09 um
-  into a slice's spine edge between two of its pins; the run's routing, DRC and LVS results were not read at this landing,
+- the top's last router markers, 4 M3 short markers (2 shorts) where a top wire runs 0.09 um
+  into a slice's spine edge between two of its pins; LVS finds the same
+  2 shorts,
 - top IR drop: 2.08% on VDD, only at the four slice instances' supply
   points, and 6.87% on VSS in the spine's top row under the north slices,
   whose rail is fed from far off; the new M8 and M9 mesh brought the rest of
@@ -91,7 +94,9 @@ Open, each with its figure in `signoff/pending`:
   budget set is not yet written,
 - mutant 95 of the top's control draw survives; the top's ports cannot show
   it (the spine sends the same tag on both beats), and the slice bench kills
-  it in the slice's own runs.
+  it in the slice's own runs,
+- the top's row in `runs/signoff.csv`, written by a run with `--record`
+  once the top passes.
 
 ## Running
 
