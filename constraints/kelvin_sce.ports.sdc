@@ -44,7 +44,14 @@ set_load 4 [concat $host_outputs $media_outputs $dram_outputs $csr_outputs $core
 # zero, after "STA introduction: from setup and hold to timing violations in
 # practice", section 3.2.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Read flat, the mean would take in the slices' registers. Flat timing names
+# the reference pin that the top's own run took, so that both runs count the
+# port budgets from the spine's registers.
+if {[info exists ::port_reference_pin]} {
+    set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 set csr_outside [at_mean_arrival csr_clk]
 
 # host port, west end of the spine

@@ -7,9 +7,21 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-foreach file [list $top_out/layout/final.v $slice_out/layout/final.v $top_out/parasitics/$corner.spef $slice_out/parasitics/$corner.spef] {
+set effective $top_out/timing/$mode/$corner/effective.sdc
+foreach file [list $top_out/layout/final.v $slice_out/layout/final.v $top_out/parasitics/$corner.spef $slice_out/parasitics/$corner.spef $effective] {
     if {![file exists $file]} { error "missing $file" }
 }
+
+# The top's port budgets count from the reference pin that the top's own
+# sign-off run took at this mode and corner. Read flat, the mean clock arrival
+# would take in the slices' registers as well.
+set file [open $effective]
+set pins [regexp -all -inline {clocks \{clk\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} [read $file]]
+close $file
+set pins [lsort -unique [lmap {match pin} $pins {set pin}]]
+if {[llength $pins] != 1} { error "expected one reference pin of clk in $effective, found [llength $pins]" }
+set port_reference_pin [lindex $pins 0]
+puts "port budgets of clk count from $port_reference_pin"
 
 # libraries of one corner
 set dir $platform/lib/NLDM
