@@ -20,7 +20,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # the slices' straps.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.516
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset $m6_strap_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+# M7 carries almost no signal wire at the top (0.06% of its tracks at global
+# route), and each slice draws its current up through the V6 arrays under
+# the M7 straps. A pair every 2.7 um, in place of every 10.8 um, took the
+# drop at the slices' supply points from 12.3 to 7.3 mV in a trial with
+# 50 mW a slice.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 1.0
 foreach layer {M8 M9} {
     add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 }
@@ -34,7 +39,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices: the M7 straps drop onto their M6 pins
-define_pdn_grid -name slices -macro -cells kelvin_slice -halo {1 1 1 1} -voltage_domains CORE
+# The core grid stops at the halo. Along the spine edge and the outer edge
+# it is 0.3 um, so that the M5 straps still cross the rail of the row next
+# to a slice: with 1 um they stopped short of the spine's top row, whose VSS
+# rail was then fed through one via stack and dropped 6.9%.
+define_pdn_grid -name slices -macro -cells kelvin_slice -halo {1 0.3 1 0.3} -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
