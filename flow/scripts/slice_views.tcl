@@ -25,57 +25,10 @@ report_clock_latency -clocks clk > build/slice/views/latency_$corner.rpt
 write_timing_model -library_name kelvin_slice_$corner build/slice/views/kelvin_slice_$corner.lib
 if {$corner eq "SS"} {
     set lef build/slice/views/kelvin_slice.lef
+    # Every routing layer of the slice stays closed over its whole outline, so
+    # the top reaches each edge pin only from outside, along the pin's own
+    # track. With M4 open over the spine-edge strip, the top ran wires along
+    # the strip and dropped from it onto a neighbouring pin's track, and four M3
+    # shorts survived every routing pass.
     write_abstract_lef -bloat_occupied_layers $lef
-
-    # M4 opened over the pin strip, but for the grid's shapes there
-    source flow/scripts/slice_strip.tcl
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [pin_strip_box] sx1 sy1 sx2 sy2
-    set shapes {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        foreach wire [$net getSWires] {
-            foreach box [$wire getWires] {
-                if {[$box isVia]} {
-                    set via [$box getBlockVia]
-                    if {$via eq "NULL"} { set via [$box getTechVia] }
-                    lassign [$box getViaXY] ox oy
-                    foreach part [$via getBoxes] {
-                        if {[$part getTechLayer] eq "NULL" || [[$part getTechLayer] getName] ne "M4"} continue
-                        lappend shapes [list [expr {$ox + [$part xMin]}] [expr {$oy + [$part yMin]}] \
-                            [expr {$ox + [$part xMax]}] [expr {$oy + [$part yMax]}]]
-                    }
-                } elseif {[[$box getTechLayer] getName] eq "M4"} {
-                    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-    }
-    set die [$block getDieArea]
-    set core [$block getCoreArea]
-    set rects [list [list [$core xMin] $sy2 [$core xMax] [$die yMax]] \
-        [list [$core xMin] [$die yMin] $sx1 $sy2] [list $sx2 [$die yMin] [$core xMax] $sy2]]
-    foreach shape $shapes {
-        lassign $shape x1 y1 x2 y2
-        if {$x2 > $sx1 && $x1 < $sx2 && $y1 < $sy2 && $y2 > $sy1} { lappend rects $shape }
-    }
-    set text ""
-    foreach rect $rects {
-        append text [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rect {expr {$value / double($dbu)}}]]
-    }
-    set file [open $lef]
-    set abstract [read $file]
-    close $file
-    set obs [string first "\n  OBS\n" $abstract]
-    set layer [string first "    LAYER M4 ;\n" $abstract $obs]
-    if {$obs < 0 || $layer < 0} { error "no M4 obstruction in $lef" }
-    set first [expr {$layer + [string length "    LAYER M4 ;\n"]}]
-    set last [string first "\n" $abstract $first]
-    if {![string match "     RECT *" [string range $abstract $first $last]]} { error "unexpected M4 obstruction in $lef" }
-    set abstract [string replace $abstract $first $last $text]
-    set file [open $lef w]
-    puts -nonewline $file $abstract
-    close $file
-    puts "views: M4 open over the pin strip, [expr {[llength $rects] - 3}] grid shapes kept there"
 }
