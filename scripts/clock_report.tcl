@@ -53,4 +53,15 @@ foreach slice $slices {
 if {[llength $means] == 4 && [lsearch $means ""] < 0} {
     puts [format "spread of the four means: %.1f ps" [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 }
+
+# the top's port budgets count from this pin in both the top's run and flat
+set reference [get_pins $port_reference_pin]
+set early [get_property $reference arrival_min_rise]
+set late [get_property $reference arrival_max_rise]
+if {$early eq "" || $late eq "" || $late > 1e20} {
+    puts "no clock arrival at the port reference $port_reference_pin"
+    incr failing
+} else {
+    puts [format "port reference %s: %.1f ps" $port_reference_pin [expr {($early + $late) / 2.0}]]
+}
 exit [expr {$failing ? 1 : 0}]
