@@ -18,14 +18,14 @@ set block [ord::get_db_block]
 # design and mends misses only.
 set func_margin [expr {$level eq "top" ? 0 : 6}]
 
-proc extract_corners {name} {
-    global platform corners report_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $report_dir/$name.spef
+proc extract_corners {name odb} {
+    global corners report_dir
+    set spef $report_dir/$name.spef
+    exec env KELVIN_IN=$odb KELVIN_SPEF=$spef openroad -no_splash -threads 8 -exit flow/scripts/extract.tcl \
+        > $report_dir/$name.extract.log 2>@1
     # The extraction rules have one model, which serves both corners.
     foreach c $corners {
-        read_spef -corner $c $report_dir/$name.spef
+        read_spef -corner $c $spef
     }
 }
 
@@ -41,79 +41,134 @@ proc hold_by_corner {label} {
     return [tcl::mathfunc::min {*}$worst]
 }
 
-extract_corners eco_before
+# Pins and placement of every signal net and instance, to find what the
+# repairs changed
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+proc inst_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+extract_corners eco_before $::env(KELVIN_IN)
 report_worst_slack -max
 set before [hold_by_corner before]
-set cells_before [llength [$block getInsts]]
-
-# Routed wires can still push a few pins over Liberty's slew limit at SS
-# (14 at the first routed top, behind one register of the walker), which the
-# repair on global-route parasitics had left 15 ps clear.
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses pins over their slew limit"
 
-# A miss under the functional margin is mended; shift paths keep their small
-# margin of the stages before.
-if {$before < $func_margin || $slew_misses > 0} {
-    set old_masters [dict create]
-    foreach inst [$block getInsts] { dict set old_masters [$inst getName] [[$inst getMaster] getName] }
+set pins_before [net_pins]
+set places_before [inst_places]
+global_route -start_incremental
 
-    global_route -start_incremental
-    if {$slew_misses > 0} {
-        repair_design
-    }
+# Routed wires can push a few pins over Liberty's slew limit at SS (14 at
+# the first routed top), and the sign-off extraction of the finished layout
+# read 13 pins over it where this stage's own extraction had seen 12 and
+# mended them. The repair therefore keeps a margin below the limits.
+set electrical_margin 15
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+# A hold miss under the functional margin is mended; shift paths keep their
+# small margin of the stages before.
+if {$before < $func_margin} {
     repair_hold $func_margin 2 5
+}
 
-    # Cells that kept their master stay where they are, so that only new and
-    # resized cells move.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
-            && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    check_placement
-
-    # The nets on new cells are routed again. The router does not keep the
-    # other nets' wires apart from the new ones (a trial left 426,090
-    # markers), so every signal net loses its wires and is routed again along
-    # its guides, which global route has updated only for the touched nets.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $touched] nets on them"
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-
-    set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
-    set_routing_layers -signal M2-$top_layer
-    detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1 {*}[route_pass_options $level]
-    global_connect
-    write_db $::env(KELVIN_OUT)
-
-    # Extraction rewrites the database's wires (a DEF written after it lost
-    # 44% of its size, and a database saved after it failed sign-off's
-    # routing and DRC checks by the thousand), so it comes after write_db.
-    extract_corners eco_after
-    report_worst_slack -max
-    set after [hold_by_corner after]
-} else {
+set places_after [inst_places]
+set moved {}
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} { lappend moved $name }
+}
+set removed 0
+dict for {name place} $places_before {
+    if {![dict exists $places_after $name]} { incr removed }
+}
+if {![llength $moved] && !$removed} {
     puts "eco: nothing to mend"
     file copy -force $::env(KELVIN_IN) $::env(KELVIN_OUT)
+    return
 }
+
+# Cells that kept their master and place stay where they are, so that only
+# new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]]
+        && [lindex [dict get $places_before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+check_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# Every signal net loses its wires and is routed again along the guides,
+# which global route has updated for the touched nets. A partial reroute
+# (KELVIN_ECO_REROUTE=partial) keeps the wires of every net but those whose
+# pins changed, whose cells moved or changed master, and those of the cells
+# within 2 um of them. It is no faster here: the router's first three passes
+# sweep the whole die either way (the top took 60 minutes and ended with its
+# 2 earlier markers), and on the slice it stopped twice with DRT-1231 on the
+# scan inputs of two untouched flops, after 34 and 37 minutes.
+set touched [dict create]
+if {[info exists ::env(KELVIN_ECO_REROUTE)] && $::env(KELVIN_ECO_REROUTE) eq "partial"} {
+    set pins_after [net_pins]
+    dict for {name names} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} { dict set touched $name 1 }
+    }
+    set places_after [inst_places]
+    set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places_before $name] && [dict get $places_before $name] eq [dict get $places_after $name]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set near 0
+        foreach area $boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} { set near 1; break }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+        }
+    }
+} else {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells added, [llength $moved] new, resized or moved, [dict size $touched] nets routed again"
+
+set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer
+detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1 {*}[route_pass_options $level]
+global_connect
+write_db $::env(KELVIN_OUT)
+
+extract_corners eco_after $::env(KELVIN_OUT)
+report_worst_slack -max
+set after [hold_by_corner after]
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the repair"
