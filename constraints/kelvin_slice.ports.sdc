@@ -50,21 +50,25 @@ set_load 4 [concat $spine_outputs $media_outputs]
 # split of the cycle and the min values follow the separate min and max
 # boundary delays of "STA introduction: from setup and hold to timing
 # violations in practice", section 3.2, with the skew terms taken after
-# common path pessimism removal (section 4.2).
+# common path pessimism removal (section 4.2). The numbers are the second set,
+# measured on the assembled design.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # spine edge
-set_input_delay {*}$outside -max 340 $spine_inputs
-set_input_delay {*}$outside -min -25 $spine_inputs
-set_output_delay {*}$outside -max 300 $spine_outputs
-set_output_delay {*}$outside -min -20 $spine_outputs
+# The top's lock-up latches are open while clk is low, so scan_in changes half
+# a period later than these budgets assume. They do not cover the scan pins,
+# which flat timing checks. Each scan pin has a single scan flop behind it.
+set_input_delay {*}$outside -max 435 $spine_inputs
+set_input_delay {*}$outside -min 25 $spine_inputs
+set_output_delay {*}$outside -max 235 $spine_outputs
+set_output_delay {*}$outside -min -60 $spine_outputs
 
 # outer edge: the top's 445 ps media budget plus top-level wire and skew
-set_input_delay {*}$outside -max 500 $media_inputs
-set_input_delay {*}$outside -min -30 $media_inputs
-set_output_delay {*}$outside -max 500 $media_outputs
-set_output_delay {*}$outside -min -30 $media_outputs
+set_input_delay {*}$outside -max 580 $media_inputs
+set_input_delay {*}$outside -min 0 $media_inputs
+set_output_delay {*}$outside -max 445 $media_outputs
+set_output_delay {*}$outside -min -5 $media_outputs
 
 # raw reset
 # A zero input delay gives the reset's paths a start point for the bound. It
@@ -74,9 +78,9 @@ set_output_delay {*}$outside -min -30 $media_outputs
 set_input_delay -clock clk 0 [get_ports port_rst_n]
 # port_rst_n is the core reset before its synchronizer and only gates
 # media_req_valid, so it is asynchronous to clk. The bound is taken at the
-# far side of the media port's 500 ps outside delay and leaves 250 ps from
+# far side of the media port's 445 ps outside delay and leaves 250 ps from
 # pin to pin, so the valid falls at the media port in the cycle in which the
 # reset is asserted.
-set_max_delay 750 -ignore_clock_latency -from [get_ports port_rst_n] -to [get_ports media_req_valid]
+set_max_delay 695 -ignore_clock_latency -from [get_ports port_rst_n] -to [get_ports media_req_valid]
 # No hold check on the asynchronous reset, whose bound is the one above.
 set_false_path -hold -from [get_ports port_rst_n]

@@ -118,6 +118,422 @@ period at the far side of every gated output, which leaves 666 ps from the
 ``rst_n`` pin to a media pin, and the slice's 250 ps fit in it with the spine's
 reset distribution.
 
+Second set
+----------
+
+We timed the assembled design flat on the sign-off outputs of the first set,
+with both levels' netlists and extracted parasitics, in both modes at SS and
+FF. At every slice pin we measured the boundary delay that the slice's budget
+stands for, with ``scripts/flat_boundary.tcl``::
+
+    FLAT_TOP=build/signoff/top_full FLAT_SLICE=build/signoff/slice_full \
+    FLAT_MODE=func FLAT_CORNER=SS sta -no_splash -threads 4 -exit scripts/flat_boundary.tcl
+
+For an input the figure is the latest arrival at the pin (``-max``) and the
+earliest (``-min``). For an output it is the required time at the pin, written
+as the equivalent ``set_output_delay``. Both count from the instance's own mean
+clock arrival, taken over the same registers as ``at_mean_arrival`` takes them
+in the slice's run, so every figure compares directly with a budget. The pin
+itself is no timing node in the flat netlist. The latest arrival and the
+earliest required time are read at the cell inside the slice and the others at
+the cell outside, which puts the few microns of wire in between on the slice's
+side. Setup figures are from SS in functional mode and hold figures from FF,
+the worse of the two modes. ``FLAT_TERMS=1`` also splits the worst pin of each
+group into the terms used below.
+
+As in the first set, ``-max`` and ``-min`` are separate boundary delays, after
+"STA introduction: from setup and hold to timing violations in practice",
+section 3.2. Each term takes the worst of the four instances, read from the
+worst pin of each instance, and the skew terms are after common path pessimism
+removal (section 4.2 of the same document). Here that removal gives no
+credit, because the spine's registers and the slices part at the ``clk`` port
+and the port is the only common path of a boundary check. The figures count
+from the midpoint of early and late arrival, while the slice's own run counts
+its reference pin late for ``-max`` and early for ``-min``. It also drives
+every input from its ``BUFx2`` driving cell, on top of the spine's own driver
+that the figures contain. Both keep some ps more in hand in the slice's run,
+43 ps together at ``rst_n``, whose first buffer is large.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+Insertion is counted from the ``clk`` port, and the spread is that of the
+instance's registers around its mean.
+
+=========== ============ ============ ================ ================
+instance    mean at SS   mean at FF   spread at SS     spread at FF
+            (ps)         (ps)         (ps)             (ps)
+=========== ============ ============ ================ ================
+u_slice0    379.9        246.2        -11.2 to +23.3   -9.9 to +20.1
+u_slice1    370.0        237.0        -11.2 to +23.3   -9.8 to +20.2
+u_slice2    378.5        245.0        -11.2 to +23.3   -9.9 to +20.1
+u_slice3    370.2        237.2        -11.2 to +23.3   -9.8 to +20.2
+spine       417.8        262.1
+=========== ============ ============ ================ ================
+
+The spine's registers sit 38 to 48 ps later than the slices' at SS and 16 to
+25 ps later at FF. The top's tree balances the spine's registers against the
+insertion in the slice's timing view, and what is left of that balance shows
+in every skew term below.
+
+Spine edge
+~~~~~~~~~~
+
+Inputs (the spine launches, the slice captures):
+
+================================================================ ========== ==========
+item                                                             max (ps)   min (ps)
+================================================================ ========== ==========
+spine register clock to output (max at SS late, min at FF early) 111.8      32.5
+spine wire and repeaters                                         225.9      5.7
+clock skew against the slice's mean, after CRPR                  73.8       -2.1
+reserve for the rebuild                                          23.5       -11.1
+``set_input_delay``                                              435        25
+================================================================ ========== ==========
+
+The reset sets the wire. The spine's reset register drives ``rst_n`` through
+an inverter and two placement buffers, which take 226 ps to ``u_slice0``. The
+register behind ``cmt_epoch`` sets the clock to output (112 ps, where the first
+set estimated 70), and the far pair sets the skew. The ``-max`` rises from 340
+to 435 ps, so the slice keeps 1111 - 35 - 435 = 641 ps from an input pin to its
+first register. Today's slice, timed alone against the second set (table
+below), keeps at least 100 ps on every spine input except ``rst_n``, which
+misses by 48 ps. Inside the slice ``rst_n`` passes a chain of seven buffers to
+the synchronous resets of the output registers, and the rebuild must spread it
+as a tree.
+
+The earliest input changes 39.9 ps after the slice's mean (request data at
+``u_slice0``, FF, shift mode), since the spine's launching registers are never
+more than 2.1 ps earlier than the slice's mean, where the first set allowed
+50 ps. The ``-min`` therefore rises from -25 to 25 ps, and the slice no longer
+needs most of the hold buffers on its inputs, such as the three on a walker
+response bit and the two on each ``scan_in``.
+
+Outputs (the slice launches, the spine captures):
+
+==================================================== ========== ==========
+item                                                 max (ps)   min (ps)
+==================================================== ========== ==========
+spine wire and repeaters                             178.7      0
+spine register setup at SS (max) or hold at FF (min) 45.7       5.4
+clock skew against the slice's mean, after CRPR      -11.8      41.8
+reserve for the rebuild                              22.4       12.8
+needed outside the slice                             235        60
+``set_output_delay``                                 235        -60
+==================================================== ========== ==========
+
+The walker request of ``u_slice2`` sets the maximum. On the spine's side it
+passes a hold buffer that the top's repair placed at the capture register (173
+of the 179 ps at SS), and the slow edge out of that buffer raises the
+register's setup time to 46 ps. The spine captures 12 to 25 ps after the
+slice's mean, so the skew works for setup here. The ``-max`` falls from 300 to
+235 ps, and the slice gets 1111 - 35 - 235 = 841 ps from its clock edge to the
+pin.
+
+For hold, the spine captures the freed blocks and the walker request in
+registers that stand at the pins, with no wire in between, and at FF their
+clock arrives up to 41.8 ps after the slice's mean (``u_slice1``). The first
+set asked 20 ps of the need from the slice and left the rest to hold repair at
+the top. These paths got no repair there, and the slice's own clock to output
+met them with 12.2 ps of flat slack at worst. The second set asks
+the whole 60 ps from the slice. Today's slice falls short of it by up to 16 ps
+at FF on the request, walker and commit outputs, which its hold repair will
+add. At SS the same paths need 82 ps after the mean, because the skew grows
+with insertion. The slice's slower clock to output at SS covers that with 24 ps
+of flat slack or more today, and the ``-min`` is taken at FF as in the first
+set.
+
+Outer edge
+~~~~~~~~~~
+
+The top counts its media budget from its reference pin, the spine register
+nearest the spine's mean. Its late arrival, which the top's setup check takes,
+is 26.4 ps after the spine's mean at SS.
+
+Media inputs:
+
+======================================================== ========== ==========
+item                                                     max (ps)   min (ps)
+======================================================== ========== ==========
+top media budget                                         445        0
+top reference pin against the spine's mean (late, early) 26.4       -16.1
+spine's mean against the slice's mean                    47.8       15.0
+top-level wire and port buffer                           37.2       14.1
+reserve for the rebuild                                  23.6       -13.0
+``set_input_delay``                                      580        0
+======================================================== ========== ==========
+
+Media outputs:
+
+========================================== ========== ==========
+item                                       max (ps)   min (ps)
+========================================== ========== ==========
+top media budget                           445        0
+top-level wire and port buffer             41.8       14.0
+slice's mean against the top reference pin -64.4      -9.0
+reserve for the rebuild                    22.6       -10.0
+``set_output_delay``                       445        -5
+========================================== ========== ==========
+
+The first set counted 30 ps between the slices' mean and the top's. The spine's
+registers sit 38 to 48 ps later than the slices' instead, and the reference
+pin's late arrival adds 26 ps more. The media inputs therefore rise from 500 to
+580 ps (the latest pin needs 556.6 ps, at ``u_slice1``), which leaves 496 ps
+from the pin to the first register. The same offset works for the slice at the
+outputs, which fall from 500 to 445 ps. A setup check at FF needs 437.5 ps
+there, inside the 445. The minimums move to 0 and -5 ps, later than the first
+set's -30 ps, for the same reason.
+
+``rst_n`` also gates ``media_req_valid`` without a register, so that path
+carries both the spine input and the media output budget. With 435 and 445 ps
+it keeps 196 ps inside the slice, and today's slice misses that by 3 ps.
+
+Today's slice against both sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice alone on its sign-off layout, with the committed and the second set
+of budgets, in functional mode (setup at SS, hold at FF in the worse mode):
+
+========= ======== ============ ============ ============ ============
+group     pins     setup,       setup,       hold,        hold,
+                   first set    second set   first set    second set
+========= ======== ============ ============ ============ ============
+request   inputs   351.5        256.5        11.8         61.8
+request   outputs  661.1        726.1        24.8         -15.2
+walker    inputs   195.1        100.1        20.0         70.0
+walker    outputs  580.5        645.5        23.6         -16.4
+refill    inputs   454.9        359.9        6.6          56.6
+refill    outputs  547.8        612.8        78.7         38.7
+drain     inputs   303.0        208.0        32.7         82.7
+drain     outputs  573.3        638.3        40.1         0.1
+commit    inputs   427.1        332.1        16.1         66.1
+commit    outputs  531.1        596.1        27.3         -12.7
+reset     inputs   37.0         -48.2        50.9         111.3
+scan      inputs   404.3        309.3        7.2          57.2
+scan      outputs  590.3        655.3        41.0         1.0
+media     inputs   305.8        225.8        32.6         62.6
+media     outputs  37.0         -3.0         10.0         35.0
+========= ======== ============ ============ ============ ============
+
+Scan pins
+~~~~~~~~~
+
+The scan pins share the spine edge's budgets but do not follow them. The top's
+lock-up latches are open while ``clk`` is low, so ``scan_in`` changes 737 to
+755 ps after the slice's mean at SS in functional mode, and about 5.1 ns after
+it in shift mode. Most ``scan_out`` pins feed such a latch, and those of
+``u_slice3`` go straight to the top's ``scan_out`` ports with their 610 ps
+budget, which needs 675 ps at the pin. The scan pins are left out of the
+second set. Flat timing checks them, and each has a single scan flop behind
+it. In functional mode, where ``scan_en`` holds them off, the flat slack of
+``scan_in`` is 16.6 ps at worst with the first set. Inside the slice that path
+is mostly two hold buffers (220 of its 267 ps at SS), which the first set's
+``-min`` made the slice add and the second set's ``-min`` no longer asks for.
+
+Figures by port group
+~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is in ps. The measured boundary delay and the flat slack with the
+first set are at SS in functional mode for ``max`` (setup) and at FF in the
+worse mode for ``min`` (hold). The flat slack is the worst over all path
+groups of flat timing on the same sign-off outputs, ``rst_n`` included, with
+the top's port budgets counted from the top's own reference pin. The media
+outputs' setup slack comes from the reset's paths to ``media_req_valid``, and
+the clocked media outputs have 394 ps or more. The last column is filled after
+the rebuild.
+
+Request port
+^^^^^^^^^^^^
+
+========== ======= ===== ========= ======== =========== ========== ===========
+instance   pins    bound first set measured flat slack, second set flat slack,
+                                            first set              second set
+========== ======= ===== ========= ======== =========== ========== ===========
+u_slice0   inputs  max   340       300.4    512.4       435
+u_slice0   inputs  min   -25       39.9     84.0        25
+u_slice0   outputs max   300       127.5    778.3       235
+u_slice0   outputs min   -20       29.5     59.7        -60
+u_slice1   inputs  max   340       317.1    459.7       435
+u_slice1   inputs  min   -25       53.4     100.2       25
+u_slice1   outputs max   300       141.4    760.5       235
+u_slice1   outputs min   -20       33.5     65.4        -60
+u_slice2   inputs  max   340       254.6    524.7       435
+u_slice2   inputs  min   -25       41.8     86.1        25
+u_slice2   outputs max   300       123.7    784.5       235
+u_slice2   outputs min   -20       26.2     55.2        -60
+u_slice3   inputs  max   340       357.7    446.9       435
+u_slice3   inputs  min   -25       52.8     101.6       25
+u_slice3   outputs max   300       159.9    777.7       235
+u_slice3   outputs min   -20       25.2     56.2        -60
+========== ======= ===== ========= ======== =========== ========== ===========
+
+Table walker
+^^^^^^^^^^^^
+
+========== ======= ===== ========= ======== =========== ========== ===========
+instance   pins    bound first set measured flat slack, second set flat slack,
+                                            first set              second set
+========== ======= ===== ========= ======== =========== ========== ===========
+u_slice0   inputs  max   340       362.8    239.3       435
+u_slice0   inputs  min   -25       52.5     126.9       25
+u_slice0   outputs max   300       196.9    718.4       235
+u_slice0   outputs min   -20       -35.4    14.0        -60
+u_slice1   inputs  max   340       328.1    353.2       435
+u_slice1   inputs  min   -25       54.5     118.4       25
+u_slice1   outputs max   300       147.8    764.7       235
+u_slice1   outputs min   -20       -43.9    13.2        -60
+u_slice2   inputs  max   340       362.1    233.5       435
+u_slice2   inputs  min   -25       53.8     117.5       25
+u_slice2   outputs max   300       209.1    699.3       235
+u_slice2   outputs min   -20       -36.8    15.6        -60
+u_slice3   inputs  max   340       326.3    355.1       435
+u_slice3   inputs  min   -25       52.5     116.3       25
+u_slice3   outputs max   300       126.7    764.9       235
+u_slice3   outputs min   -20       -28.5    23.2        -60
+========== ======= ===== ========= ======== =========== ========== ===========
+
+Free-pool refill
+^^^^^^^^^^^^^^^^
+
+========== ======= ===== ========= ======== =========== ========== ===========
+instance   pins    bound first set measured flat slack, second set flat slack,
+                                            first set              second set
+========== ======= ===== ========= ======== =========== ========== ===========
+u_slice0   inputs  max   340       221.3    607.1       435
+u_slice0   inputs  min   -25       43.1     85.4        25
+u_slice0   outputs max   300       40.6     748.2       235
+u_slice0   outputs min   -20       -12.6    62.0        -60
+u_slice1   inputs  max   340       218.1    607.9       435
+u_slice1   inputs  min   -25       42.8     81.2        25
+u_slice1   outputs max   300       88.5     692.3       235
+u_slice1   outputs min   -20       8.5      66.3        -60
+u_slice2   inputs  max   340       207.9    605.9       435
+u_slice2   inputs  min   -25       42.3     81.2        25
+u_slice2   outputs max   300       35.9     752.5       235
+u_slice2   outputs min   -20       6.2      65.4        -60
+u_slice3   inputs  max   340       209.5    622.9       435
+u_slice3   inputs  min   -25       49.3     88.5        25
+u_slice3   outputs max   300       81.8     691.6       235
+u_slice3   outputs min   -20       -3.0     59.5        -60
+========== ======= ===== ========= ======== =========== ========== ===========
+
+Freed blocks
+^^^^^^^^^^^^
+
+========== ======= ===== ========= ======== =========== ========== ===========
+instance   pins    bound first set measured flat slack, second set flat slack,
+                                            first set              second set
+========== ======= ===== ========= ======== =========== ========== ===========
+u_slice0   inputs  max   340       228.4    425.3       435
+u_slice0   inputs  min   -25       63.9     134.0       25
+u_slice0   outputs max   300       45.6     799.2       235
+u_slice0   outputs min   -20       -37.5    15.3        -60
+u_slice1   inputs  max   340       231.1    422.5       435
+u_slice1   inputs  min   -25       66.5     141.0       25
+u_slice1   outputs max   300       90.3     788.9       235
+u_slice1   outputs min   -20       -46.1    12.2        -60
+u_slice2   inputs  max   340       211.2    445.4       435
+u_slice2   inputs  min   -25       59.2     127.7       25
+u_slice2   outputs max   300       40.4     797.8       235
+u_slice2   outputs min   -20       -42.2    15.9        -60
+u_slice3   inputs  max   340       177.2    485.4       435
+u_slice3   inputs  min   -25       50.7     114.2       25
+u_slice3   outputs max   300       82.2     770.7       235
+u_slice3   outputs min   -20       -11.6    29.3        -60
+========== ======= ===== ========= ======== =========== ========== ===========
+
+Commit
+^^^^^^
+
+========== ======= ===== ========= ======== =========== ========== ===========
+instance   pins    bound first set measured flat slack, second set flat slack,
+                                            first set              second set
+========== ======= ===== ========= ======== =========== ========== ===========
+u_slice0   inputs  max   340       263.4    502.6       435
+u_slice0   inputs  min   -25       58.7     136.6       25
+u_slice0   outputs max   300       31.1     795.8       235
+u_slice0   outputs min   -20       -30.5    19.4        -60
+u_slice1   inputs  max   340       361.3    399.0       435
+u_slice1   inputs  min   -25       68.1     159.0       25
+u_slice1   outputs max   300       95.6     757.0       235
+u_slice1   outputs min   -20       -30.2    20.9        -60
+u_slice2   inputs  max   340       341.8    431.0       435
+u_slice2   inputs  min   -25       60.0     141.4       25
+u_slice2   outputs max   300       178.4    756.5       235
+u_slice2   outputs min   -20       -29.2    20.4        -60
+u_slice3   inputs  max   340       361.2    399.1       435
+u_slice3   inputs  min   -25       67.9     160.6       25
+u_slice3   outputs max   300       112.4    742.2       235
+u_slice3   outputs min   -20       -34.1    15.9        -60
+========== ======= ===== ========= ======== =========== ========== ===========
+
+Reset
+^^^^^
+
+========== ======= ===== ========= ======== =========== ========== ===========
+instance   pins    bound first set measured flat slack, second set flat slack,
+                                            first set              second set
+========== ======= ===== ========= ======== =========== ========== ===========
+u_slice0   inputs  max   340       390.7    39.1        435
+u_slice0   inputs  min   -25       139.7    238.3       25
+u_slice1   inputs  max   340       304.9    124.2       435
+u_slice1   inputs  min   -25       90.3     190.7       25
+u_slice2   inputs  max   340       375.2    55.9        435
+u_slice2   inputs  min   -25       140.9    223.8       25
+u_slice3   inputs  max   340       232.6    198.7       435
+u_slice3   inputs  min   -25       66.8     160.4       25
+========== ======= ===== ========= ======== =========== ========== ===========
+
+Scan chains
+^^^^^^^^^^^
+
+========== ======= ===== ========= ======== =========== ========== ===========
+instance   pins    bound first set measured flat slack, second set flat slack,
+                                            first set              second set
+========== ======= ===== ========= ======== =========== ========== ===========
+u_slice0   inputs  max   340       736.7    34.3        435
+u_slice0   inputs  min   -25       587.3    626.4       25
+u_slice0   outputs max   300       585.0    252.2       235
+u_slice0   outputs min   -20       -28.0    60.5        -60
+u_slice1   inputs  max   340       745.0    27.0        435
+u_slice1   inputs  min   -25       594.6    634.7       25
+u_slice1   outputs max   300       627.0    234.6       235
+u_slice1   outputs min   -20       -7.7     68.0        -60
+u_slice2   inputs  max   340       742.7    28.2        435
+u_slice2   inputs  min   -25       591.2    630.4       25
+u_slice2   outputs max   300       570.9    254.8       235
+u_slice2   outputs min   -20       -36.8    56.1        -60
+u_slice3   inputs  max   340       754.9    16.6        435
+u_slice3   inputs  min   -25       600.8    641.6       25
+u_slice3   outputs max   300       674.9    175.4       235
+u_slice3   outputs min   -20       15.2     112.6       -60
+========== ======= ===== ========= ======== =========== ========== ===========
+
+Media port
+^^^^^^^^^^
+
+========== ======= ===== ========= ======== =========== ========== ===========
+instance   pins    bound first set measured flat slack, second set flat slack,
+                                            first set              second set
+========== ======= ===== ========= ======== =========== ========== ===========
+u_slice0   inputs  max   500       546.9    284.2       580
+u_slice0   inputs  min   -30       13.1     77.7        0
+u_slice0   outputs max   500       423.2    109.6       445
+u_slice0   outputs min   -30       14.2     33.6        -5
+u_slice1   inputs  max   500       556.6    275.1       580
+u_slice1   inputs  min   -30       22.3     87.8        0
+u_slice1   outputs max   500       413.3    203.5       445
+u_slice1   outputs min   -30       5.0      25.1        -5
+u_slice2   inputs  max   500       548.1    283.2       580
+u_slice2   inputs  min   -30       14.3     79.0        0
+u_slice2   outputs max   500       421.7    127.7       445
+u_slice2   outputs min   -30       12.9     32.4        -5
+u_slice3   inputs  max   500       556.3    275.5       580
+u_slice3   inputs  min   -30       22.2     87.5        0
+u_slice3   outputs max   500       413.5    236.7       445
+u_slice3   outputs min   -30       5.1      25.3        -5
+========== ======= ===== ========= ======== =========== ========== ===========
+
 Constraints and their reasons
 -----------------------------
 
