@@ -11,8 +11,10 @@ proc show {value} {
     return [format "%.1f" $value]
 }
 
+# The worst path over every path group: without sorting, the first path
+# returned is the first group's, such as the raw reset's bound.
 proc path_slack {side args} {
-    set paths [find_timing_paths {*}$args -path_delay $side -group_path_count 1]
+    set paths [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} { return "" }
     return [get_property [lindex $paths 0] slack]
 }
