@@ -2,10 +2,10 @@
 #
 # It spans the channel between the memory columns, from the west column's
 # halo to the east column's, and pin_strip um up from the edge. The routed
-# slice keeps its wires off M4 there, and its abstract leaves M4 open there
-# but for the grid's own shapes, so that the top can reach the M3 pins
-# through it. With M4 closed over the whole slice the top found no access
-# point to one M3 pin (DRT-0073), a different pin each time the pins moved.
+# slice keeps its own M4 wires out of it, so that its M3 pins are reached
+# from inside along their own tracks. The abstract keeps M4 closed over the
+# whole slice: the top reaches the pins from below, and a strip left open
+# in the abstract let the top run wires along it into neighbouring pins.
 
 set pin_strip 0.5
 set strip_halo 2.0
