@@ -8,8 +8,9 @@ so each spine-to-slice path is one clock cycle of 1111 ps that we split between
 the two levels. The spine side takes the launch or capture register, the wire
 and repeaters across the spine, and the clock skew between the spine's
 registers and the slice's registers. The slice side takes the rest. This page
-gives the first set, which comes from estimates. It will be replaced once by a
-set derived from flat timing of the assembled design, and both sets are kept.
+gives both sets. The first came from estimates, and the second, which the
+constraints now hold, from flat timing of the assembled design built with the
+first.
 
 The split follows the separate minimum and maximum boundary delays of "STA
 introduction: from setup and hold to timing violations in practice", section
@@ -533,6 +534,29 @@ u_slice3   inputs  min   -30       22.2     87.5        0
 u_slice3   outputs max   500       413.5    236.7       445
 u_slice3   outputs min   -30       5.1      25.3        -5
 ========== ======= ===== ========= ======== =========== ========== ===========
+
+Reference of the top's port budgets
+-----------------------------------
+
+The top's own budgets (host 500 ps, media 445 ps, DRAM and scan 610 ps, the
+register port 5 ns) count from the mean clock arrival at the top's own
+registers, which are the spine's. The slices' registers are not part of that
+mean, because the top is timed with each slice as a block. An integrator sees
+this reference at the die edge as the clock port ``clk`` plus the arrival at
+the reference pin, 417.8 ps at SS and 262.1 ps at FF in the top's sign-off
+run of record 013 (``make clock-report`` prints it). A host input that changes
+no later than 500 ps after that arrival, and not before it, meets the block's
+setup and hold checks.
+
+Flat timing uses exactly the same reference. It reads the reference pin that
+the top's sign-off run took at each mode and corner (from that run's effective
+constraints) and gives it to the top's SDC, which otherwise takes the mean
+itself. Read flat without it, the mean takes in all four slices' registers,
+about 25,000 of them, which are clocked 38 to 48 ps before the spine's at SS.
+The minimum delays then count from an earlier edge, and the host inputs read a
+hold miss of 8 ps that the top alone does not have (records 011 and 013). With
+the top's reference pin, the same flat run read +8.0 ps at the host inputs at
+FF.
 
 Constraints and their reasons
 -----------------------------
