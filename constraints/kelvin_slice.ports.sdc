@@ -17,13 +17,14 @@ set_timing_derate -late 1.10 -cell_delay $memories
 
 # port groups
 set spine_inputs [get_ports {
-    rst_n scan_in[*]
+    scan_in[*]
     req_valid req_write req_line[*] req_tag[*] req_data[*] req_strb[*] req_last
     walk_req_ready walk_rsp_valid walk_rsp_data[*]
     refill_valid refill_block[*]
     free_ready
     cmt_epoch cmt_flush cmt_drain
 }]
+set reset_input [get_ports rst_n]
 set spine_outputs [get_ports {
     scan_out[*]
     req_ready
@@ -42,7 +43,7 @@ set media_outputs [get_ports {
 # Timing views of the slice are written with KELVIN_VIEW_SDC set, because
 # write_timing_model would count the driving cell into every arc.
 if {![info exists ::env(KELVIN_VIEW_SDC)]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $spine_inputs $media_inputs [get_ports {clk port_rst_n}]]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $spine_inputs $reset_input $media_inputs [get_ports {clk port_rst_n}]]
 }
 set_load 4 [concat $spine_outputs $media_outputs]
 
@@ -61,6 +62,12 @@ set outside [at_mean_arrival clk]
 # which flat timing checks. Each scan pin has a single scan flop behind it.
 set_input_delay {*}$outside -max 435 $spine_inputs
 set_input_delay {*}$outside -min 25 $spine_inputs
+# rst_n also gates media_req_valid without a register, so that path carries
+# both this budget and the media output's, and crosses the slice's whole
+# depth. Its own measured arrival (390.7 ps at u_slice0) replaces the sum of
+# the worst terms of all inputs (411.5 ps).
+set_input_delay {*}$outside -max 411 $reset_input
+set_input_delay {*}$outside -min 25 $reset_input
 set_output_delay {*}$outside -max 235 $spine_outputs
 set_output_delay {*}$outside -min -60 $spine_outputs
 

@@ -286,8 +286,14 @@ there, inside the 445. The minimums move to 0 and -5 ps, later than the first
 set's -30 ps, for the same reason.
 
 ``rst_n`` also gates ``media_req_valid`` without a register, so that path
-carries both the spine input and the media output budget. With 435 and 445 ps
-it keeps 196 ps inside the slice, and today's slice misses that by 3 ps.
+carries both the spine input and the media output budget and crosses the
+slice's whole depth. With 435 and 445 ps it would keep 196 ps inside the slice.
+Today's slice misses that by 3 ps, and a trial rebuild against it still missed
+by 19.4 ps at global route, where the path takes 215 ps from pin to pin. The
+435 ps sum the worst term of every input, while ``rst_n`` itself arrives at
+390.7 ps at the latest (``u_slice0``). ``rst_n`` therefore has a line of its
+own at 411 ps, its measured arrival and a reserve of 20 ps, which leaves 220 ps
+for the path through the slice.
 
 Today's slice against both sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,17 +18,19 @@ model = ["sim/macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
+# second budget set (doc/budgets.rst): spine inputs 435 ps, rst_n 411 ps,
+# spine outputs 235 ps (min -60 ps, held under the media outputs' -5 ps)
 [[timing.port]]
 name = "*"
-input_ns = [-0.025, 0.34]
-output_ns = [-0.02, 0.30]
+input_ns = [0.025, 0.411]
+output_ns = [-0.005, 0.235]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "media_*"
-input_ns = [-0.03, 0.50]
-output_ns = [-0.03, 0.50]
+input_ns = [0.0, 0.58]
+output_ns = [-0.005, 0.445]
 
 [[mode]]
 name = "func"
