@@ -6,7 +6,8 @@ and each fault below was shown by its failing case and then fixed in the plan
 and the specification. Rows DR-1 to DR-10 come from that review, and rows R2-1
 to R2-6 from a second reading of the fixed plan. Rows M-1 to M-3 are
 counterexamples that the protocol and pipeline models found later (see
-"Kelvin-SCE models"). The fixes refer to
+"Kelvin-SCE models"), and rows T-1 to T-5 are cases from a reading of the
+specification against the requirements, each tested on the RTL. The fixes refer to
 "Kelvin-SCE interface" and "Kelvin-SCE plan", and the runs to the test plan in
 the latter.
 
@@ -236,3 +237,70 @@ the latter.
        two cycles apart after a fill too.
      - slice bench ``+test=misses``, pipeline model
      - fix in plan and RTL
+   * - T-1
+     - a register access straddles a core reset
+     - Firmware raised a ``CTRL.START`` write with ``START_MODE`` set, and
+       ``rst_n`` fell before ``csr_clk`` had sampled it. The reset cleared the
+       core's half of the handshake but not the held request, so after the
+       release the core performed the write again and started a recovery
+       from the zeroed bases, reading DRAM at address 0. A write that the core
+       had already acknowledged was acknowledged a second time.
+     - high
+     - The core's half of the handshake is not cleared by ``rst_n``, and the
+       core takes no access in reset and drops every write that it takes in
+       its first 11 cycles after the reset. A write raised 10 ns or more
+       after ``rst_n`` rises is performed.
+     - top bench ``+test=reset_csr`` and ``+test=reset_core``
+     - fix in specification and RTL
+   * - T-2
+     - recovery trusts a half-written header
+     - A core reset fell between the header words of an initialise on a new
+       device, and the recover start that followed loaded a stack top from
+       power-up contents and popped blocks outside the channel's range.
+     - high
+     - An initialise writes the bump words last. A recover start checks that
+       the header's unused bits are zero and that every bump word lies in its
+       range, and otherwise sets ``STATUS.HEADER_ERROR`` and stops without
+       writing or handing out anything.
+     - top bench ``+test=reset_core``, model self-test
+     - fix in specification, model and RTL
+   * - T-3
+     - first writes run far below the line rate
+     - A stream of first writes to cached lines at one line a cycle, with
+       uniform interleave. Each first write costs seven single-beat DRAM
+       transactions in five walker jobs, served one at a time, so the stream
+       runs at 1,880 MB/s, one thirtieth of the line rate, and reads behind
+       it wait when the walk queues fill.
+     - medium
+     - None in this design. The rate and its derivation stand in "Kelvin-SCE
+       interface", section "First-write rate". Several transactions in flight
+       and burst writes of records and stack entries would be an architecture
+       change.
+     - top bench ``+test=writes`` (figure ``first_write_mbps``)
+     - open
+   * - T-4
+     - reads wait on write resources
+     - The pool of slice 1 holds one block. The host port takes a line only
+       while every slice holds two free blocks and two records, so 64 reads
+       to all four slices wait 1,000 cycles and more, and they wait forever if
+       a commit frees nothing. A core reset can leak up to 131 pool blocks and
+       15 blocks of a bump chunk for each channel.
+     - high
+     - None yet. Reads could pass only if the reservation moved from the host
+       handshake to the router's queue, which changes how a commit waits for
+       an empty router (R2-3); that change needs its own review.
+     - top bench ``+test=full`` (fails)
+     - open
+   * - T-5
+     - a reset pulse shorter than a clock period
+     - ``rst_n`` falls and rises between two rising edges of ``clk``. The
+       peers are reset, the gated outputs fall for the pulse, and the
+       engine's synchronizer may see no low sample, so the walker and the
+       commit wait for transactions that the peers have forgotten.
+     - medium
+     - ``rst_n`` and ``csr_rst_n`` must stay low for two periods of their
+       clocks (2.22 ns and 20 ns), stated in "Kelvin-SCE interface" and the
+       integration notes.
+     - assertion on the bench's own reset drivers, in every top bench run
+     - fix in specification
+

@@ -65,9 +65,12 @@ the block, and its address and data are held by the requester while
 domains.
 
 ``rst_n`` and ``csr_rst_n`` are asserted asynchronously and released through a
-two-stage synchronizer in their own domain. Each must stay low across at least
-one rising edge of its clock. ``rst_n`` is the reset of the whole core clock
-domain, so the transaction layer's port logic, the four media controllers and
+two-stage synchronizer in their own domain. Each must stay low for at least two
+periods of its own clock, 2.22 ns for ``rst_n`` and 20 ns for ``csr_rst_n``, so
+that one rising edge falls well inside the pulse whatever its phase. The block
+can miss a shorter pulse while the peers, which are reset by the same signal,
+see it. ``rst_n`` is the reset of the whole core clock domain, so the
+transaction layer's port logic, the four media controllers and
 the DRAM controller must be reset by the same signal. ``host_req_ready``,
 ``csr_ack`` and the valid and ready outputs of the DRAM port fall in the cycle
 in which ``rst_n`` falls, through a gate and not a register. These are the only

@@ -21,17 +21,17 @@ Remap entry
 One 64-bit entry per host line, kept in the slice's remap cache and in the
 DRAM copy.
 
-============== ======= ===================================================
-field          bits    meaning
-============== ======= ===================================================
-``live``       27:0    media block of the last committed data
-``shadow``     55:28   media block written in epoch ``shadow_epoch``
-``shadow_valid`` 56    a shadow exists
-``shadow_epoch`` 57    parity of the epoch in which the shadow was written
-``valid``      58      the line holds data (it has a live or a shadow block)
-``live_valid`` 59      ``live`` names a block
-spare          63:60   zero
-============== ======= ===================================================
+================ ======= ===================================================
+field            bits    meaning
+================ ======= ===================================================
+``live``         27:0    media block of the last committed data
+``shadow``       55:28   media block written in epoch ``shadow_epoch``
+``shadow_valid`` 56      a shadow exists
+``shadow_epoch`` 57      parity of the epoch in which the shadow was written
+``valid``        58      the line holds data (it has a live or a shadow block)
+``live_valid``   59      ``live`` names a block
+spare            63:60   zero
+================ ======= ===================================================
 
 A line whose entry is all zero has never been written. Firmware must zero the
 remap table in DRAM before it starts the engine for the first time.
@@ -215,10 +215,11 @@ word   contents
 5 to 8 channel ``c`` = word - 5: durable bump pointer in bits 27:0
 ====== ===================================================================
 
-``count0`` and ``count1`` are the record counts of the two logs at their last
-close. ``progress`` is the number of records of log ``drain_log`` that have
-drained. A drain is finished when ``drain_log`` differs from the closed log
-(``!E0``) or ``progress`` equals that log's count.
+Bits that the table does not name are zero. ``count0`` and ``count1`` are the
+record counts of the two logs at their last close. ``progress`` is the number
+of records of log ``drain_log`` that have drained. A drain is finished when
+``drain_log`` differs from the closed log (``!E0``) or ``progress`` equals that
+log's count.
 
 Ordering in DRAM
 ~~~~~~~~~~~~~~~~
@@ -243,17 +244,45 @@ sent to DRAM or media. Firmware programs ``REMAP_BASE``, ``META_BASE``,
 
 * **Initialise** (``START_MODE = 0``): the header is written with ``E = 0``, both
   log counts zero, ``drain_log = 1``, ``progress = 0``, stack tops zero and the
-  bump words at ``BLOCK_START_c``.
-* **Recover** (``START_MODE = 1``): the header is read. For each slice, any
-  unfinished drain of the closed log is completed from the DRAM log as in steps
-  2 to 4 of the drain. Then all 256 records of the open log region are read,
-  and every entry that holds an open shadow is reverted (``shadow_valid = 0``,
-  ``valid = live_valid``) and written back, after which its shadow block is
-  pushed onto the stack. Stale records in the region are harmless, because the
-  revert acts only on an entry that holds an open shadow.
+  bump words at ``BLOCK_START_c``. The words are written in order from word 0,
+  so the bump words come last.
+* **Recover** (``START_MODE = 1``): the header is read and checked (see below).
+  For each slice, any unfinished drain of the closed log is completed from the
+  DRAM log as in steps 2 to 4 of the drain. Then all 256 records of the open
+  log region are read, and every entry that holds an open shadow is reverted
+  (``shadow_valid = 0``, ``valid = live_valid``) and written back, after which
+  its shadow block is pushed onto the stack. Stale records in the region are
+  harmless, because the revert acts only on an entry that holds an open
+  shadow.
 
 ``STATUS.STARTING`` is set while either runs. The host port then opens and
 ``STATUS.RUNNING`` is set. ``CTRL.START`` is ignored while the engine runs.
+Firmware must zero the remap table before every initialise, and must program
+the same bases and ranges for a recover start as for the initialise before it.
+
+Header check
+~~~~~~~~~~~~
+
+A recover start uses the header only if every bit that the header table does
+not name is zero and each channel's bump word lies within ``BLOCK_START_c`` to
+``BLOCK_END_c``, both included. The bump words mark the header valid, because
+an initialise writes them last, and the power-up contents of a new device
+almost never put all four in range. For example, an initialise cut off by a
+core reset after three words leaves the bump words as they were, and the
+recover start that follows fails the check. A bump word of zero passes only
+for a range that starts at block 0, and where the other words are zero too the
+header is a valid empty one.
+
+When the check fails, the engine sets ``STATUS.HEADER_ERROR``, clears
+``STATUS.STARTING`` and stops. It writes nothing to DRAM and hands out no
+block. Firmware can then zero the remap table and initialise.
+
+An initialise cut off on a device that already held a valid header can leave
+a header that passes the check, with some words new and some old. Recovery
+from it is still safe: the remap table was zeroed before the initialise, so
+no entry owns a block, and the header's drain progress, stack tops and bump
+pointers never offer one block twice. Blocks on the old stacks and below the
+old bump pointers may be leaked.
 
 Reset of the core domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,9 +296,28 @@ of the AXI port go idle. ``host_req_ready`` and the DRAM port's valid and
 ready outputs fall in the cycle in which ``rst_n`` falls. ``csr_ack`` belongs to
 the register port's domain and is not gated by ``rst_n``. The
 registers of the core domain return to their reset values, so firmware must
-program them again and write ``CTRL.START`` with ``START_MODE = 1``. A register
-access that is in progress on the register port completes after ``rst_n`` is
-released.
+program them again and write ``CTRL.START`` with ``START_MODE = 1``.
+
+A register access that is in progress on the register port when ``rst_n``
+falls is acknowledged exactly once, while ``rst_n`` is low or after it rises.
+A write in progress has no effect after the reset, so a ``CTRL.START`` or
+``CTRL.COMMIT`` held on the port across a core reset never starts the engine
+or a commit. Its ``csr_rdata`` is zero, as for any write. A read returns the
+register's value from before or after the reset.
+
+The core takes no register access while it is in reset. Because ``csr_clk``
+samples ``csr_req`` up to one period after it rises, a write raised before
+``rst_n`` fell can reach the core after a short reset has ended, so the core
+acknowledges every write that reaches it in its first 11 cycles out of reset
+without performing it. A write raised 10 ns or more after ``rst_n`` rises is
+performed. A write raised while ``rst_n`` is low, or less than 10 ns after it
+rises, is either performed or acknowledged without effect.
+
+``rst_n`` must stay low for at least two periods of ``clk`` (2.22 ns). The pulse
+is asynchronous to ``clk``, so a pulse of one period can put its only rising
+edge inside the setup or hold window of both synchronizer stages, and the
+engine can then miss a reset that its peers see. Two periods always hold one
+edge at least half a period inside the pulse.
 
 A core reset keeps the DRAM copy consistent. Every open-epoch shadow that
 reached DRAM has its record in the DRAM log and is reverted by the recovery, and
@@ -277,25 +325,35 @@ every committed shadow is either canonical or still covered by the drain
 progress. The following blocks are leaked, which means that no owner holds them
 any more and they are never allocated again:
 
-* blocks in a slice's FIFO or in the spine's refill registers,
-* shadow blocks of the open epoch whose entry had not reached DRAM,
+* blocks in a slice's FIFO or in the spine's refill registers, up to 131 for
+  each channel (128 FIFO entries, the FIFO's two head slots and the spine's
+  refill register),
+* shadow blocks of the open epoch whose entry had not reached DRAM, up to 255
+  for each channel,
 * up to 15 blocks of each channel's current bump chunk,
 * a reverted shadow whose stack push had not completed.
 
 No block is ever owned twice, and no write of an aborted epoch becomes live.
+No register counts the leaked blocks. Firmware can find what is left of a
+channel's pool in the DRAM header, as the stack top and the distance from the
+bump word to ``BLOCK_END_c``, and ``STATUS.POOL_EMPTY`` rises only when a
+channel has no block left. Because the host port takes a line only while every
+slice can reserve two blocks and two records, a short pool in one channel
+stops reads to every channel too ("Design review", row T-4).
 
 Reset of the register port alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``csr_rst_n`` resets the register port's own handshake logic and is released
-through its own synchronizer. The core keeps running, and the registers keep
-their values. ``csr_ack`` falls in the cycle in which ``csr_rst_n`` falls. An
-access that the core had already started is completed in the core domain, and
-its acknowledge is dropped. A request raised while ``csr_rst_n`` is low is
-not taken: the register port registers ``csr_req`` on ``csr_clk`` and holds
-that register low until the port's reset has been released through its
-synchronizer; a request still high then is taken on the next rising edge of
-``csr_clk``.
+through its own synchronizer. For the same reason as ``rst_n`` it must stay low
+for at least two periods of ``csr_clk`` (20 ns). The core keeps running, and the
+registers keep their values. ``csr_ack`` falls in the cycle in which
+``csr_rst_n`` falls. An access that the core had already started is completed
+in the core domain, and its acknowledge is dropped. A request raised while
+``csr_rst_n`` is low is not taken: the register port registers ``csr_req`` on
+``csr_clk`` and holds that register low until the port's reset has been
+released through its synchronizer; a request still high then is taken on the
+next rising edge of ``csr_clk``.
 
 Top ports
 ---------
@@ -460,6 +518,43 @@ its beat 0 at the slice port, and in the eighth cycle after the host
 handshake. The sustained rate is one line per cycle at the host port with
 uniform interleave.
 
+First-write rate
+~~~~~~~~~~~~~~~~
+
+A first write costs DRAM transactions, and the table walker serves them one at
+a time, so first writes run far below the line rate. When every record drains
+before its line is written again, a first write takes seven single-beat
+transactions in five walker jobs:
+
+=================================== ============ ============================
+job                                 transactions when
+=================================== ============ ============================
+log append                          1            merge stage
+write-back of the dirty entry       1            commit flush
+write-through of the canonical form 1            drain
+push of the superseded block        2            drain, with the header word
+pop of a fresh block                2            refill, with the header word
+=================================== ============ ============================
+
+With a DRAM that answers in the cycle after each transfer, a transaction takes
+four cycles (the walker's request is registered, the address and data are
+sent, the response returns and is registered), and the walker needs one more
+cycle to grant each job. A first write then takes 33 cycles, which gives
+64 B x 900 MHz / 33 = 1.75 GB/s, one thirty-third of the line rate. Every
+cycle of DRAM latency adds seven cycles, so a latency of ``L`` cycles gives
+64 B x 900 MHz / (33 + 7L). A line that is written again before its record
+drains is written through by the drain and then found clean by the flush,
+which saves its write-back.
+
+The top testbench's ``writes`` run offers first writes to cached lines at one
+line per cycle and reports ``first_write_mbps``. Over six epochs it measured
+4.74 cycles a transaction and 6.47 transactions a line, 1,880 MB/s. The count
+is below seven because about a third of its lines were written again before
+their records drained, and a tenth of its refills took blocks from the bump
+pointer. While the walker is saturated, a slice's walk queue fills and its
+pipeline stalls, and reads behind the first writes wait at the in-order host
+port.
+
 Registers
 ---------
 
@@ -472,7 +567,8 @@ offset  name              type contents
 0x000   ``ID``            RO   ``32'h4B53_4345``
 0x004   ``CTRL``          WO   bit 0 ``START``, bit 1 ``START_MODE`` (1 recover), bit 2 ``COMMIT``
 0x008   ``STATUS``        RO   bit 0 ``RUNNING``, 1 ``STARTING``, 2 ``COMMIT_BUSY``, 3 ``DRAINING``,
-                               4 ``LOG_FULL``, 5 ``POOL_EMPTY``, 6 ``AXI_ERROR`` (sticky)
+                               4 ``LOG_FULL``, 5 ``POOL_EMPTY``, 6 ``AXI_ERROR`` (sticky),
+                               7 ``HEADER_ERROR``
 0x00C   ``EPOCH``         RO   ``E``
 0x010   ``REMAP_BASE``    RW   bits 7:0, byte address bits 39:32 of the remap table
 0x014   ``META_BASE``     RW   bits 7:0, byte address bits 39:32 of the header and logs
@@ -486,6 +582,8 @@ offset  name              type contents
 
 All registers reset to zero with ``rst_n``. The bases and ranges are read at
 ``CTRL.START``. A block range must not contain the zero block.
+``STATUS.HEADER_ERROR`` is set when a recover start finds the header invalid
+(see "Header check") and is cleared by the next ``CTRL.START``.
 
 Where requests meet
 -------------------
@@ -503,4 +601,6 @@ a write with no reservation left        not accepted until the pool or a commit 
 two slices' walker requests             served one at a time, round robin, in any order between slices
 a refill and a drain on one slice       both go through the walker, in any order
 a register write during a commit        applied at once, bases and ranges take effect at the next start
+a register access and a core reset      acknowledged once, a write in progress has no effect after the reset
+a core reset during an initialise       the next recover start fails the header check unless every bump word was written
 ======================================= =======================================================

@@ -210,6 +210,7 @@ class Engine:
 
     def _clear_core(self):
         self.state = "stopped"
+        self.header_error = False
         self.epoch = 0
         self.closed_for_commit = False
         self.cache = [dict() for _ in range(SLICES)]
@@ -260,7 +261,8 @@ class Engine:
                 | (self.commit_task is not None or self.commit_pending) << 2
                 | any(self.draining) << 3
                 | log_full << 4
-                | any(self.pool_empty) << 5)
+                | any(self.pool_empty) << 5
+                | self.header_error << 7)
 
     def log_count(self, s):
         return len(self.logs[s][self.parity])
@@ -310,6 +312,7 @@ class Engine:
                                      self.config.stack_base, self.config.block_start,
                                      self.config.block_end)
         self.state = "starting"
+        self.header_error = False
         task = self._initialise() if mode == 0 else self._recover()
         self.tasks.append(task)
         return task
@@ -333,21 +336,37 @@ class Engine:
             yield
         self._finish_start()
 
+    def header_valid(self, words):
+        """A recover start takes the header only if no unused bit is set and
+        every bump word lies in its channel's range. The bump words are written
+        last by an initialise, so a header that it left half written fails."""
+        cfg = self.config
+        if words[0] >> 32:
+            return False
+        if any(word >> 56 for word in words[1:5]):
+            return False
+        return all(cfg.block_start[c] <= words[5 + c] <= cfg.block_end[c] for c in range(SLICES))
+
     def _recover(self):
         cfg = self.config
-        self.epoch = self.dram.read(cfg.header_address(0), "header") & 0xFFFF_FFFF
-        yield
+        words = []
+        for word in range(9):
+            words.append(self.dram.read(cfg.header_address(word), "header"))
+            yield
+        if not self.header_valid(words):
+            self.state = "stopped"
+            self.header_error = True
+            return
+        self.epoch = words[0]
         for s in range(SLICES):
-            word = header_slice_fields(self.dram.read(cfg.header_address(1 + s), "header"))
+            word = header_slice_fields(words[1 + s])
             self.counts[s] = word["count"]
             self.progress[s] = word["progress"]
             self.drain_log[s] = word["drain_log"]
             self.top[s] = word["top"]
-            yield
         for c in range(SLICES):
-            self.bump_durable[c] = self.dram.read(cfg.header_address(5 + c), "header") & MASK28
+            self.bump_durable[c] = words[5 + c]
             self.bump[c] = self.bump_durable[c]
-            yield
 
         # finish the closed drain from the DRAM log
         closed = 1 - self.parity

@@ -250,6 +250,33 @@ def recovery_waits_for_start():
 
 
 @scenario
+def reset_during_initialise():
+    # a new device holds power-up contents, or zeros, outside the remap table
+    for fill in ("random", "zero"):
+        for cut in range(10):
+            engine = Engine()
+            if fill == "random":
+                rng = random.Random(cut)
+                for word in range(9):
+                    engine.dram.words[engine.config.header_address(word)] = rng.getrandbits(64)
+            engine.start(0)
+            for _ in range(cut):
+                engine.step()
+            engine.core_reset()
+            engine.start(1)
+            engine.run()
+            if cut < 9:
+                assert engine.status() == 0x80, (fill, cut, engine.status())
+                assert not engine.allocations
+                assert not [t for t in engine.dram.trace if t[0] == "W" and t[1] != "header"]
+            else:
+                engine.check_recovered()
+                assert engine.status() & 1
+            engine.core_reset()
+            assert engine.status() == 0
+
+
+@scenario
 def full_log_then_commit():
     engine = started()
     accepted = 0
