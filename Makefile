@@ -46,4 +46,4 @@ signoff:
 	signoff run signoff/kelvin_slice.toml -j 8 --out build/signoff/slice_full
 	$(MAKE) top-final
 	signoff run signoff/kelvin_sce.toml -j 8 --out build/signoff/top_full
-	$(MAKE) scan-sim flat-timing clock-report slvt-share checks
+	$(MAKE) scan-sim flat-timing clock-report slvt-share ir-sum checks

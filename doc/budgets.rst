@@ -43,15 +43,15 @@ register stands beside the slice's port.
 
 Inputs (the spine launches, the slice captures):
 
-=============================================================== ========= =========
-item                                                              max (ps)  min (ps)
-=============================================================== ========= =========
-spine register clock to output (max at SS late, min at FF early)    70        20
-spine wire and repeaters (far pair about 130 um, near pair beside)  150       5
-clock skew against the slice's mean, after CRPR                     80        -50
-reserve for the rebudget                                            40        0
-``set_input_delay``                                                 340       -25
-=============================================================== ========= =========
+================================================================== ========= =========
+item                                                               max (ps)  min (ps)
+================================================================== ========= =========
+spine register clock to output (max at SS late, min at FF early)   70        20
+spine wire and repeaters (far pair about 130 um, near pair beside) 150       5
+clock skew against the slice's mean, after CRPR                    80        -50
+reserve for the rebudget                                           40        0
+``set_input_delay``                                                340       -25
+================================================================== ========= =========
 
 The skew term is 30 ps of tree balance between the spine's registers and the
 slices' sinks, 25 ps of derate on the two divergent branches (about 250 ps of
@@ -70,14 +70,14 @@ in most cases and hold repair covers in the rest.
 Outputs (the slice launches, the spine captures):
 
 =============================================================== ========= =========
-item                                                              max (ps)  min (ps)
+item                                                            max (ps)  min (ps)
 =============================================================== ========= =========
-spine wire and repeaters                                            150       -5
-spine register setup at SS (max) or hold at FF (min)                30        10
-clock skew against the slice's mean, after CRPR                     80        50
-reserve for the rebudget                                            40        0
-needed outside the slice                                            300       55
-``set_output_delay``                                                300       -20
+spine wire and repeaters                                        150       -5
+spine register setup at SS (max) or hold at FF (min)            30        10
+clock skew against the slice's mean, after CRPR                 80        50
+reserve for the rebudget                                        40        0
+needed outside the slice                                        300       55
+``set_output_delay``                                            300       -20
 =============================================================== ========= =========
 
 The slice side of an output is 1111 - 35 - 300 = 776 ps from its clock edge
@@ -97,12 +97,12 @@ either side. Between the slice's pins and the die edge there is only the outer
 band of 5.4 um, so the slice inherits almost the whole cycle split:
 
 ============================================================= ========= =========
-item                                                            max (ps)  min (ps)
+item                                                          max (ps)  min (ps)
 ============================================================= ========= =========
-top media budget                                                  445       0
-top-level wire and port buffer in the outer band                  25        0
-slice mean arrival against the top's mean (spine registers)       30        -30
-``set_input_delay`` and ``set_output_delay``                      500       -30
+top media budget                                              445       0
+top-level wire and port buffer in the outer band              25        0
+slice mean arrival against the top's mean (spine registers)   30        -30
+``set_input_delay`` and ``set_output_delay``                  500       -30
 ============================================================= ========= =========
 
 An input leaves the slice 1111 - 35 - 500 = 576 ps to its first register, and

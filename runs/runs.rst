@@ -25,11 +25,13 @@ run level stage reached                             WNS    TNS  hold  overflow D
 13  top   three routing passes, filled, GDS         +2.6   0    +24.5 0        3,168 -              62f8840 010_top_routed_markers
 14  slice rebuilt, hold ECO on extracted routing    +37.0  0    +6.6  0        0     10,669         deac191 012_hold_eco_and_pin_width
 15  top   three routing passes, filled, GDS         +1.4   0    +7.5  0        95    -              deac191 012_hold_eco_and_pin_width
-16  slice rebuilt from a clean checkout          +37.0  0    +6.6  0        0     10,669         1b54901 013_top_routing_passes_and_mesh
+16  slice rebuilt from a clean checkout             +37.0  0    +6.6  0        0     10,669         1b54901 013_top_routing_passes_and_mesh
 17  top   16 routing passes, slew ECO, GDS          +5.1   0    +6.3  0        4     -              1b54901 013_top_routing_passes_and_mesh
+18  top   closed abstract, 8 passes, ECO, GDS       +10.2  0    +2.2  0        0     87,441         b863bfb 014_closed_abstract_and_grid
+19  slice second budget set, trial rebuild          +32.4  0    +5.9  0        0     10,615         4e149ce 014_closed_abstract_and_grid
 === ===== ========================================= ====== ==== ===== ======== ===== ============== ======= =======================
 
-Rows 6, 10, 11, 14 and 16 take their slack from the sign-off run (setup at SS, hold
-at FF), rows 4, 5, 9 and 12 from global-route parasitics, and rows 13, 15 and 17 from the
-flow's own extraction (rows 15 and 17: setup at SS, hold at FF from the ECO stage). Area is the stage report's
+Rows 6, 10, 11, 14, 16 and 18 take their slack from the sign-off run (setup at SS, hold
+at FF), rows 4, 5, 9 and 12 from global-route parasitics, and rows 13, 15, 17 and 19 from the
+flow's own extraction (rows 15, 17 and 19: setup at SS, hold at FF from the ECO stage). Area is the stage report's
 design area, which at the top holds the four slices.
