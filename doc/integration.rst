@@ -71,10 +71,12 @@ that one rising edge falls well inside the pulse whatever its phase. The block
 can miss a shorter pulse while the peers, which are reset by the same signal,
 see it. ``rst_n`` is the reset of the whole core clock domain, so the
 transaction layer's port logic, the four media controllers and
-the DRAM controller must be reset by the same signal. ``host_req_ready``,
-``csr_ack`` and the valid and ready outputs of the DRAM port fall in the cycle
-in which ``rst_n`` falls, through a gate and not a register. These are the only
-paths from an input to an output, and the SDC bounds them with a maximum delay.
+the DRAM controller must be reset by the same signal. ``host_req_ready``, the
+valid and ready outputs of the DRAM port and each slice's ``media_req_valid``
+fall in the cycle in which ``rst_n`` falls, through a gate and not a register.
+These are the only paths from an input to an output, and the SDC bounds them
+with a maximum delay. ``csr_ack`` belongs to the register port's domain and is
+not gated by ``rst_n``; ``csr_rst_n`` gates it.
 
 Port budgets
 ------------
