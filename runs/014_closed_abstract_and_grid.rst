@@ -90,8 +90,8 @@ VDD          2.08% (slice supply points)  1.23%
 VSS          6.87% (spine's top row)      1.13%
 ============ ============================ ============
 
-With the slice's own 0.86% on VDD and 0.68% on VSS, the rails add up to 2.09%
-and 1.81% (``make ir-sum``, against 2.5%). ``scripts/ir_map`` draws the drop
+With the slice's own 0.86% on VDD and 0.68% on VSS, the rails add up to 2.10%
+and 1.80% (``make ir-sum``, against 2.5%). ``scripts/ir_map`` draws the drop
 from the run's voltage file (``doc/images/kelvin_sce_ir_vdd.png``, red at
 1.5%); the slices stand as one point each, at their supply points.
 
@@ -264,3 +264,44 @@ Every group passes in both modes at both corners. ``make clock-report`` puts
 the port reference at 418.2 ps from ``clk`` at SS and 261.2 ps at FF, and the
 means of the four slices' port registers within 4.9 ps of each other at both
 corners (9.8 ps in record 013).
+
+Sign-off runs
+-------------
+
+The top's sign-off run was made from a checkout of b863bfb, whose flow built
+this layout and whose RTL and bench are those of the frozen RTL, with the
+pending rows of the top taken out (``build/signoff/top_full``, with
+``--record``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS kelvin_sce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup +10.2 ps at SS and hold +2.2 ps at FF in both modes, 252 mW, mutants 30
+of 30 and 19 of 20, coverage 99.6% of lines and 98.6% of branches. Its figures
+are the top's rows in ``runs/signoff.csv``. ``make scan-sim`` shifted through
+all 9 top chains (31,494 registers) and the 8 slice chains, and ``make
+slvt-share`` gave 17.3% SLVT in the top and 14.6% with its slices.
+
+The slice of the second budget set was built and signed off as a trial in a
+checkout of 4e149ce. It routed with no marker, setup +32.4 ps at SS and hold
++5.9 ps at FF after 17 ECO buffers, 10,615 um2 of cells. Its sign-off run met
+every check it reached but the static IR drop:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 1.2183 % (at most 1), 8.53 mV at input3486 (19.197, 7.56)
+           fail drop/VSS: 1.0839 % (at most 1), 7.59 mV at input3653 (19.197, 7.29)
+
+The worst cells are port input buffers at the west end of the channel
+between the memory columns, 7 um from the spine edge. The slice of 1b54901
+read its worst, 0.86%, at an input buffer in the middle of the edge. The cause
+was not traced. The top has not been assembled on this slice.
