@@ -291,9 +291,11 @@ all 9 top chains (31,494 registers) and the 8 slice chains, and ``make
 slvt-share`` gave 17.3% SLVT in the top and 14.6% with its slices.
 
 The slice of the second budget set was built and signed off as a trial in a
-checkout of 4e149ce. It routed with no marker, setup +32.4 ps at SS and hold
-+5.9 ps at FF after 17 ECO buffers, 10,615 um2 of cells. Its sign-off run met
-every check it reached but the static IR drop:
+checkout of 4e149ce. It routed with no marker, with 17 ECO buffers and
+10,615 um2 of cells. Its sign-off run read setup +32.4 ps at SS, hold +6.2 ps
+at FF, 58.4 mW, mutants 30 of 30 and 18 of 20, and met 26 checks, DRC and LVS
+among them. It failed the record check, since the raw reset's bound is now
+695 ps where the recorded slice has 750, and the static IR drop:
 
 .. code-block:: text
 
