@@ -71,7 +71,7 @@ Open, each with its figure in `signoff/pending`:
 | routing | no marker | slice 0, top 0 (8 passes, and 9 after the ECO) | both sign-off runs |
 
 The timing figures use typical-only SRAM views with a 10% derate, so they are
-estimates. `.ci/run` on a clean clone of {CI_COMMIT} gave {CI_RESULT}.
+estimates. `.ci/run` on a clean clone of 59c7e72 gave "ci: 10 passed, 0 failed" (top bench step 4,089 s; the larger bench takes about 35 minutes to compile). Later commits change only documents, records and pending rows.
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 for the failing bench
 checks of review rows T-1 and T-2, which is the reason that the freeze
