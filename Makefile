@@ -40,10 +40,18 @@ model:
 	bash formal/run_models.sh
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the own checks
-.PHONY: signoff
+# The top's synthesis runs beside the slice's flow, and the slice's sign-off
+# run (6 jobs) beside the top's flow (8 threads), which needs only the slice's
+# views: 14 threads on the 15 cores.
+.PHONY: signoff signoff-slice signoff-top
 signoff:
-	$(MAKE) slice-final slice-views
-	signoff run signoff/kelvin_slice.toml -j 8 --out build/signoff/slice_full
-	$(MAKE) top-final
-	signoff run signoff/kelvin_sce.toml -j 8 --out build/signoff/top_full
+	$(MAKE) -j2 slice-views top-synth
+	$(MAKE) -j2 signoff-slice top-final
+	$(MAKE) signoff-top
 	$(MAKE) scan-sim flat-timing clock-report slvt-share ir-sum checks
+
+signoff-slice:
+	signoff run signoff/kelvin_slice.toml -j 6 --out build/signoff/slice_full
+
+signoff-top:
+	signoff run signoff/kelvin_sce.toml -j 8 --out build/signoff/top_full
