@@ -121,9 +121,17 @@ if {$log_y - $memory_y - $column < $log_gap - 0.001} {
 put [lindex $logs 0] $margin_x $log_y MY
 put [lindex $logs 1] $east_x $log_y R0
 
-# The FIFO stands beside the top of the east column, 8 um clear of the
-# column's pins so that they escape behind it.
-set fifo_x [expr {$east_x - $fifo_channel - 8.36}]
+# The FIFO stands beside the top of the east column, at least 8 um clear of
+# the column's pins so that they escape behind it, and as far east as leaves
+# two whole M5 strap pairs on it: its supply enters only where the pairs
+# cross its M4 rails. With one pair (grid offset 3.0, FIFO at 86.8 um) its
+# drop rose from 4.0 to 6.3 mV in an estimate on the placed slice.
+set fifo_width [expr {[[[lindex $fifo 0] getMaster] getWidth] / double($dbu)}]
+set fifo_x [expr {$east_x - $fifo_channel - $fifo_width}]
+set pair_span [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set first_pair [expr {$margin_x + $m5_strap_offset - $m5_strap_width / 2.0}]
+set k [expr {int(floor(($fifo_x + $fifo_width - 0.1 - $pair_span - $first_pair) / $m5_strap_pitch)) - 1}]
+set fifo_x [expr {min($fifo_x, $first_pair + $k * $m5_strap_pitch - 0.1)}]
 set column_top [expr {$memory_y + $column}]
 set fifo_y [expr {$column_top - 33.6}]
 put [lindex $fifo 0] $fifo_x $fifo_y R0
