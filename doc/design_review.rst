@@ -164,8 +164,11 @@ the latter.
        flush, after it had reported idle. Its record went to the closed log
        while its entry missed the flush.
      - high
-     - Reservation happens at the host handshake in the router, and the commit
-       waits until the router, the repeaters and every slice are empty.
+     - Reservation happens in the router, and the commit waits until the
+       router, the repeaters and every slice are empty. Since review case T-4
+       a write reserves when it leaves the router's buffer, and a write held
+       there for want of a record or block stops the buffer while the port is
+       closed, so nothing enters a slice during the flush.
      - top bench ``+test=commit`` and ``+test=full``
      - fix in specification and RTL
    * - R2-4
@@ -248,8 +251,11 @@ the latter.
      - high
      - The core's half of the handshake is not cleared by ``rst_n``, and the
        core takes no access in reset and drops every write that it takes in
-       its first 11 cycles after the reset. A write raised 10 ns or more
-       after ``rst_n`` rises is performed.
+       its first 18 cycles (20 ns) after the reset, which covers a request
+       sampled before the reset and crossing into ``clk`` in up to the SDC's
+       6.1 ns (11 cycles at first, which covered a crossing of about 2.2 ns
+       only). A write raised 20 ns or more after ``rst_n`` rises is
+       performed.
      - top bench ``+test=reset_csr`` and ``+test=reset_core``
      - fix in specification and RTL
    * - T-2
@@ -286,11 +292,14 @@ the latter.
        a commit frees nothing. A core reset can leak up to 131 pool blocks and
        15 blocks of a bump chunk for each channel.
      - high
-     - None yet. Reads could pass only if the reservation moved from the host
-       handshake to the router's queue, which changes how a commit waits for
-       an empty router (R2-3); that change needs its own review.
-     - top bench ``+test=full`` (fails)
-     - open
+     - The reservation moves from the host handshake to the router's buffer:
+       a write reserves its record and block when its first beat leaves, and
+       a write whose slice has none waits at the head. ``host_req_ready``
+       depends only on buffer space. R2-3 still holds: with the port closed,
+       a held write stops the buffer and counts as empty for the commit, and
+       nothing is sent until the port reopens after the flip.
+     - top bench ``+test=full`` and ``+test=commit``
+     - fix in specification and RTL
    * - T-5
      - a reset pulse shorter than a clock period
      - ``rst_n`` falls and rises between two rising edges of ``clk``. The

@@ -173,14 +173,23 @@ Reservation at the host port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The router counts, for each slice, the log records and the fresh blocks that are
-free. Every write that the host port accepts reserves one of each in its slice.
-The merge stage releases both when the write turns out to be in place. The host
-port accepts a line only while every slice has at least two records and two
-blocks free, so a write is never accepted that its slice could not complete,
-and the slices can always be emptied for a commit. ``STATUS.LOG_FULL`` is set
-while any slice has fewer than 32 records free, and firmware should then
-commit. ``host_req_ready`` also stays low while any slice has fewer than two
-blocks, so reads wait behind an empty pool.
+free. A write reserves one of each in its slice when its first beat leaves the
+router's buffer. The merge stage releases both when the write turns out to be in
+place. A write whose slice has no record or no block left waits at the head of
+the buffer until one is freed, and the lines behind it wait with it, since the
+buffer keeps the host's order. ``host_req_ready`` depends only on the space in
+the buffer and on the port being open, so reads are accepted whatever the
+pools hold, and a write is never sent to a slice that could not complete it.
+``STATUS.LOG_FULL`` is set while any slice has fewer than 32 records free, and
+firmware should then commit.
+
+A commit closes the host port and then waits until the router is empty. A
+write held at the head for want of a record or a block counts as empty: the
+buffer then stops, and sends nothing until the port opens again after the
+epoch flip, so no line reaches a slice during the flush. The held write and
+the lines behind it enter the new epoch, as lines accepted after the commit
+would. The commit returns every record, and the drain that follows it frees
+blocks, so a write held for either is sent once the port has reopened.
 
 DRAM copy
 ---------
@@ -307,10 +316,13 @@ register's value from before or after the reset.
 
 The core takes no register access while it is in reset. Because ``csr_clk``
 samples ``csr_req`` up to one period after it rises, a write raised before
-``rst_n`` fell can reach the core after a short reset has ended, so the core
-acknowledges every write that reaches it in its first 11 cycles out of reset
-without performing it. A write raised 10 ns or more after ``rst_n`` rises is
-performed. A write raised while ``rst_n`` is low, or less than 10 ns after it
+``rst_n`` fell can reach the core after a short reset has ended: up to 7.8 ns
+after the shortest reset for the sampling, 6.1 ns for the crossing into
+``clk`` (the bound in the SDC) and three cycles for the synchronizer and the
+capture, 17.2 ns or 16 cycles in all. The core therefore acknowledges every
+write that reaches it in its first 18 cycles (20 ns) out of reset without
+performing it. A write raised 20 ns or more after ``rst_n`` rises is
+performed. A write raised while ``rst_n`` is low, or less than 20 ns after it
 rises, is either performed or acknowledged without effect.
 
 ``rst_n`` must stay low for at least two periods of ``clk`` (2.22 ns). The pulse
@@ -337,9 +349,9 @@ No block is ever owned twice, and no write of an aborted epoch becomes live.
 No register counts the leaked blocks. Firmware can find what is left of a
 channel's pool in the DRAM header, as the stack top and the distance from the
 bump word to ``BLOCK_END_c``, and ``STATUS.POOL_EMPTY`` rises only when a
-channel has no block left. Because the host port takes a line only while every
-slice can reserve two blocks and two records, a short pool in one channel
-stops reads to every channel too ("Design review", row T-4).
+channel has no block left. A short pool holds only the writes to its own
+channel and the lines behind them in the host's order; reads are accepted
+("Reservation at the host port"; "Design review", row T-4).
 
 Reset of the register port alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -116,6 +116,8 @@ var
   -- copy of the durable bump word; a block still in it needs a header write first
   word_fresh : flags_t;
   router : request_t;
+  -- a write held in the router for want of a record or block, stopped while the port is closed
+  frozen : boolean;
   reserved : 0..2;
   commit : commit_t;
   transfer : transfer_t;
@@ -259,8 +261,13 @@ end;
 
 function host_ready() : boolean;
 begin
-  return mode = RUNNING & (commit = C_IDLE | commit = C_WAIT_DRAIN) & router.kind = NONE
-         & (!RESERVE | (fifo_count >= reserved + 1 & log_count + reserved + 1 <= LOG_RECORDS));
+  return mode = RUNNING & (commit = C_IDLE | commit = C_WAIT_DRAIN) & router.kind = NONE;
+end;
+
+function router_held() : boolean;
+begin
+  return RESERVE & router.kind = WRITE
+         & !(fifo_count >= reserved + 1 & log_count + reserved + 1 <= LOG_RECORDS);
 end;
 
 -- newest copy of an entry outside the cache: queued write, then unlanded write, then DRAM
@@ -540,6 +547,7 @@ begin
   undefine fresh;
   undefine word_fresh;
   router.kind := NONE;
+  frozen := false;
   reserved := 0;
   commit := C_IDLE;
   transfer.busy := false;
@@ -669,14 +677,14 @@ ruleset l : line_t; k : kind_t do
     router.kind := k;
     router.line := l;
     router.stage := LOOKUP;
-    if k = WRITE & RESERVE then reserved := reserved + 1; endif;
   end;
 endruleset;
 
 rule "router to slice"
-  mode = RUNNING & router.kind != NONE & request.kind = NONE
+  mode = RUNNING & router.kind != NONE & request.kind = NONE & !router_held() & !frozen
 ==>
 begin
+  if router.kind = WRITE & RESERVE then reserved := reserved + 1; endif;
   request := router;
   router.kind := NONE;
   tidy();
@@ -963,6 +971,7 @@ begin
       log_count := 0;
       for l : line_t do committed[l] := newest[l]; end;
       commit := C_IDLE;
+      frozen := false;
     else
       error "commit response in an unexpected state";
     endif;
@@ -990,8 +999,16 @@ begin
   commit := C_CLOSE;
 end;
 
+rule "router stops with the port closed"
+  commit = C_CLOSE & router_held() & !frozen
+==>
+begin
+  cover true "a write held for want of a record or block stops the router for a commit";
+  frozen := true;
+end;
+
 rule "commit flush"
-  commit = C_CLOSE & router.kind = NONE & slice_idle()
+  commit = C_CLOSE & (router.kind = NONE | frozen) & slice_idle()
 ==>
 var r : walk_request_t;
 begin
@@ -1242,7 +1259,7 @@ endruleset;
 
 invariant "no request in the spine or slice after the commit flush starts"
   !(commit = C_FLUSH | commit = C_HEADER | commit = C_EPOCH)
-  | (router.kind = NONE & request.kind = NONE & media_total() = 0);
+  | ((router.kind = NONE | frozen) & request.kind = NONE & media_total() = 0);
 
 invariant "host port closed unless running"
   !host_ready() | mode = RUNNING;
