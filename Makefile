@@ -51,7 +51,7 @@ signoff:
 	$(MAKE) scan-sim flat-timing clock-report slvt-share ir-sum checks
 
 signoff-slice:
-	signoff run signoff/kelvin_slice.toml -j 6 --out build/signoff/slice_full
+	signoff run signoff/kelvin_slice.toml -j 6 --record --out build/signoff/slice_full
 
 signoff-top:
-	signoff run signoff/kelvin_sce.toml -j 8 --out build/signoff/top_full
+	signoff run signoff/kelvin_sce.toml -j 8 --record --out build/signoff/top_full
