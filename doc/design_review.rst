@@ -51,9 +51,9 @@ the latter.
        the slice to go idle forever. An empty pool ends the same way.
      - high
      - Every accepted write reserves a record and a block, and in-place writes
-       release them. The host port accepts a line only while every slice has
-       two of each, and ``STATUS.LOG_FULL`` is raised at fewer than 32 free
-       records.
+       release them. A write leaves the router only while its slice has
+       two of each (the host handshake until review case T-4), and
+       ``STATUS.LOG_FULL`` is raised at fewer than 32 free records.
      - slice bench ``+test=full_log``, top bench ``+test=full``, pipeline
        model
      - fix in specification and RTL

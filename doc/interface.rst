@@ -130,9 +130,10 @@ A commit is requested by writing ``CTRL.COMMIT``. The commit sequencer then:
    log in every slice.
 
 ``STATUS.COMMIT_BUSY`` is set from the ``CTRL.COMMIT`` write until step 5. A
-second ``CTRL.COMMIT`` while it is set is merged into the first. Writes that the
-host port accepted before step 2 are part of the closed epoch, and writes
-accepted after step 5 are part of the new one.
+second ``CTRL.COMMIT`` while it is set is merged into the first. Writes that
+left the router's buffer before step 2 are part of the closed epoch, and writes
+that leave it after step 5 are part of the new one. A write held in the buffer
+when the port closes is part of the new epoch ("Reservation at the host port").
 
 Drain
 ~~~~~
@@ -172,16 +173,18 @@ end of a chunk before the chunk's first block is used. When both are exhausted,
 Reservation at the host port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The router counts, for each slice, the log records and the fresh blocks that are
-free. A write reserves one of each in its slice when its first beat leaves the
-router's buffer. The merge stage releases both when the write turns out to be in
-place. A write whose slice has no record or no block left waits at the head of
-the buffer until one is freed, and the lines behind it wait with it, since the
-buffer keeps the host's order. ``host_req_ready`` depends only on the space in
-the buffer and on the port being open, so reads are accepted whatever the
-pools hold, and a write is never sent to a slice that could not complete it.
-``STATUS.LOG_FULL`` is set while any slice has fewer than 32 records free, and
-firmware should then commit.
+The router takes lines into a buffer of three entries and counts, for each
+slice, the log records and the fresh blocks that are free. A write reserves one
+of each in its slice when its first beat leaves the buffer. One record and one
+block of every slice stay spare, so a log takes 255 first writes and a write is
+held while its slice has fewer than two records or two blocks free. The merge
+stage releases both when the write turns out to be in place. A write that its
+slice cannot reserve for waits at the head of the buffer until a record or block
+is freed, and the lines behind it wait with it, since the buffer keeps the
+host's order. ``host_req_ready`` depends only on the space in the buffer and on
+the port being open, so reads are accepted whatever the pools hold, and a write
+is never sent to a slice that could not complete it. ``STATUS.LOG_FULL`` is set
+while any slice has fewer than 32 records free, and firmware should then commit.
 
 A commit closes the host port and then waits until the router is empty. A
 write held at the head for want of a record or a block counts as empty: the
@@ -608,8 +611,8 @@ two requests to one set                 the later one sees the earlier one's upd
 a request that misses                   the slice stalls every stage until the fill, then replays it
 a drain request and a host write        in pipeline order, the drain sees the write's entry and frees only ``B``
 a miss and the same line's write-back   the fetch waits for the write's response
-a commit and traffic                    lines accepted before the port closes belong to the closed epoch
-a write with no reservation left        not accepted until the pool or a commit frees one
+a commit and traffic                    lines sent from the router before the port closes belong to the closed epoch, a held write and the lines behind it to the new one
+a write with no reservation left        held at the head of the router's buffer until the pool or a commit frees one, with the lines behind it
 two slices' walker requests             served one at a time, round robin, in any order between slices
 a refill and a drain on one slice       both go through the walker, in any order
 a register write during a commit        applied at once, bases and ranges take effect at the next start

@@ -21,8 +21,9 @@ rule is one atomic step of one actor:
 ============== ================================================================
 actor          contents
 ============== ================================================================
-host port      reads and writes to both lines, the reservation of a record and
-               a block at the handshake, a one-entry router
+host port      reads and writes to both lines, a one-entry router that reserves
+               a record and a block when it sends a write, and holds the write
+               (stopping for a commit) when it cannot
 slice          the cache entry with its dirty bit, one request at a time
                (lookup, miss, write-through), a walk queue of three requests,
                the ping-pong log on chip, the free-block FIFO, the ``free_*``
