@@ -1,0 +1,108 @@
+Slice on the second budget set, router reservation, clean rebuild
+==================================================================
+
+We rebuilt both levels from an empty build folder in a fresh checkout, with
+the slice on the second budget set and the spine RTL of review cases T-1, T-2
+and T-4. The slice stages ran at 4e4a959 and the rest of ``make signoff`` at
+0ef35be; nothing that the slice stages read changed between the two, so the
+slice's stamps held and make went on from the top's floorplan.
+
+Slice drop at the ends of the channel
+-------------------------------------
+
+The trial slice of record 014 missed its 1.0% share of the drop (VDD 1.22%,
+VSS 1.08%). The worst cells were port input buffers, packed in a block
+beside the tag memory's halo at the west end of the channel:
+
+.. code-block:: text
+
+   0.0085 V  19.197  7.560  input3486  M1     (VDD, trial slice of 4e149ce)
+   0.0077 V  94.581  0.540  input3445  M1
+
+Two things added up. The M5 strap pairs stood at offset 0.3, so the first
+pair inside the channel was at 22.06 um while the rows began at 18.94 um, and
+the 3.1 um of rail at each end of the channel was fed from one side only.
+And ``buffer_ports`` leaves every input buffer at its pin, so the legaliser
+packed the buffers of neighbouring pins into solid blocks: one 5.4 um rail
+segment along the spine edge fed 160 uW of 10 uW buffers, with 3.4 mV lost in
+its via stack and 4 mV more along the rail.
+
+The grid offset is now 3.0, which puts a pair 0.42 um inside each end of the
+channel, and the slice's input buffers get three free sites on each side in
+legalisation. The busiest rail segment then held 18 input buffers instead of
+35. The new offset left only one whole pair over the FIFO at 86.8 um, and an
+estimate on the placed slice (the trial run's per-instance power, memories
+only) showed its drop rising from 4.0 to 6.3 mV, so the FIFO now moves west
+until two whole pairs lie on it (84.06 um). The top's M5 straps moved with
+the slice's (offset 3.216).
+
+Slice rebuild
+-------------
+
+==================== =============== ===============
+figure               trial, 4e149ce  rebuild, 4e4a959
+==================== =============== ===============
+GR setup / hold      --              +13.9 / +9.1 ps
+detailed route       0 markers       8795, 1000, 555, 5, 0 (45 min)
+ECO                  17 buffers      11 buffers, 0 markers after 5 passes (51 min)
+setup, SS            +32.4 ps        +45.4 ps
+hold, FF             +6.2 ps         +3.8 ps
+IR VDD / VSS         1.22% / 1.08%   0.78% / 0.73%
+design area          10,615 um2      10,621 um2
+sign-off             FAIL (ir, record) PASS, 27 checks
+==================== =============== ===============
+
+The figures of the right column come from the sign-off run
+``build/signoff/slice_full`` of ``make signoff`` (with ``--record``). The
+worst cells are still port input buffers on the spine edge's first rows:
+
+.. code-block:: text
+
+   drop/VDD 0.775 % (at most 1), 5.42 mV at input3725 (92.799, 0.54)
+   drop/VSS 0.73057 % (at most 1), 5.11 mV at input3866 (43.659, 2.43)
+   hold/func/FF 0.007094 ns, u_epoch_log/walk_index[0] to g_log[1].u_log/u_macro/addr_in[0]
+   output_hold/func/FF 0.003784 ns, u_drain_handler/free_line[5] to free_line[5]
+   output_setup/func/SS 0.045414 ns, rst_n to media_req_valid
+
+The slice's hold margin at FF is 3.8 ps at ``free_line[5]``, an output whose
+minimum budget the second set holds. It passed alone; flat timing at the top
+decides whether it holds inside the die.
+
+Reads behind a short pool (review case T-4)
+-------------------------------------------
+
+The router took the reservation at the host handshake, so one slice with a
+short pool held ``host_req_ready`` low for every channel. A write now
+reserves its record and block when it leaves the router's buffer, and waits
+at the head of the buffer while its slice cannot reserve. With the port
+closed for a commit, a held write stops the buffer and counts as empty, so
+no line reaches a slice during the flush (R2-3 still holds). The top bench
+follows the new rule: a line enters the expected results when its slice takes
+it, and a write held through a commit must enter the new epoch (checked three
+times). Top bench at 0ef35be, Verilator build outside the sign-off command:
+
+.. code-block:: text
+
+   +test=full    reads behind a short pool: host_req_ready low for 323 cycles
+                 with reads waiting, 0 of them after CTRL.COMMIT
+                 FIGURE read_wait_cycles 323
+   +test=writes  FIGURE first_write_mbps 1881
+
+The Murphi message model follows the new router: a one-entry router that
+reserves when it sends a write, holds it when it cannot, and stops for a
+commit. The run ``messages`` passed with 6,989,447 states in 380 s (it had
+1,164,335 with the reservation at the handshake). ``messages_reset`` did not
+finish in 900 s with 3 threads and was stopped; the other model runs were not
+repeated.
+
+Register writes after a core reset
+----------------------------------
+
+The register port dropped writes for 11 cycles after a core reset, which
+covered a request crossing of about 2.2 ns, while the SDC bounds that
+crossing at 6.1 ns. The window is now 18 cycles (20 ns): 7.8 ns for
+``csr_clk`` to sample the request after the shortest reset, 6.1 ns for the
+crossing and three cycles for the synchronizer and the capture, 17.2 ns in
+all. Two bench runs (``+test=reset_core``, ``+test=random +seed=1``) then
+failed, since the bench raised writes that had to take effect within 20 ns
+of the reset, which the specification never promised.
