@@ -39,18 +39,18 @@ the slice's (offset 3.216).
 Slice rebuild
 -------------
 
-==================== =============== ===============
-figure               trial, 4e149ce  rebuild, 4e4a959
-==================== =============== ===============
-GR setup / hold      --              +13.9 / +9.1 ps
-detailed route       0 markers       8795, 1000, 555, 5, 0 (45 min)
-ECO                  17 buffers      11 buffers, 0 markers after 5 passes (51 min)
-setup, SS            +32.4 ps        +45.4 ps
-hold, FF             +6.2 ps         +3.8 ps
-IR VDD / VSS         1.22% / 1.08%   0.78% / 0.73%
-design area          10,615 um2      10,621 um2
-sign-off             FAIL (ir, record) PASS, 27 checks
-==================== =============== ===============
+=============== ================= =============================================
+figure          trial, 4e149ce    rebuild, 4e4a959
+=============== ================= =============================================
+GR setup / hold --                +13.9 / +9.1 ps
+detailed route  0 markers         8795, 1000, 555, 5, 0 (45 min)
+ECO             17 buffers        11 buffers, 0 markers after 5 passes (51 min)
+setup, SS       +32.4 ps          +45.4 ps
+hold, FF        +6.2 ps           +3.8 ps
+IR VDD / VSS    1.22% / 1.08%     0.78% / 0.73%
+design area     10,615 um2        10,621 um2
+sign-off        FAIL (ir, record) PASS, 27 checks
+=============== ================= =============================================
 
 The figures of the right column come from the sign-off run
 ``build/signoff/slice_full`` of ``make signoff`` (with ``--record``). The
