@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 6
 all: slice-place top-place
 
 include flow/Makefile.inc
+include flow/handoff.mk
 
 # landing checks, as CI runs them
 ci:

@@ -106,3 +106,44 @@ crossing and three cycles for the synchronizer and the capture, 17.2 ns in
 all. Two bench runs (``+test=reset_core``, ``+test=random +seed=1``) then
 failed, since the bench raised writes that had to take effect within 20 ns
 of the reset, which the specification never promised.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views that chip integration takes over into
+``build/handoff`` (LEF, GDS, Liberty per corner, netlists with and without
+supply pins, SPEF per corner, the SDC of each level and mode with a copy per
+corner whose port budgets count from numbers, and a manifest), and checks each
+in the tool that reads it. Its first run used the databases of the last top
+sign-off (slice of 1b54901, top of b863bfb), not the rebuild above, and took
+488 s:
+
+.. code-block:: text
+
+   PASS link SS/TT/FF: kelvin_sce.v with kelvin_slice.lef and kelvin_slice_<corner>.lib, 109 masters, 43590 instances, 1011 slice pins
+   PASS gds kelvin_slice.gds against kelvin_slice.lef: outline 120.096 x 170.1 um, 1011 pins, 1073 of 1073 rectangles covered, 1011 pins labelled
+   PASS gds kelvin_sce.gds against kelvin_sce.lef: outline 250.128 x 406.62 um, 2533 pins, 2593 of 2593 rectangles covered, 2533 pins labelled
+   PASS spef kelvin_sce SS/TT/FF: 46232 nets, 595 drivers without a wire and 0 with loads unannotated
+   PASS sdc kelvin_sce func SS 10.239/21.472, TT 152.719/10.097, FF 213.799/2.183 (2531 ports, largest difference <=0.002 ps)
+   handoff: 488 s, 24 checks passed, 0 failed
+
+The slice's SDC of that checkout already held the second budget set, which
+that slice database was never built for, so its numeric copies reproduced
+negative slack (func SS setup -24.2 ps, FF hold -16.4 ps) exactly as the
+source SDC gives it; the manifest names the mismatch. ``make
+handoff-negative`` breaks one copy for each check, and each check failed:
+
+.. code-block:: text
+
+   SIZE 120.096 -> 120.312                       -> FAIL gds (bounding box differs from the LEF outline)
+   net _0000_ removed from kelvin_slice_SS.spef  -> FAIL spef (_1017_/Y, 8 loads, unannotated)
+   instance _011_ made a BUFx2_KELVIN_75t_L      -> FAIL link SS (ORD-2013, master not found)
+   max output delay of cmt_done -30.337 -> 19.663 -> FAIL sdc (cmt_done setup 606.714, source 656.714)
+   handoff-negative: 4 of 4 checks failed on their broken copy
+
+Folding the reference arrival into an output delay loosens a
+``set_max_delay -ignore_clock_latency`` that ends at that output (the slice's
+``port_rst_n`` to ``media_req_valid`` bound read 336.1 ps of slack against
+70.8 ps), so the numeric copy gives such a bound a twin reduced by the
+arrival. The kit's extraction rules hold one process corner, so the SPEF of
+every corner comes from one extraction.
