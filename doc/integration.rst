@@ -12,33 +12,49 @@ the block.
 Hand-off views
 --------------
 
-The Makefile writes the hand-off views to ``build/handoff/``. The slice views
-are needed only for flat timing across both levels and for a check of the top
-against its parts, because the top's GDS already contains the slices.
+``make handoff`` builds the hand-off views into ``build/handoff/`` from the
+routed databases and checks each one in the tool that reads it: the LEF and
+Liberty views are linked with the top's netlist in OpenROAD, each GDS is
+compared with its LEF outline and pins in KLayout, each SPEF is read on its
+netlist with every loaded net annotated, and each numeric SDC must give the
+same worst slack at every port as its source. ``build/handoff/manifest.rst``
+names the commit and the database of every view. The slice views are needed
+only for flat timing across both levels and for a check of the top against its
+parts, because the top's GDS already contains the slices.
 
-=========== ===== ========================================== =================================================
-view        level contents                                   file
-=========== ===== ========================================== =================================================
-abstract    slice pins, obstructions, power pins on M6       ``kelvin_slice.lef``
-timing      slice one Liberty view per corner (SS and FF)    ``kelvin_slice_ss.lib``, ``kelvin_slice_ff.lib``
-layout      slice final GDS                                  ``kelvin_slice.gds``
-layout      top   final GDS, slices included                 ``kelvin_sce.gds``
-netlist     top   final Verilog netlist, slices as instances ``kelvin_sce.v``
-parasitics  top   extracted SPEF of the top's own nets       ``kelvin_sce.spef``
-constraints top   one SDC per mode (``func``, ``shift``)     ``kelvin_sce.func.sdc``, ``kelvin_sce.shift.sdc``
-=========== ===== ========================================== =================================================
+=========== ===== ================================================== ==========================================
+view        level contents                                           file
+=========== ===== ================================================== ==========================================
+abstract    slice pins, obstructions, power pins on M6               ``kelvin_slice.lef``
+timing      slice one Liberty view per corner, each from its own run ``kelvin_slice_{SS,TT,FF}.lib``
+layout      slice final GDS                                          ``kelvin_slice.gds``
+netlist     slice final Verilog, without and with supply pins        ``kelvin_slice.v``, ``kelvin_slice.pg.v``
+parasitics  slice SPEF per corner                                    ``kelvin_slice_{SS,TT,FF}.spef``
+abstract    top   outline and pins                                   ``kelvin_sce.lef``
+layout      top   final GDS, slices included                         ``kelvin_sce.gds``
+netlist     top   final Verilog, slices as instances                 ``kelvin_sce.v``, ``kelvin_sce.pg.v``
+parasitics  top   SPEF of the top's own nets per corner              ``kelvin_sce_{SS,TT,FF}.spef``
+constraints both  the SDC of each mode as sign-off reads it          ``constraints/LEVEL.{func,shift}.sdc``
+constraints both  the same per corner, budgets counted from numbers  ``constraints/LEVEL.MODE.CORNER.sdc``
+=========== ===== ================================================== ==========================================
 
-The memories have a typical-only Liberty view, which is derated by 10% in
-timing, so any figure that rests on it is an estimate.
+The source SDCs compute each port budget's reference from the built clock
+tree and need the sign-off command's SDC procedures. The numeric copies need
+nothing but the tool, and their first line names the script and the SDC they
+were written from. The kit's extraction rules hold one process corner, so the
+SPEF of each corner comes from one extraction. The memories have a
+typical-only Liberty view, which is derated by 10% in timing, so any figure
+that rests on it is an estimate.
 
 Floorplan context
 -----------------
 
-The block is about 232 um wide and 365 um high. Slice 0 is north-west, slice 1
-north-east, slice 2 south-west and slice 3 south-east, with the south row
-mirrored about the spine axis (MX). The spine runs east-west through the middle
-and is about 55 um high. The derivation of these sizes is in "Kelvin-SCE plan",
-section "Sizes and floorplan".
+The block is 250.1 um wide and 406.6 um high. Slice 0 is north-west, slice 1
+north-east, slice 2 south-west and slice 3 south-east. The north row stands
+upright (R0) with its spine edge down, and the south row is mirrored about the
+spine axis (MX), so every slice faces the spine. The spine runs east-west
+through the middle and is 55 um high. The derivation of these sizes is in
+"Kelvin-SCE plan", section "Sizes and floorplan".
 
 ================================================ ======================== =========
 pins                                             side                     layers
@@ -53,6 +69,45 @@ Each media controller should sit at the die edge next to its slice, because
 the media ports leave the peer the least time (445 ps). The block uses signal
 layers up to M7, and M8 and M9 carry its power mesh, so the chip routes no
 signals over it.
+
+Placing a slice
+---------------
+
+This section is for a top that places ``kelvin_slice`` itself, as
+``kelvin_sce`` does.
+
+The slice is 120.096 um wide and 170.1 um deep. Its spine-edge pins stand
+along the bottom edge, on M3 in the channel between its two memory columns and
+on M5 over the memories, west to east in this order: the scan ports,
+``rst_n`` and the request group (``req_*``), then ``clk`` in the middle, then
+the walker, refill, drain and commit groups, ``port_rst_n``, ``scan_en`` and
+``test_mode``. The media group stands on M5 along the top edge. Every pin is
+drawn at its layer's wire width on a routing track, and clear of the slice's
+M5 strap pairs by 0.25 um. The abstract closes every routing layer over the
+whole slice, so the top reaches each pin only from outside, along the pin's
+own track.
+
+A mirrored copy (MX) keeps the pin order and turns the edges over, so the
+south row still faces the spine. The two slices of a row stand 9.504 um apart,
+which makes the east slice's straps a whole strap pitch (5.4 um) from the west
+one's. That channel holds no rows and no cells, and the top keeps a 1 um halo
+around every slice toward the spine and the outer edge.
+
+The slice's supply pins are its M6 straps, 0.288 um wide on a 5.4 um pitch.
+The top feeds them from M7 strap pairs every 2.7 um over the slices, with V6
+arrays at the deck's cut pitch, and from the M8 and M9 mesh above. Inside the
+slice, M5 strap pairs (VSS then VDD) run on a 5.4 um pitch at an offset of
+3.0 um from the core edge, and the top's own M5 straps in the spine run in
+phase with them. The static IR drop is shared as 1.0% inside the slice and
+1.5% from the bumps to the slice pins and spine cells; the slice rebuilt at
+0ef35be drops 0.78% on VDD and 0.73% on VSS in its sign-off run.
+
+The slice's clock reaches its port registers 250.2 ps after its ``clk`` pin at
+SS (155.0 ps at FF), with 11.4 ps of skew between them at FF. The top's tree
+must bring the four instances' port registers to the same arrival as the
+spine's registers, which is the reference of every slice budget (see "Kelvin-SCE
+budgets"). On the top of b863bfb the four slices' means lay within 4.9 ps of
+one another at SS and FF.
 
 Clocks and resets
 -----------------
@@ -78,12 +133,18 @@ These are the only paths from an input to an output, and the SDC bounds them
 with a maximum delay. ``csr_ack`` belongs to the register port's domain and is
 not gated by ``rst_n``; ``csr_rst_n`` gates it.
 
+After a core reset the block drops every register write that reaches it in
+its first 18 cycles, so firmware must not raise a register write that must
+take effect within 20 ns of ``rst_n`` rising. Reads are always performed.
+
 Port budgets
 ------------
 
 The specification's limits set the delay outside the block at each port group.
-They count from the mean clock arrival at the block's port registers, so the
-chip's clock to the peer must be balanced to that point. The minimum delay is
+They count from the mean clock arrival at the spine's registers (418.2 ps after
+``clk`` at SS and 261.2 ps at FF on the top of b863bfb), so the chip's clock to
+the peer must be balanced to that point. The numeric SDC copies write that
+arrival out for each corner. The minimum delay is
 0 ps on every input and output, so hold at the ports is met inside the block
 against an outside hold of zero. The last column is what is left inside the
 block after the 35 ps setup uncertainty.
@@ -184,3 +245,20 @@ The block relies on its neighbours for the following:
   ``csr_ack`` rises and then drops ``csr_req``.
 * The transaction layer, the media controllers and the DRAM controller are
   reset with ``rst_n``.
+
+The slice's own ports carry the second budget set of "Kelvin-SCE budgets":
+spine inputs 435 ps maximum and 25 ps minimum (``rst_n`` 411 ps), spine
+outputs 235 ps and -60 ps, media inputs 580 ps and 0 ps, media outputs 445 ps
+and -5 ps, all four instances on the one constraint set.
+
+What is open
+------------
+
+* The top has not yet been assembled on the slice of the second budget set,
+  so the flat timing with that set, the top's sign-off run and the release
+  views stand open. The views and figures above name the runs they come from.
+* First writes run at about 1,880 MB/s through the serial table walker,
+  against the host line rate of 57,600 MB/s ("Kelvin-SCE interface", section
+  "First-write rate").
+* A core reset leaks pool blocks, which no register counts ("Kelvin-SCE
+  interface", section "Reset of the core domain alone").
