@@ -19,17 +19,26 @@ and registers, and the outcome wherever requests meet, is given in
 Levels and names
 ----------------
 
-=========================== ================ ============================ ============= ========= =============================
-level                       module           instances                    own cells     macros    sign-off configuration
-=========================== ================ ============================ ============= ========= =============================
-slice (hardened partition)  ``kelvin_slice`` ``u_slice0`` to ``u_slice3`` 21,000 (est.) 8         ``signoff/kelvin_slice.toml``
-top (spine and four slices) ``kelvin_sce``   one                          15,000 (est.) 32 in all ``signoff/kelvin_sce.toml``
-=========================== ================ ============================ ============= ========= =============================
+=========================== ================ ============================ ============= ============== ========= =============================
+level                       module           instances                    planned cells measured cells macros    sign-off configuration
+=========================== ================ ============================ ============= ============== ========= =============================
+slice (hardened partition)  ``kelvin_slice`` ``u_slice0`` to ``u_slice3`` 21,000        26,646         8         ``signoff/kelvin_slice.toml``
+top (spine and four slices) ``kelvin_sce``   one                          15,000        37,300         32 in all ``signoff/kelvin_sce.toml``
+=========================== ================ ============================ ============= ============== ========= =============================
 
 The four slices are instances of one hardened ``kelvin_slice`` with one
 constraint set. Slice ``c`` serves media channel ``c`` and the host lines with
-``host_req_addr[7:6] = c``. In all, the design holds about 99,000 cells and 32
-macros.
+``host_req_addr[7:6] = c``. We planned about 99,000 cells and 32 macros. The
+measured counts are those of synthesis (the slice's from its sign-off run at
+0ef35be, the spine's from the top's synthesis report at 9363adc, where the
+top's sign-off run of b863bfb counted 39,259), 143,900 cells in all. The spine is 2.5 times its estimate: the router holds three 512-bit lines
+with their byte enables and a 256-bit beat multiplexer for each slice (16,114
+cells in the first synthesis), and the table walker another 10,792. The slice
+is 27% over, mostly in the ingress buffer and the write-data pipe. Placement,
+the clock tree and repair add about a third to the slice's cells, and the
+slice's area (10,621 um2 with its memories) still meets its outline of
+20,450 um2 at 52% utilization (``runs/001_trial_synthesis.rst``,
+``runs/015_second_set_rebuild.rst``).
 
 Remap cache associativity
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,8 +315,12 @@ Power grid
 ----------
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, with its power pins on
-M6. M5 straps cross the memories' M4 rails. The top adds M7 stubs down to the
-slice pins and a mesh on M8 and M9, fed at bump sites on the M9 straps with a
+M6. The M5 strap pairs stand on a 5.4 um pitch at an offset of 3.0 um, which
+puts a pair just inside each end of the channel between the memory columns,
+and they cross the memories' M4 rails, at least two whole pairs over each
+memory. The
+top adds M7 strap pairs every 2.7 um over the slices, M5 and M6 straps in
+phase with the slices' own in the spine, and a mesh on M8 and M9, fed at bump sites on the M9 straps with a
 40 um pitch for each rail (about 5 by 9 sites per rail on the die). The static
 IR-drop limit of 2.5% per rail is shared between the levels, since their drops
 add:
