@@ -20,72 +20,71 @@ the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-**Neither level is signed off at the current commit.** The layouts below are
-of the RTL frozen at cb4741a. Since then two review cases failed on that RTL
-and were fixed in the spine (rows T-1 and T-2 of the design review), and the
-slice's constraints hold the second budget set, so both levels must be built
-again before a sign-off run at the current commit can pass.
+**The slice is signed off at the current design; the top is not.** One
+`make signoff` was started from an empty build folder in a fresh checkout: the
+slice's stages ran at 4e4a959 and the rest at 0ef35be, with nothing that the
+slice reads changed between the two. The slice on the second budget set
+printed SIGNOFF PASS (`build/signoff/slice_full`, 27 checks, recorded in
+`runs/signoff.csv`). The top was being rebuilt on it when this landing was
+made (detailed routing), so it has no sign-off run at the current design, and
+the flat timing with the second budget set and the release views stand open.
 
-On the layouts of the frozen RTL, the slice of 1b54901 has SIGNOFF PASS at the
-first budget set (`build/signoff/slice_full`, recorded in
-`runs/signoff.csv`), and the top, assembled on it with the flow of b863bfb,
-printed SIGNOFF PASS (`build/signoff/top_full`, run at b863bfb, 28 checks, recorded in `runs/signoff.csv`): setup +10.2 ps at SS, hold +2.2 ps at FF, 252 mW, static IR drop 1.23% on VDD and 1.13% on VSS, routing, DRC and LVS met, mutants 30 of 30 and 19 of 20. Flat timing of both levels passes in both modes at both corners.
-The static IR drop of the top is drawn in `doc/images/kelvin_sce_ir_vdd.png`.
+The top's last SIGNOFF PASS was on the layout of b863bfb (frozen RTL, slice of
+1b54901 on the first budget set; 28 checks): setup +10.2 ps at SS, hold +2.2 ps
+at FF, 252 mW, IR drop 1.23% on VDD and 1.13% on VSS, routing, DRC and LVS met.
+Its figures stay in the table below, marked with that commit, until the top is
+signed off again. Since then the spine changed for review cases T-1, T-2 and
+T-4, and the register port's window after a core reset was widened.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or below:
 
-- reads wait on write resources: with one channel's pool at one block the
-  host port accepts no read (review row T-4), so run `test=full` of the top
-  bench fails and the top's mutants cannot be judged; letting reads pass is an
-  architecture change,
+- the top: reassembly on the slice of the second set, its sign-off run, flat
+  timing with the second set, and the hand-off views from those databases
+  (`make handoff` is written and passed its 24 checks on the databases of
+  b863bfb),
 - first writes run at 1,880 MB/s, one thirtieth of the line rate, through the
   serial table walker (row T-3); an architecture change,
 - the top's control mutant 95 survives (the top's ports cannot show it; the
-  slice bench kills it),
-- the register port's settle window after a core reset (row T-1) assumes a
-  faster request crossing than the SDC bounds,
-- both levels to be rebuilt at the current commit, the slice against the
-  second budget set (a trial rebuild of it routed clean, met 26 checks of its sign-off run with setup +32.4 ps and hold +6.2 ps, and missed the slice's IR share, 1.22% on VDD and 1.08% on VSS against 1.0%), the top
-  reassembled on it, and one `make signoff` from a clean checkout.
+  slice bench kills it).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slice, setup | 1111 ps at SS, both modes | +37.0 ps (extracted, SS) | slice sign-off run `slice_full`, flow of 1b54901 |
-| core clock, slice, hold | no negative slack at SS and FF | +6.6 ps at FF | slice sign-off run `slice_full` |
-| core clock, top | 1111 ps | setup +10.2 ps at SS, hold +2.2 ps at FF, both modes | top sign-off run `top_full`, flow of b863bfb |
-| flat timing, both levels | no negative slack | met in both modes at both corners: setup +10.2 ps (SS), hold +2.2 ps (FF, host inputs), slices' registers +6.7 ps (FF) | `make flat-timing` on `top_full` and `slice_full`, `runs/014_closed_abstract_and_grid.rst` |
-| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, sign-off bench run at 7814cb8 |
-| first-write rate | none stated | 1,880 MB/s (open) | top bench `+test=writes` at 7814cb8 |
-| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at 7814cb8 |
-| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, slice sign-off run `slice_full` |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18; top 30 and 19 at b863bfb, not judged since 7814cb8 (run `test=full` fails) | slice sign-off run `slice_full`; top sign-off run `top_full` |
-| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.6% lines, 98.6% branches at b863bfb, not judged since 7814cb8 | slice and top sign-off runs |
+| core clock, slice, setup | 1111 ps at SS, both modes | +45.4 ps (extracted, SS) | slice sign-off run `slice_full` at 0ef35be |
+| core clock, slice, hold | no negative slack at SS and FF | +3.8 ps at FF | slice sign-off run `slice_full` at 0ef35be |
+| core clock, top | 1111 ps | setup +10.2 ps at SS, hold +2.2 ps at FF, both modes (b863bfb) | top sign-off run `top_full` at b863bfb |
+| flat timing, both levels | no negative slack | met in both modes at both corners on the layouts of b863bfb and 1b54901; not run with the second set | `make flat-timing`, `runs/014_closed_abstract_and_grid.rst` |
+| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload` at 73eac5e (Verilator build outside the sign-off command) |
+| first-write rate | none stated | 1,881 MB/s (open) | top bench `+test=writes` at 73eac5e |
+| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at 73eac5e |
+| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, slice sign-off run `slice_full` at 0ef35be |
+| reads with one pool short | accepted | 64 of 64 reads accepted, `host_req_ready` low 323 cycles | top bench `+test=full` at 73eac5e |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18 (0ef35be); top 30 and 19 at b863bfb | slice sign-off run `slice_full`; top sign-off run `top_full` |
+| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches (0ef35be); top 99.6% and 98.6% at b863bfb | slice and top sign-off runs |
 | memories | 32 | 32 (8 per slice) | synthesis |
-| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52.6%, 20,428 um2 | slice sign-off run |
-| clock slew, skew at the slice's port registers | 60 ps at TT, 30 ps | 24.7 ps, 12.2 ps | slice sign-off run `slice_full` |
-| clock at the slices' port registers in the top | balanced | means of the four instances within 4.9 ps at SS and FF | `make clock-report` on `top_full` |
-| SLVT share | at most 25% of cells | slice 13.7%, top 17.3%, top with its slices 14.6% | `make slvt-share` on `top_full` and `slice_full` |
-| scan shift | every chain | 8 slice chains (6,395 registers) and 9 top chains (31,494) pass | `make scan-sim` on `top_full` and `slice_full` |
-| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.86% VDD, 0.68% VSS; top 1.23% VDD, 1.13% VSS; sums 2.10% and 1.80% | slice and top sign-off runs, `make ir-sum` |
-| DRC, LVS | clean | slice passes both; top DRC met (258 rules of the deck), LVS met | slice sign-off run `slice_full`, top `top_full` |
-| routing | no marker | slice 0, top 0 (8 passes, and 9 after the ECO) | both sign-off runs |
+| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | slice sign-off run at 0ef35be |
+| clock slew, skew at the slice's port registers | 60 ps at TT, 55.6 ps | 31.8 ps, 11.4 ps | slice sign-off run `slice_full` at 0ef35be |
+| clock at the slices' port registers in the top | balanced | means of the four instances within 4.9 ps at SS and FF (b863bfb) | `make clock-report` on `top_full` |
+| SLVT share | at most 25% of cells | slice 13.7%, top 17.3%, top with its slices 14.6% (b863bfb) | `make slvt-share` |
+| scan shift | every chain | 8 slice chains (6,395 registers) and 9 top chains (31,494) pass (b863bfb) | `make scan-sim` |
+| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.78% VDD, 0.73% VSS (0ef35be); top 1.23% VDD, 1.13% VSS (b863bfb) | slice and top sign-off runs |
+| DRC, LVS | clean | slice passes both (0ef35be); top DRC and LVS met at b863bfb | sign-off runs |
+| routing | no marker | slice 0 (5 passes, and 5 after the ECO); top 0 at b863bfb | sign-off runs |
 
 The timing figures use typical-only SRAM views with a 10% derate, so they are
-estimates. `.ci/run` on a clean clone of 59c7e72 gave "ci: 10 passed, 0 failed" (top bench step 4,089 s; the larger bench takes about 35 minutes to compile). Later commits change only documents, records and pending rows.
+estimates. `.ci/run` on a clean clone of 387dfd4 is reported in the last
+record; later commits change only documents.
 
-The RTL was frozen at cb4741a. It changed at 7814cb8 for the failing bench
-checks of review rows T-1 and T-2, which is the reason that the freeze
-requires.
+The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
+failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
+the freeze requires.
 
-Closed: the specification, the review table, the two models, the reference
-model, the RTL of both levels at full size, both benches with their figures,
-the slice's layout through GDS with every check of its sign-off run met, the
-top's routing and LVS (the slice abstract now closes every routing layer, so
-the top reaches the slices' pins only from outside), the top's IR drop (M7
-pairs every 2.7 um over the slices, and a grid halo that reaches the spine's
-edge row), slew at the top (the ECO repairs with a 15% margin), flat timing
-(the top's budgets count from the spine's registers in both runs), the second
-slice budget set, and review cases T-1, T-2 and T-5.
+Closed: the specification, the review table with cases T-1 to T-5 (T-3 open as
+an architecture change), the two models, the reference model, the RTL of both
+levels at full size, both benches with their figures, the slice's layout on the
+second budget set through GDS with every check of its sign-off run met, the
+top's routing, LVS, IR drop and slew on the layout of b863bfb, flat timing on
+that layout, the second slice budget set, and the hand-off target with its
+checks.
 
 ## Running
 
@@ -102,3 +101,5 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan flops, power grid and placement |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make checks` | the project's own checks that need no layout |
+| `make signoff` | both levels to GDS, the sign-off command on each with `--record`, and the own checks |
+| `make handoff` | the hand-off views in `build/handoff/` and their checks; `make handoff-negative` shows each check failing on a broken copy |
