@@ -140,7 +140,14 @@ four. Run names given as arguments select runs. The verifiers and their logs go
 to ``build/models/``.
 
 Runs of ``formal/run_models.sh`` on this machine gave (times in seconds,
-with the verifier's own count of states and fired rules):
+with the verifier's own count of states and fired rules). The table is of the
+message model with the reservation at the host handshake. With the router's
+reservation of review case T-4 (a write reserves when the router sends it, and
+a held write stops the router for a commit), ``messages`` passed with
+6,989,447 states and 23,008,831 rules in 380 s with three threads, and
+``messages_reset`` did not finish within 900 s and was stopped, so it stands
+unproven for the new router. The other message runs were not repeated, and
+``make model`` keeps its 300 s limit, at which ``messages_reset`` now fails.
 
 ===================== =================================================== ========= ========== ==== =============================================================
 run                   constants changed from the file                     states    rules      time result
