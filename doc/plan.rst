@@ -254,8 +254,15 @@ north slice with its spine edge at the bottom:
 * Every memory sits on the M4 track grid (48 nm), because pins 30 nm off their
   tracks had no way out (``runs/005_memory_track_grid.rst``).
 * The FIFO (8.36 um by 33.6 um) stands beside the east column next to the merge
-  stage. Macros and halos take 2 x (16.72 + 2) + 8.36 + 2 = 47.8 um of the
+  stage, at least 8 um clear of the column and far enough west that two whole
+  M5 strap pairs cross it (84.06 um), since its supply enters only there. Macros and halos take 2 x (16.72 + 2) + 8.36 + 2 = 47.8 um of the
   width, which leaves a centre channel of about 70 um for the pipeline.
+* The picture shows the slice rebuilt at 4e4a959 (memories blue, the FIFO's
+  soft blockage hatched, spine edge at the bottom).
+
+  .. image:: images/kelvin_slice_routed.png
+     :width: 240
+
 * The write-data pipe runs up the centre beside the lookup stages, stage by
   stage, so that it stays aligned with them.
 * Spine-edge pins are on M5 and M3, with ``clk`` on M5 in the middle, the
