@@ -322,6 +322,11 @@ media     inputs   305.8        225.8        32.6         62.6
 media     outputs  37.0         -3.0         10.0         35.0
 ========= ======== ============ ============ ============ ============
 
+The slice rebuilt against the second set (record 015) meets it alone: setup
++45.4 ps at SS (``rst_n`` to ``media_req_valid``) and hold +3.8 ps at FF
+(``free_line[5]``) in its sign-off run at 0ef35be. The flat slack with the
+second set stays open until the top is assembled on that slice.
+
 Scan pins
 ~~~~~~~~~
 
