@@ -147,3 +147,13 @@ Folding the reference arrival into an output delay loosens a
 70.8 ps), so the numeric copy gives such a bound a twin reduced by the
 arrival. The kit's extraction rules hold one process corner, so the SPEF of
 every corner comes from one extraction.
+
+Top on the new slice
+--------------------
+
+The top was assembled on the slice's new views in the same ``make signoff``.
+At global route it read setup +11.6 ps and hold +6.4 ps (87,232 um2 with the
+slices), and detailed routing ended at no marker in 6 passes and 94 minutes
+(22714, 5820, 4954, 335, 27, 0; record 014's top took 8 passes and 84
+minutes). The ECO stage on the extracted top was running when this record was
+written, so the top has no sign-off run on this layout yet.
