@@ -29,8 +29,8 @@ run level stage reached                             WNS    TNS  hold  overflow D
 17  top   16 routing passes, slew ECO, GDS          +5.1   0    +6.3  0        4     -              1b54901 013_top_routing_passes_and_mesh
 18  top   closed abstract, 8 passes, ECO, GDS       +10.2  0    +2.2  0        0     87,441         b863bfb 014_closed_abstract_and_grid
 19  slice second budget set, trial rebuild          +32.4  0    +5.9  0        0     10,615         4e149ce 014_closed_abstract_and_grid
-20  slice second set, grid offset 3.0, rebuilt     +45.4  0    +3.8  0        0     10,621         4e4a959 015_second_set_rebuild
-21  top   on the second-set slice, 6 passes      +11.6  0    +6.4  0        0     87,232         0ef35be 015_second_set_rebuild
+20  slice second set, grid offset 3.0, rebuilt      +45.4  0    +3.8  0        0     10,621         4e4a959 015_second_set_rebuild
+21  top   on the second-set slice, 6 passes         +11.6  0    +6.4  0        0     87,232         0ef35be 015_second_set_rebuild
 === ===== ========================================= ====== ==== ===== ======== ===== ============== ======= =======================
 
 Rows 6, 10, 11, 14, 16, 18 and 20 take their slack from the sign-off run (setup at SS, hold
