@@ -26,7 +26,7 @@ slice's stages ran at 4e4a959 and the rest at 0ef35be, with nothing that the
 slice reads changed between the two. The slice on the second budget set
 printed SIGNOFF PASS (`build/signoff/slice_full`, 27 checks, recorded in
 `runs/signoff.csv`). The top was being rebuilt on it when this landing was
-made (detailed routing), so it has no sign-off run at the current design, and
+made (routed to no marker in 6 passes, its ECO stage running), so it has no sign-off run at the current design, and
 the flat timing with the second budget set and the release views stand open.
 
 The top's last SIGNOFF PASS was on the layout of b863bfb (frozen RTL, slice of
@@ -58,8 +58,8 @@ Open, each with its figure in `signoff/pending` or below:
 | host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at 73eac5e |
 | slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, slice sign-off run `slice_full` at 0ef35be |
 | reads with one pool short | accepted | 64 of 64 reads accepted, `host_req_ready` low 323 cycles | top bench `+test=full` at 73eac5e |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18 (0ef35be); top 30 and 19 at b863bfb | slice sign-off run `slice_full`; top sign-off run `top_full` |
-| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches (0ef35be); top 99.6% and 98.6% at b863bfb | slice and top sign-off runs |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18 (0ef35be); top 30 and 19 (387dfd4) | slice sign-off run `slice_full`; top bench, mutants and coverage through the sign-off command in CI at 387dfd4 |
+| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches (0ef35be); top 99.6% lines, 98.6% branches (387dfd4) | slice sign-off run; CI at 387dfd4 |
 | memories | 32 | 32 (8 per slice) | synthesis |
 | slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | slice sign-off run at 0ef35be |
 | clock slew, skew at the slice's port registers | 60 ps at TT, 55.6 ps | 31.8 ps, 11.4 ps | slice sign-off run `slice_full` at 0ef35be |
@@ -71,8 +71,9 @@ Open, each with its figure in `signoff/pending` or below:
 | routing | no marker | slice 0 (5 passes, and 5 after the ECO); top 0 at b863bfb | sign-off runs |
 
 The timing figures use typical-only SRAM views with a 10% derate, so they are
-estimates. `.ci/run` on a clean clone of 387dfd4 is reported in the last
-record; later commits change only documents.
+estimates. `.ci/run` on a clean clone of 387dfd4 gave "ci: 10 passed, 0 failed"
+(top bench, mutants and coverage 5,335 s beside a flow run); later commits
+change only documents, records and pictures.
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
 failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
