@@ -49,6 +49,24 @@ sources() {
 
 models="sim/macros/*.v tb/slice/ICGx1_ASAP7_75t_R.v"
 
+# unknown samples per output group, counted alike by both benches: the
+# negative-edge sampler calls note(group, unknown) while checking is set
+cat > "$work/xcheck_note.svh" <<'EOF'
+    reg checking = 1'b0;
+    integer bad [0:GROUPS-1];
+    integer first_bad [0:GROUPS-1];
+    integer cycle = 0;
+    integer i;
+    initial for (i = 0; i < GROUPS; i = i + 1) begin bad[i] = 0; first_bad[i] = -1; end
+
+    task note(input integer group, input unknown);
+        if (unknown) begin
+            if (bad[group] == 0) first_bad[group] = cycle;
+            bad[group] = bad[group] + 1;
+        end
+    endtask
+EOF
+
 cat > "$work/xcheck_slice.sv" <<'EOF'
 `timescale 1ps/1ps
 module xcheck_slice;
@@ -119,19 +137,8 @@ module xcheck_slice;
     );
 
     // unknown samples per output group
-    reg checking = 1'b0;
-    integer bad [0:5];
-    integer first_bad [0:5];
-    integer cycle = 0;
-    integer i;
-    initial for (i = 0; i < 6; i = i + 1) begin bad[i] = 0; first_bad[i] = -1; end
-
-    task note(input integer group, input unknown);
-        if (unknown) begin
-            if (bad[group] == 0) first_bad[group] = cycle;
-            bad[group] = bad[group] + 1;
-        end
-    endtask
+    localparam GROUPS = 6;
+    `include "xcheck_note.svh"
 
     integer media_beats = 0;
     integer walk_requests = 0;
@@ -310,19 +317,9 @@ module xcheck_top;
         .csr_rdata(csr_rdata)
     );
 
-    reg checking = 1'b0;
-    integer bad [0:10];
-    integer first_bad [0:10];
-    integer cycle = 0;
-    integer i;
-    initial for (i = 0; i < 11; i = i + 1) begin bad[i] = 0; first_bad[i] = -1; end
-
-    task note(input integer group, input unknown);
-        if (unknown) begin
-            if (bad[group] == 0) first_bad[group] = cycle;
-            bad[group] = bad[group] + 1;
-        end
-    endtask
+    // unknown samples per output group
+    localparam GROUPS = 11;
+    `include "xcheck_note.svh"
 
     integer host_lines = 0;
     integer dram_writes = 0;
@@ -450,7 +447,7 @@ check() {
     files=$(sources "$@")
     log=$work/$design
     # shellcheck disable=SC2086
-    if ! "$iverilog" -g2012 -o "$log.vvp" -s "$top" $files "$work/$top.sv" > "$log.compile.log" 2>&1; then
+    if ! "$iverilog" -g2012 -I "$work" -o "$log.vvp" -s "$top" $files "$work/$top.sv" > "$log.compile.log" 2>&1; then
         report FAIL "$design: Icarus does not compile it:"
         grep -v "sorry: constant selects" "$log.compile.log" | grep -E "error|sorry|Unable|unsupported" | head -20 |
             sed 's/^/    /'
