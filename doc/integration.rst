@@ -46,6 +46,16 @@ SPEF of each corner comes from one extraction. The memories have a
 typical-only Liberty view, which is derated by 10% in timing, so any figure
 that rests on it is an estimate.
 
+Note that OpenSTA with the kit's Liberty passes no rising edge through a clock
+gate whose test enable is held at 1. In the slice's shift mode the registers
+behind its 15 clock gates then carry no clock edge, so a session that reads the
+source SDC picks a different reference register (``u_lookup/stage2_block[5]``
+for ``u_output/media_req_addr[14]``, 1.2 ps earlier at FF) and the slice's
+shift-mode copies count from it. The sign-off command times those registers in
+shift mode. The manifest lists the three shift hold figures of the slice that
+differ from sign-off's (by up to 3.1 ps). The top's copies agree with its
+sign-off run in both modes.
+
 Floorplan context
 -----------------
 
@@ -206,7 +216,9 @@ sustained workload run and is reported with the sign-off results.
 The block is fed at bump sites on its M9 straps, on a 40 um pitch for each
 rail. The static IR-drop limit of 2.5% per rail is shared as 1.0% inside the
 slice and 1.5% from the bumps to the slice pins and spine cells. The slice
-rebuilt at 0ef35be drops 0.78% on VDD and 0.73% on VSS in its sign-off run.
+drops 0.78% on VDD and 0.73% on VSS in its sign-off run, and the top 1.22% and
+1.11% from its bumps to the slice pins and spine cells, which adds up to 1.99%
+and 1.84% (record 017, ``make ir-sum``).
 The bumps are taken as ideal supplies, so any drop in the package or above the
 bumps is the chip's and is not part of these figures.
 
@@ -244,12 +256,14 @@ The block relies on its neighbours for the following:
 What is open
 ------------
 
-* The top's sign-off verdict on the layout of record 016, its release run and
-  the hand-off views from those databases stand open. Flat timing with the
-  second budget set met in both modes at SS and FF. The figures above name
-  the runs they come from.
+Both levels printed SIGNOFF PASS on the layout of record 016 (record 017), and
+flat timing with the second budget set met in both modes at SS and FF. These
+items stand open:
+
 * First writes run at about 1,880 MB/s through the serial table walker,
   against the host line rate of 57,600 MB/s ("Kelvin-SCE interface", section
   "First-write rate").
 * A core reset leaks pool blocks, which no register counts ("Kelvin-SCE
   interface", section "Reset of the core domain alone").
+* The slice's shift-mode constraint copies count from another reference
+  register than sign-off does (see "Hand-off views").

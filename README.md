@@ -20,70 +20,82 @@ the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-**The slice is signed off; the top's sign-off run was still running when
-these figures were landed, with every check it had finished met.** One
-`make signoff` rebuilt both levels from an empty build folder at 1724c47
-(record 016); the top's ECO ran with the partial reroute of 28f0d37 and its
-last stage is the setup ECO by threshold voltage of 0dad5b9
-(`flow/scripts/vt_eco.tcl`). Figures below name "016" for this rebuild. The slice printed SIGNOFF PASS
-(`build/signoff/slice_full`, 28 checks, recorded in `runs/signoff.csv`) and
-its release run SIGNOFF PASS (`build/signoff/slice_release`, 29 checks). The
-top routed to no marker in 7 passes, its ECO rerouted only the nets it
-touched (48 minutes, no marker), and 14 SLVT swaps took its setup from
--0.89 to +5.5 ps. Its sign-off run (`build/signoff/top_full`) had passed
-slack (setup +5.5 ps at SS, hold +4.4 ps at FF, both modes), electrical,
-LVS, clocks, constraints, crossings, equivalence and grid, and was in its
-bench, mutants, DRC, routing and IR checks. Flat timing of the two levels met
-in both modes at SS and FF.
+**Both levels are signed off.** The layout is the one that `make signoff`
+built from an empty build folder at 1724c47 (record 016). The top's ECO ran
+with the partial reroute of 28f0d37, and its last stage is the setup ECO by
+threshold voltage of 0dad5b9 (`flow/scripts/vt_eco.tcl`). That `make signoff`
+ran out of time in the top's sign-off run. Its stages are stamped by content,
+so the next one in the same build folder rebuilt nothing and ran the sign-off
+runs again on the same databases (record 017):
+
+- `kelvin_slice`: SIGNOFF PASS, 28 checks (`build/signoff/slice_full`,
+  `--record`, at a935173), and the release run SIGNOFF PASS, 29 checks
+  (`build/signoff/slice_release`, `--release`, at ebc9663).
+- `kelvin_sce`: SIGNOFF PASS, 29 checks (`build/signoff/top_full`,
+  `--record`, at a935173), and the release run SIGNOFF PASS, 30 checks
+  (`build/signoff/top_release`, `--release`, at ebc9663).
+- The project's own checks on these runs passed: scan shift through all 8
+  slice chains and all 9 top chains, four-state check, flat timing in both
+  modes at SS and FF, clock report, SLVT share, IR sum per rail, pin check and
+  model self-test.
+- `make handoff` built every hand-off view from these databases and passed
+  its 24 checks.
+
+Release 1.0 is this layout with the design, constraint, flow and bench files
+of ebc9663. Later commits change only records and documents.
 
 Open:
 
-- the top's sign-off verdict on this layout, its record row, its release
-  run, IR sum, scan shift of the top's chains and the hand-off views from
-  these databases (`make handoff` passed its 24 checks on the databases of
-  b863bfb),
-- first writes run at 1,880 MB/s, one thirtieth of the line rate, through the
-  serial table walker (row T-3); an architecture change,
-- the top's control mutant 95 survives (the top's ports cannot show it; the
-  slice bench kills it), and the slice's control mutants 91 and 98 survive
+- first writes run at 1,881 MB/s, one thirtieth of the line rate, through the
+  serial table walker (row T-3, pending key `first_write_rate`). Fixing it is
+  an architecture change.
+- the top's control mutant 95 survives, because the top's ports cannot show it
+  (the slice bench kills it). The slice's control mutants 91 and 98 survive
   (18 of 20 caught, limit 14). Neither changes a slice output: every output of
   all ten slice bench runs was traced cycle by cycle with each mutant and was
   identical. Mutant 91 clears the sweep's history in idle cycles, which always
   come before the next flush, and 98 differs only for a set whose way 0 is
   invalid while a higher way is valid, which fills in way order never leave.
-  The bench now checks that a flush leaves a dirty victim clean
-  (`+test=commit_drain`), which catches a sweep that never clears its
-  history. The bench with it passed the sign-off command's bench check
-  (`--only lock,design,bench`, 13 of 13); the slice's sign-off run predates it.
+- in the slice's shift mode, the hand-off's numeric constraint copies count
+  from another reference register than sign-off does. OpenSTA with the kit's
+  Liberty passes no edge through a clock gate held open by test enable, so
+  three shift hold figures differ by up to 3.1 ps (record 017).
+- the top bench takes about 35 minutes to compile. Verilator inlines every
+  task into one coroutine, and it refuses `no_inline_task` on tasks that write
+  module variables.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slice, setup | 1111 ps at SS, both modes | +45.4 ps (extracted, SS) | slice sign-off run `slice_full`, 016 |
-| core clock, slice, hold | no negative slack at SS and FF | +3.8 ps at FF | slice sign-off run `slice_full`, 016 |
-| core clock, top | 1111 ps | setup +5.5 ps at SS, hold +4.4 ps at FF, both modes (slack check passed; verdict open) | top sign-off run `top_full`, 016 |
-| flat timing, both levels | no negative slack | met in both modes at SS and FF: design +5.5 / +4.4 ps, slice boundaries +67.4 / +21.7 ps, slices' registers +100.4 / +5.1 ps | `make flat-timing` on the runs of 016 |
-| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload` at 73eac5e (Verilator build outside the sign-off command) |
-| first-write rate | none stated | 1,881 MB/s (open) | top bench `+test=writes` at 73eac5e |
-| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency` at 73eac5e |
-| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, slice sign-off run, 016 |
-| reads with one pool short | accepted | 64 of 64 reads accepted, `host_req_ready` low 323 cycles | top bench `+test=full` at 73eac5e |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18 (016); top 30 and 19 (387dfd4) | slice sign-off run; top through the sign-off command in CI at 387dfd4 |
-| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches (016); top 99.6% lines, 98.6% branches (387dfd4) | slice sign-off run; CI at 387dfd4 |
+| core clock, slice, setup | 1111 ps at SS, both modes | +45.4 ps (extracted, SS) | `slice_release`, 017 |
+| core clock, slice, hold | no negative slack at SS and FF | +3.8 ps at FF | `slice_release`, 017 |
+| core clock, top | 1111 ps | setup +5.5 ps at SS, hold +4.4 ps at FF, both modes | `top_release`, 017 |
+| flat timing, both levels | no negative slack | met in both modes at SS and FF: design +5.5 / +4.4 ps, slice boundaries +67.4 / +21.7 ps, slices' registers +100.4 / +5.1 ps | `make flat-timing` on `slice_full` and `top_full`, 017 |
+| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_release`, 017 |
+| first-write rate | none stated | 1,881 MB/s (open) | top bench `+test=writes`, `top_release`, 017 |
+| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_release`, 017 |
+| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, `slice_release`, 017 |
+| reads with one pool short | accepted | accepted, `host_req_ready` low 323 cycles | top bench `+test=full`, `top_release`, 017 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 30 and 19 | `slice_release`, `top_release`, 017 |
+| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.6% lines, 98.6% branches | `slice_release`, `top_release`, 017 |
 | memories | 32 | 32 (8 per slice) | synthesis |
-| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | slice sign-off run, 016 |
-| clock slew, skew at the slice's port registers | 60 ps at TT, 55.6 ps | 31.8 ps, 11.4 ps | slice sign-off run, 016 |
-| clock at the slices' port registers in the top | balanced | means of the four instances within 7.2 ps at SS and FF | `make clock-report`, 016 |
-| SLVT share | at most 25% of cells | slice 13.9%, top 15.0%, top with its slices 14.2% | `make slvt-share`, 016 |
-| scan shift | every chain | 8 slice chains (6,395 registers) pass (016); 9 top chains (31,494) passed at b863bfb | `make scan-sim` |
-| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.78% VDD, 0.73% VSS (016); top 1.23% VDD, 1.13% VSS (b863bfb) | sign-off runs |
-| DRC, LVS | clean | slice passes both (016); top LVS passed (016), top DRC met at b863bfb | sign-off runs |
-| routing | no marker | slice 0 (5 passes, and 5 after the ECO); top 0 after 7 passes and 5 after its ECO (016, flow's own count) | sign-off run; flow |
-The timing figures use typical-only SRAM views with a 10% derate, so they are
-estimates. `.ci/run` on a clean clone of 387dfd4 gave "ci: 10 passed, 0 failed"
-(top bench, mutants and coverage 5,335 s beside a flow run). Later commits
-change the flow's thread counts and its stages after placement, the own
-check scripts, documents and records; CI was not run on them before this
-landing.
+| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | `slice_release`, 017 |
+| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.8 ps, 11.4 ps; top 26.1 ps, 9.1 ps | `slice_release`, `top_release`, 017 |
+| clock at the slices' port registers in the top | balanced | means of the four instances within 7.2 ps at SS and FF | `make clock-report`, 017 |
+| SLVT share | at most 25% of cells | slice 13.9%, top 15.0%, top with its slices 14.2% | `make slvt-share`, 017 |
+| scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (31,507) pass | `make scan-sim`, 017 |
+| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.78% VDD, 0.73% VSS; top 1.22%, 1.11%; sums 1.99%, 1.84% | `slice_release`, `top_release`, `make ir-sum`, 017 |
+| DRC, LVS | clean | both met at both levels | `slice_release`, `top_release`, 017 |
+| routing | no marker | 0 at both levels | `slice_release`, `top_release`, 017 |
+| power at the workload (TT) | none stated | slice 58.4 mW, top 249.2 mW | `slice_release`, `top_release`, 017 |
+
+![Static IR drop of VDD at the top, red at 1.5%; each slice stands as its supply point](doc/images/kelvin_sce_ir_vdd.png)
+
+The timing, power and IR figures use typical-only SRAM views (with a 10%
+derate in timing), so they are estimates. Every figure of the two release runs equals
+that of the runs with `--record` (`runs/signoff.csv`). `.ci/run` on a clean
+clone of caaa70b gave "ci: 10 passed, 0 failed" in 5,566 s, beside the top's
+release run. The top bench step took 5,562 s of it, over the aim of 20
+minutes and under the limit of 180.
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
 failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
@@ -91,12 +103,10 @@ the freeze requires.
 
 Closed: the specification, the review table with cases T-1 to T-5 (T-3 open as
 an architecture change), the two models, the reference model, the RTL of both
-levels at full size, both benches with their figures, the slice's layout on the
-second budget set through GDS with every check of its sign-off and release
-runs met, the top's routing and ECO to no marker with LVS, slack and slew met
-on the layout of 016, flat timing with the second budget set, the Murphi
-message model with the router of T-4 (with and without resets), and the
-hand-off target with its checks.
+levels at full size, both benches with their figures, the layout of both
+levels through GDS with every check of their sign-off runs met, flat timing
+with the second budget set, the Murphi message model with the router of T-4
+(with and without resets), and the hand-off views with their checks.
 
 ## Running
 
