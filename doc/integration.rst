@@ -46,15 +46,13 @@ SPEF of each corner comes from one extraction. The memories have a
 typical-only Liberty view, which is derated by 10% in timing, so any figure
 that rests on it is an estimate.
 
-Note that OpenSTA with the kit's Liberty passes no rising edge through a clock
-gate whose test enable is held at 1. In the slice's shift mode the registers
-behind its 15 clock gates then carry no clock edge, so a session that reads the
-source SDC picks a different reference register (``u_lookup/stage2_block[5]``
-for ``u_output/media_req_addr[14]``, 1.2 ps earlier at FF) and the slice's
-shift-mode copies count from it. The sign-off command times those registers in
-shift mode. The manifest lists the three shift hold figures of the slice that
-differ from sign-off's (by up to 3.1 ps). The top's copies agree with its
-sign-off run in both modes.
+Note that OpenSTA with the kit's Liberty passes no clock edge through a clock
+gate whose test enable is held at 1, which leaves the registers behind the
+slice's 15 clock gates unclocked in shift mode. The shift-mode copies therefore
+hold ``set_logic_dc`` on each gate's ``SE`` pin, which keeps those registers
+clocked as in sign-off. Without it the reference register of the slice's
+budgets moves (``u_lookup/stage2_block[5]`` for ``u_output/media_req_addr[14]``)
+and the shift hold figures differ from sign-off's by up to 3.1 ps.
 
 Floorplan context
 -----------------
@@ -265,5 +263,3 @@ items stand open:
   "First-write rate").
 * A core reset leaks pool blocks, which no register counts ("Kelvin-SCE
   interface", section "Reset of the core domain alone").
-* The slice's shift-mode constraint copies count from another reference
-  register than sign-off does (see "Hand-off views").

@@ -92,20 +92,27 @@ simulation time. The DRC windows were the same as in the full runs (47 of
 Hand-off views
 --------------
 
-``make handoff`` built and checked the views from these databases in 256 s
-(24 checks passed, 0 failed). The numeric constraint copies reproduce the
-source constraints' slack at every port within 0.002 ps, and the slack of
-each level, mode and corner equals the sign-off run's, with one exception.
-In the slice's shift mode, OpenSTA with the kit's Liberty passes no rising
-edge through a clock gate whose test enable is held at 1, so the registers
-behind the slice's 15 clock gates carry no clock edge in the hand-off's own
-sessions. The nearest register to the mean arrival there is
-``u_lookup/stage2_block[5]`` (late arrival 163.7 ps at FF) instead of
-sign-off's ``u_output/media_req_addr[14]`` (164.9 ps), and the slice's shift
-hold reads 14.3, 14.9 and 5.0 ps at SS, TT and FF against sign-off's 17.4,
-14.1 and 3.8 ps. The manifest names the three figures. The sign-off command
-times the gated registers in shift mode, and its figures stand. The top's
-copies agree with its sign-off run in both modes.
+The first ``make handoff`` on these databases (256 s, 24 checks passed) wrote
+a manifest that named three figures differing from sign-off's. In the slice's
+shift mode, OpenSTA with the kit's Liberty passes no clock edge through a
+clock gate whose test enable is held at 1, so the registers behind the
+slice's 15 clock gates went unclocked in the hand-off's own sessions:
+
+.. code-block:: text
+
+   report_clock_latency, shift FF: min 225.47 at u_lookup/stage3_block[1]   (func: 218.55 at u_data_pipe/g_stage[1].beat[160])
+   # budgets counted from u_lookup/stage2_block[5]$_DFFE_PP_/CLK: late 163.699 ps, early 143.891 ps
+   3 of the 12 figures of ``kelvin_slice`` differ from its sign-off run's by more than 0.1 ps.
+
+The reference register of the budgets moved with them, and the slice's shift
+hold read 14.3, 14.9 and 5.0 ps at SS, TT and FF against sign-off's 17.4,
+14.1 and 3.8 ps. ``scripts/handoff/load.tcl`` now puts ``set_logic_dc`` on
+each gate's ``SE`` pin in shift mode, which clocks those registers again, and
+``write_sdc`` carries the 15 lines into the numeric copies. The next ``make
+handoff`` (515 s, 24 checks passed) counted from ``u_output/media_req_addr[14]``
+as sign-off does, and all 24 slack figures of the manifest equal the sign-off
+runs'. ``make handoff-negative`` still failed each of its four checks on a
+broken copy.
 
 Not run
 -------

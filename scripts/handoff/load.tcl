@@ -27,6 +27,19 @@ proc load_level {} {
         read_liberty $::env(HANDOFF_DIR)/kelvin_slice/kelvin_slice_$corner.lib
     }
     read_spef $views/${level}_$corner.spef
+    if {$::mode eq "shift"} {
+        pass_test_clock_gates
+    }
+}
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, as in shift mode, so the registers behind it would go unclocked and
+# the port budgets would count from another reference register than
+# sign-off's. A don't-care on each gate's SE keeps them clocked.
+proc pass_test_clock_gates {} {
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+        set_logic_dc [get_pins -of_objects $gate -filter "name == SE"]
+    }
 }
 
 # As the sign-off command times a mode: propagated clocks, on-chip

@@ -120,6 +120,9 @@ puts $out "# scripts/handoff/numeric_sdc.tcl from $source_sdc at $corner (ps, fF
 dict for {pin sides} $references {
     puts $out "# budgets counted from $pin: late [dict get $sides -max] ps, early [dict get $sides -min] ps"
 }
+if {$mode eq "shift"} {
+    puts $out "# set_logic_dc on the clock gates' SE pins keeps their registers clocked in OpenSTA, as in sign-off"
+}
 puts $out [join $converted \n]
 close $out
 file delete $numeric.written

@@ -42,7 +42,8 @@ runs again on the same databases (record 017):
   its 24 checks.
 
 Release 1.0 is this layout with the design, constraint, flow and bench files
-of ebc9663. Later commits change only records and documents.
+of ebc9663. Later commits change records, documents and the hand-off
+scripts, which the sign-off runs do not read.
 
 Open:
 
@@ -56,10 +57,6 @@ Open:
   identical. Mutant 91 clears the sweep's history in idle cycles, which always
   come before the next flush, and 98 differs only for a set whose way 0 is
   invalid while a higher way is valid, which fills in way order never leave.
-- in the slice's shift mode, the hand-off's numeric constraint copies count
-  from another reference register than sign-off does. OpenSTA with the kit's
-  Liberty passes no edge through a clock gate held open by test enable, so
-  three shift hold figures differ by up to 3.1 ps (record 017).
 - the top bench takes about 35 minutes to compile. Verilator inlines every
   task into one coroutine, and it refuses `no_inline_task` on tasks that write
   module variables.
