@@ -3,54 +3,72 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+rm -f build/ci/*.result
 
 step() {
     local name=$1
     shift
     local log="build/ci/$name.log"
     local start=$SECONDS
-    mkdir -p build/ci
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" > "build/ci/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 30 "$log" | sed 's/^/    /'
+        {
+            echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+            tail -n 30 "$log" | sed 's/^/    /'
+        } > "build/ci/$name.result"
+        return 1
     fi
 }
 
-# The top's bench, mutants and coverage are the longest step, so they run
-# beside the rest; their result is counted at the end.
-background() {
-    local name=$1
-    shift
-    ( step "$name" "$@" > "build/ci/$name.result" ) &
+# The steps run side by side on the 15 cores. The slice's placement takes
+# 14 threads for about four minutes, the benches' mutant runs 4 and 3 jobs.
+# A chain stops at its first failed step, and the steps after it count as failed.
+chain() {
+    (
+        for name in "$@"; do
+            step "$name" ${commands[$name]} || break
+        done
+    ) &
 }
-mkdir -p build/ci
-background top_bench signoff run signoff/kelvin_sce.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_top_bench
 
-step macro_pins python3 scripts/check_macro_pins.py
-step model_selftest python3 -m model.selftest
-step xcheck bash scripts/xcheck.sh
-step slice_bench signoff run signoff/kelvin_slice.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_slice_bench
-step slice_place make slice-place
-step slice_floorplan make slice-check
-step slice_early signoff run signoff/kelvin_slice.toml --early build/slice/6_detail_place.odb -j 4 --out build/signoff/ci_slice_early
-step top_synth make top-synth
-step top_early signoff run signoff/kelvin_sce.toml --early build/top/synth/1_synth.v -j 4 --out build/signoff/ci_top_early
+declare -A commands=(
+    [top_bench]="signoff run signoff/kelvin_sce.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_top_bench"
+    [slice_bench]="signoff run signoff/kelvin_slice.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_slice_bench"
+    [macro_pins]="python3 scripts/check_macro_pins.py"
+    [model_selftest]="python3 -m model.selftest"
+    [xcheck]="bash scripts/xcheck.sh"
+    [slice_place]="make slice-place"
+    [slice_floorplan]="make slice-check"
+    [slice_early]="signoff run signoff/kelvin_slice.toml --early build/slice/6_detail_place.odb -j 2 --out build/signoff/ci_slice_early"
+    [top_synth]="make top-synth"
+    [top_early]="signoff run signoff/kelvin_sce.toml --early build/top/synth/1_synth.v -j 2 --out build/signoff/ci_top_early"
+)
+order=(top_bench slice_bench macro_pins model_selftest xcheck slice_place slice_floorplan slice_early top_synth top_early)
 
+start=$SECONDS
+chain top_bench
+chain slice_bench
+chain macro_pins model_selftest xcheck
+chain slice_place slice_floorplan slice_early
+chain top_synth top_early
 wait
-cat build/ci/top_bench.result
-if grep -q '^PASS' build/ci/top_bench.result; then
-    passed=$((passed + 1))
-else
-    failed=$((failed + 1))
-fi
 
-echo "ci: ${passed} passed, ${failed} failed"
+passed=0
+failed=0
+for name in "${order[@]}"; do
+    if [ -f "build/ci/$name.result" ]; then
+        cat "build/ci/$name.result"
+    else
+        echo "FAIL $name (not run: an earlier step of its chain failed)"
+    fi
+    if grep -q '^PASS' "build/ci/$name.result" 2>/dev/null; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+
+echo "ci: ${passed} passed, ${failed} failed in $((SECONDS - start)) s"
 [ $failed -eq 0 ]
