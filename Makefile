@@ -41,9 +41,9 @@ model:
 	bash formal/run_models.sh
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the own checks
-# The top's synthesis runs beside the slice's flow (14 threads), and the
-# slice's sign-off run (3 jobs) beside the top's flow (12 threads), which
-# needs only the slice's views: 15 threads on the 15 cores.
+# The top's synthesis runs beside the slice's flow, and the slice's sign-off
+# run (3 jobs) beside the top's flow (8 threads), which needs only the
+# slice's views.
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	$(MAKE) -j2 slice-views top-synth
