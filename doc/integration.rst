@@ -165,6 +165,41 @@ DRAM (AXI4)    ``clk``     610 ps                     0 ps      466 ps
 register port  ``csr_clk`` 5 ns                       0 ns      4.97 ns
 ============== =========== ========================== ========= ===============
 
+Timing exceptions
+-----------------
+
+The top's SDC holds eight path exceptions, all in ``kelvin_sce.ports.sdc`` and
+all on the two asynchronous inputs and the clock crossing, plus the case
+analysis of ``scan_en`` and ``test_mode`` that sets the mode. The sign-off
+run's figure ``excepted_endpoints`` (15,712 against 30,560 timed endpoints)
+counts the endpoints that each exception covers, summed over the exceptions
+and both modes. Each endpoint is counted twice in a mode, once for its bound
+and once for its hold false path, so 3,928 distinct endpoints are excepted in
+each mode. The counts are the same in both modes:
+
+==================================================== ===== ===== ======================================
+exception                                            func  shift endpoints
+==================================================== ===== ===== ======================================
+``set_max_delay 1111`` from ``rst_n``                3,812 3,812 10 output ports, 3,802 register D pins
+``set_false_path -hold`` from ``rst_n``              3,812 3,812 the same
+``set_max_delay 10000`` from ``csr_rst_n``           39    39    ``csr_ack``, 38 register D pins
+``set_false_path -hold`` from ``csr_rst_n``          39    39    the same
+``set_max_delay 6111`` from ``csr_clk`` to ``clk``   44    44    core-side capture of the register port
+``set_false_path -hold`` from ``csr_clk`` to ``clk`` 44    44    the same
+``set_max_delay 6111`` from ``clk`` to ``csr_clk``   33    33    read data and acknowledge synchronizer
+``set_false_path -hold`` from ``clk`` to ``csr_clk`` 33    33    the same
+==================================================== ===== ===== ======================================
+
+Most of them come from ``rst_n``. The reset synchronizer gives
+``rst_n & sync_stage2`` in the functional mode and ``rst_n`` itself in test
+mode, so the raw reset reaches the synchronous reset logic of every spine
+register in both modes, and its bound covers those 3,802 D pins. The slices'
+registers see only the registered ``slice_rst_n``, which is timed normally.
+The ten output ports are ``host_req_ready``, the five valid and ready outputs
+of the DRAM port and the four ``mediaN_req_valid``, which ``rst_n`` gates
+without a register. The counts were read with OpenSTA's ``get_fanout`` on the
+routed top of release 1.0.1 and equal the sign-off run's figures.
+
 Firmware start sequence
 -----------------------
 
