@@ -110,11 +110,11 @@ phase with them.
 
 The slice's clock reaches its port registers 250.2 ps after its ``clk`` pin at
 SS (155.0 ps at FF), with 11.4 ps of skew between them at FF, in the slice's
-sign-off run of record 016. The top's tree
+sign-off runs of records 016 and 019. The top's tree
 must bring the four instances' port registers to the same arrival as the
 spine's registers, which is the reference of every slice budget. On the top of
-record 016 the four slices' means lay within 7.2 ps of one another at SS and
-FF (``make clock-report``).
+release 1.0.1 the four slices' means lie within 5.9 ps of one another at SS
+and FF (``make clock-report``, record 019).
 The slice's ports carry the second budget set of "Slice port budgets", one
 constraint set for all four instances.
 
@@ -148,8 +148,8 @@ Port budgets
 ------------
 
 The specification's limits set the delay outside the block at each port group.
-They count from the mean clock arrival at the spine's registers (418.9 ps after
-``clk`` at SS and 262.5 ps at FF on the top of record 016), so the chip's clock to
+They count from the mean clock arrival at the spine's registers (418.8 ps after
+``clk`` at SS and 262.2 ps at FF on the top of release 1.0.1), so the chip's clock to
 the peer must be balanced to that point. The numeric SDC copies write that
 arrival out for each corner. The minimum delay is
 0 ps on every input and output, so hold at the ports is met inside the block
@@ -251,7 +251,7 @@ rail. The static IR-drop limit of 2.5% per rail is shared as 1.0% inside the
 slice and 1.5% from the bumps to the slice pins and spine cells. The slice
 drops 0.78% on VDD and 0.73% on VSS in its sign-off run, and the top 1.22% and
 1.11% from its bumps to the slice pins and spine cells, which adds up to 1.99%
-and 1.84% (record 017, ``make ir-sum``).
+and 1.84% (release 1.0.1, record 019, ``make ir-sum``).
 The bumps are taken as ideal supplies, so any drop in the package or above the
 bumps is the chip's and is not part of these figures.
 
@@ -289,12 +289,13 @@ The block relies on its neighbours for the following:
 What is open
 ------------
 
-Both levels printed SIGNOFF PASS on the layout of record 016 (record 017), and
-flat timing with the second budget set met in both modes at SS and FF. These
-items stand open:
+Both levels printed SIGNOFF PASS on the layout of release 1.0.1 (record 019),
+and flat timing with the second budget set met in both modes at SS and FF.
+These items stand open:
 
-* First writes run at about 1,880 MB/s through the serial table walker,
-  against the host line rate of 57,600 MB/s ("Kelvin-SCE interface", section
-  "First-write rate").
+* First writes run at about 1,880 MB/s through the serial table walker, and
+  at about 230 MB/s behind a DRAM controller that answers 32 cycles after the
+  last transfer, against the host line rate of 57,600 MB/s ("Kelvin-SCE
+  interface", section "First-write rate").
 * A core reset leaks pool blocks, which no register counts ("Kelvin-SCE
   interface", section "Reset of the core domain alone").

@@ -33,9 +33,11 @@ run level stage reached                             WNS    TNS  hold  overflow D
 21  top   on the second-set slice, 6 passes         +11.6  0    +6.4  0        0     87,232         0ef35be 015_second_set_rebuild
 22  slice rebuilt on a new machine, 14 threads     +45.4  0    +3.8  0        0     10,621         1724c47 016_top_signoff_vt_eco
 23  top   7 passes, partial ECO, SLVT ECO, GDS      +5.5   0    +4.6  0        0     87,233         1724c47 016_top_signoff_vt_eco
+24  slice release 1.0.1 from an empty folder      +45.4  0    +3.8  0        0     10,621         0ab045f 019_release_1_0_1
+25  top   8 passes, partial ECO, 58 SLVT swaps     +8.2   0    +4.7  0        0     87,233         0ab045f 019_release_1_0_1
 === ===== ========================================= ====== ==== ===== ======== ===== ============== ======= =======================
 
-Rows 6, 10, 11, 14, 16, 18, 20 and 22 take their slack from the sign-off run (setup at SS, hold
-at FF), rows 4, 5, 9, 12 and 21 from global-route parasitics, and rows 13, 15, 17, 19 and 23 from the
-flow's own extraction (rows 15, 17, 19 and 23: setup at SS, hold at FF from the ECO stages). Area is the stage report's
+Rows 6, 10, 11, 14, 16, 18, 20, 22 and 24 take their slack from the sign-off run (setup at SS, hold
+at FF), rows 4, 5, 9, 12 and 21 from global-route parasitics, and rows 13, 15, 17, 19, 23 and 25 from the
+flow's own extraction (rows 15, 17, 19, 23 and 25: setup at SS, hold at FF from the ECO stages). Area is the stage report's
 design area, which at the top holds the four slices.
