@@ -243,9 +243,12 @@ The block relies on its neighbours for the following:
   ``media_credit`` pulse for every command and one ``media_done`` pulse for
   every write or merge write once its data is durable. It returns read data to
   the transaction layer by the host tag, because the engine never sees it.
-* The DRAM controller serves AXI4 single-beat transfers, 64 bits wide with
-  3-bit IDs. The engine has at most one transaction outstanding, so the order
-  of responses between IDs does not matter.
+* The DRAM controller serves the AXI4 subset of "Kelvin-SCE interface",
+  section "Transfers" (64-bit INCR bursts of up to 16 beats, 3-bit IDs, up to
+  16 writes and 16 reads outstanding), and meets requirements C1 to C3 of
+  section "DRAM controller": responses in order within an ID, a write response
+  only once the write is durable, and reads that return the last durable
+  value. This revision's walker keeps one single-beat transaction in flight.
 * The transaction layer drives the host port as a valid and ready interface,
   one line per cycle, and matches read data to requests by tag.
 * The register requester holds its request, address and data until

@@ -197,11 +197,94 @@ blocks, so a write held for either is sent once the port has reopened.
 DRAM copy
 ---------
 
-The DRAM port is AXI4, 64 bits wide, with single-beat transfers only
-(``len = 0``, ``size = 3``, ``burst = INCR``). The table walker issues one
-transaction at a time and waits for its response before the next, so every
-write is complete before any later read or write is issued. Fetches of remap
-entries use the slice number as AXI ID, all other transactions ID 4.
+The engine keeps the remap table, the epoch header, two logs per slice and one
+free-block stack per channel in a DRAM region that survives a power failure,
+and reaches them through its AXI4 port (``dram_*``, 64-bit data, 3-bit IDs). A
+recovery reads this copy as a power failure or a core reset leaves it, at any
+instant, so the rules of the port are stated in terms of what DRAM may hold.
+
+A write is *issued* at its address handshake and is *outstanding* until its
+write response handshake, after which it is *durable*. An outstanding write
+may land in DRAM at any time before its response, or not at all if power fails
+or ``rst_n`` falls. A read is outstanding from its address handshake until the
+handshake of its last data beat. At any moment a word of DRAM *may hold* the
+value of its last durable write and the value of every write to it that is
+outstanding.
+
+Transfers
+~~~~~~~~~
+
+The engine uses this subset of AXI4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 60
+
+   * - id
+     - item
+     - rule
+   * - A1
+     - burst
+     - ``INCR`` bursts of 8-byte beats (``burst = 1``, ``size = 3``) with 1 to
+       16 beats (``len`` 0 to 15), starting at an address aligned to 8 bytes
+   * - A2
+     - 4 KB boundary
+     - no burst crosses one
+   * - A3
+     - write strobes
+     - all eight set on every beat
+   * - A4
+     - write data
+     - sent in the order of the write addresses, exactly ``len + 1`` beats a
+       burst, with ``wlast`` on the last beat only. The data may come before
+       its address.
+   * - A5
+     - handshakes
+     - a valid stays high until its ready, and the ID, address, length, size,
+       burst type, data, strobes and ``wlast`` that it qualifies do not change
+       meanwhile
+   * - A6
+     - IDs
+     - a read of slice ``c``'s remap entries carries ID ``c``, and every other
+       read and every write an ID from 4 to 7
+   * - A7
+     - outstanding
+     - at most 16 writes and 16 reads. A write counts from its first address
+       or data handshake until its response.
+
+The four fetch IDs let the controller answer one slice's fetch without
+waiting for another's, and the engine may spread its other streams over IDs 4
+to 7. The walker of this revision uses single beats, ID 4 for everything but
+the fetches, and one transaction at a time.
+
+DRAM controller
+~~~~~~~~~~~~~~~
+
+The engine requires of the DRAM controller:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 74
+
+   * - id
+     - requirement
+   * - C1
+     - Responses of one ID come in the order of the address handshakes, as
+       AXI4 requires. Responses of different IDs may come in any order, and
+       the data beats of reads with different IDs may be interleaved. A read
+       returns exactly ``len + 1`` beats with ``rlast`` on the last, and a
+       write gets one response, after its address and all of its data.
+   * - C2
+     - A write response is given only when the write is durable. A durable
+       write survives a power failure and a reset of the core domain.
+   * - C3
+     - A read of an address that no outstanding write covers returns the value
+       of the last durable write to it.
+
+The controller may hold any ready low for as long as it needs. An error
+response (``SLVERR`` or ``DECERR``) sets ``STATUS.AXI_ERROR`` and otherwise
+counts as the transaction's response. The controller is reset with the core
+domain ("Reset of the core domain alone").
 
 Addresses
 ~~~~~~~~~
@@ -236,15 +319,112 @@ log's count.
 Ordering in DRAM
 ~~~~~~~~~~~~~~~~
 
-Because the walker serialises its transactions:
+A recovery finds a copy that it can use only if, at every instant and for
+every choice among the values that the words may hold:
 
-* every log record is in DRAM before any remap entry that holds its shadow,
-  because the slice sends the record to the walker before the entry can be
-  written back,
-* every flush write has its response before the header words are written,
-* a drain's entry write has its response before the progress that covers it,
-  and the progress before the freed block can be handed out again,
-* a fetch never passes a write to the same address (design review DR-4).
+* every entry with an open shadow is named by a record in its slice's open log
+  region, so that the recovery reverts it,
+* every entry with a closed shadow is named by a record of its slice's closed
+  log that the header's progress does not yet cover, so that the drain makes
+  it canonical,
+* no entry has a shadow of the open epoch as its live block, so no write of
+  an aborted epoch is live,
+* no block has two owners among the stacks below their tops, the bump ranges
+  at and above the bump words, the live and shadow pointers of the entries and
+  the closed-log records not yet drained (a record's block that the record's
+  own entry still names as ``live`` has one owner),
+* the header passes the header check only once words 0 to 4 are valid.
+
+Each write may land at any instant while it is outstanding. The rules below
+keep these conditions across every such instant. Each names the writes that
+must be durable, or must not be outstanding, when another transaction is
+issued:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 30
+
+   * - id
+     - rule
+     - reason
+   * - D1
+     - A read and a write that cover a common address are never outstanding
+       together. Two writes that do are outstanding together only when they
+       carry the same ID.
+     - AXI orders neither a read against a write nor writes of different IDs,
+       so the read could return either value and DRAM could keep the older
+       write (design review DR-4).
+   * - D2
+     - An entry write whose value holds a shadow of parity ``p`` is issued
+       only while a record naming its line is durable in its slice's log
+       region ``p`` and no write to that record is outstanding.
+     - A shadow that reaches DRAM without its record is never reverted.
+   * - D3
+     - An entry write whose value holds a shadow is issued only when the
+       shadow's parity equals that of every value that the epoch word may
+       hold.
+     - No shadow is written while the epoch word is outstanding. A shadow of
+       the new epoch that landed before the epoch word would be committed
+       without a commit, and a shadow of the old epoch that landed after it
+       would miss the flush.
+   * - D4
+     - An entry write that makes the shadow of the entry's previous value its
+       live block, with no shadow left, is issued only when that shadow's
+       parity differs from that of every value that the epoch word may hold.
+     - A drain's rewrite that landed before the epoch word would make an open
+       shadow live.
+   * - D5
+     - The epoch word is issued only when no write to a remap entry, a log
+       record or a slice header word is outstanding.
+     - Once it lands, every flushed entry, every record below the new counts
+       and the commit's slice header words must be in DRAM.
+   * - D6
+     - A slice header word whose progress covers a record of the drained log
+       that the word's previous value did not cover is issued only when no
+       write to that record's entry is outstanding and the entry's durable
+       value holds no shadow of that log's parity.
+     - A covered record is not drained again, so its entry must already be
+       canonical in DRAM.
+   * - D7
+     - A stack entry is written only at an index at or above every stack top
+       that its slice header word may hold. A slice header word raises the
+       stack top over an index only when a write to that index is durable and
+       none is outstanding.
+     - An entry below the top belongs to the stack, and a top raised over an
+       entry that has not landed offers a stale block.
+   * - D8
+     - A slice header word raises the stack top over a block only when no
+       value that any remap entry may hold names the block, no record of the
+       drained log that the word's own progress leaves uncovered frees it, no
+       other index below the new top holds it, and it lies below every value
+       of its channel's bump word.
+     - The block must have lost every other owner in DRAM first: the drain's
+       rewrite or the recovery's revert of its entry, and its record's
+       progress.
+   * - D9
+     - An entry write that names a block, as ``live`` or as ``shadow``, is
+       issued only when the block lies below every value that its channel's
+       bump word may hold, and no index below any stack top that the slice
+       header word may hold may hold the block.
+     - A block handed out by the bump pointer or by a stack pop must have left
+       the pool in DRAM before an entry names it (design review M-1).
+   * - D10
+     - An initialise issues the last of its four bump words only after the
+       write responses of header words 0 to 4.
+     - The bump words make the header pass the header check.
+
+The rules relate only the transactions named in them, so everything else may
+be in flight together: appends of different slices, fetches of different
+lines, a refill's pop and an unrelated flush write. A drain step, for example,
+can issue the rewrite of its entry and the push of its block together, and
+write the slice header word with the new progress and stack top once both have
+their responses. The push itself may land at any time, because an index at or
+above the top belongs to nobody. Where the operation sections above give a
+stricter order (a refill offers a popped block only after the response of the
+header word, the drain pushes only after its rewrite's response), that is how
+the walker of this revision meets these rules with one transaction at a time.
+The top testbench checks every rule of this section and of "Transfers" and
+"DRAM controller" in every run, and names the rule in each error.
 
 Start, reset and recovery
 -------------------------
@@ -613,7 +793,7 @@ a drain request and a host write        in pipeline order, the drain sees the wr
 a miss and the same line's write-back   the fetch waits for the write's response
 a commit and traffic                    lines sent from the router before the port closes belong to the closed epoch, a held write and the lines behind it to the new one
 a write with no reservation left        held at the head of the router's buffer until the pool or a commit frees one, with the lines behind it
-two slices' walker requests             served one at a time, round robin, in any order between slices
+two slices' walker requests             served round robin, in any order between slices that "Ordering in DRAM" allows
 a refill and a drain on one slice       both go through the walker, in any order
 a register write during a commit        applied at once, bases and ranges take effect at the next start
 a register access and a core reset      acknowledged once, a write in progress has no effect after the reset

@@ -288,6 +288,21 @@ media blocks (three with two resets), logs of two records, so the log-full
 reservation is never the limit, one media write awaiting ``media_done``, and at
 most two resets in a run.
 
+The walker of the message model keeps one DRAM transaction in flight, and a
+write lands in a step of its own before its response, so a reset can fall
+between the two. The model's checks of ownership and data in the DRAM copy, as
+a recovery would read it, are the conditions from which "Kelvin-SCE
+interface", section "Ordering in DRAM", derives its rules D1 to D10, and the
+model shows that this revision's walker keeps them with its job order and one
+transaction at a time. It does not check the rules as written for a walker
+with several transactions in flight. It never holds two writes that may land
+in either order, nor a read beside a write (D1), and it has no bursts, IDs or
+reordering by the controller (C1). The same holds for the model's walk queue:
+a fetch waits for a queued write-back of its line, which is rule D1 for one
+transaction at a time. Until the model has such a walker, a walker with
+several transactions in flight is checked against the rules by the top
+testbench alone.
+
 The pipeline model has one open epoch, because the sequencer flips the epoch
 only when the slice is empty. It leaves out the skid buffer at the spine edge
 (a request arrives only when the registered ready allows it), the two beats and
