@@ -59,6 +59,7 @@
     "files": [
       "tb/top/kelvin_sce_tb_pkg.sv",
       "tb/top/kelvin_sce_tb_dram.sv",
+      "tb/top/kelvin_sce_tb_dram_rules.sv",
       "tb/top/kelvin_sce_tb_media.sv",
       "tb/top/kelvin_sce_tb.sv"
     ],
