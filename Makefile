@@ -10,6 +10,7 @@ all: slice-place top-place
 
 include flow/Makefile.inc
 include flow/handoff.mk
+include flow/dram_rules.mk
 
 # landing checks, as CI runs them
 ci:

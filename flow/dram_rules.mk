@@ -1,0 +1,25 @@
+# Negative tests of the DRAM port rules, outside CI. Each patch in
+# tests/cases/dram_rules breaks one rule on a copy of the RTL (or of the
+# bench's DRAM model), and the bench run named in cases.txt must fail with that
+# rule's error.
+
+DRAM_RULES_JOBS ?= 3
+DRAM_RULES_DIR := build/dram_rules
+DRAM_RULES_NAMES := $(shell awk '!/^\#/ && NF {print $$1}' tests/cases/dram_rules/cases.txt)
+
+.PHONY: dram-rules-negative
+
+dram-rules-negative:
+	@mkdir -p $(DRAM_RULES_DIR)
+	@rm -f $(DRAM_RULES_DIR)/*.verdict
+	@$(MAKE) --no-print-directory -f flow/dram_rules.mk -k -j$(DRAM_RULES_JOBS) \
+	    $(DRAM_RULES_NAMES:%=$(DRAM_RULES_DIR)/%.verdict); \
+	passed=$$(cat $(DRAM_RULES_DIR)/*.verdict 2>/dev/null | grep -c '^PASS '); \
+	echo "dram-rules-negative: $$passed of $(words $(DRAM_RULES_NAMES)) patched runs failed with their rule"; \
+	[ $$passed -eq $(words $(DRAM_RULES_NAMES)) ]
+
+$(DRAM_RULES_DIR)/%.verdict: FORCE
+	@bash scripts/dram_rules_negative.sh $* > $@; status=$$?; cat $@; exit $$status
+
+.PHONY: FORCE
+FORCE:
