@@ -67,7 +67,7 @@ test plan in the latter.
        response, so no read passes a write and the header follows every flush
        write.
      - top bench ``+test=misses`` and ``+test=commit`` with a reordering DRAM
-       model
+       model, and the check of DRAM rules D1 and D5 in every top bench run
      - fix in specification and RTL
    * - DR-5
      - platform memory models do not serve
@@ -274,13 +274,15 @@ test plan in the latter.
        uniform interleave. Each first write costs seven single-beat DRAM
        transactions in five walker jobs, served one at a time, so the stream
        runs at 1,880 MB/s, one thirtieth of the line rate, and reads behind
-       it wait when the walk queues fill.
+       it wait when the walk queues fill. A controller that answers 32
+       cycles after each transfer brings it down to 228 MB/s.
      - medium
      - None in this design. The rate and its derivation stand in "Kelvin-SCE
        interface", section "First-write rate". Several transactions in flight
        and burst writes of records and stack entries would be an architecture
        change.
-     - top bench ``+test=writes`` (figure ``first_write_mbps``)
+     - top bench ``+test=writes`` (figures ``first_write_mbps`` and
+       ``first_write_loaded_mbps``)
      - open
    * - T-4
      - reads wait on write resources

@@ -716,8 +716,8 @@ uniform interleave.
 First-write rate
 ~~~~~~~~~~~~~~~~
 
-A first write costs DRAM transactions, and the table walker serves them one at
-a time, so first writes run far below the line rate. When every record drains
+A first write costs DRAM transactions, and the table walker of this revision
+serves them one at a time, so first writes run far below the line rate. When every record drains
 before its line is written again, a first write takes seven single-beat
 transactions in five walker jobs:
 
@@ -736,19 +736,42 @@ four cycles (the walker's request is registered, the address and data are
 sent, the response returns and is registered), and the walker needs one more
 cycle to grant each job. A first write then takes 33 cycles, which gives
 64 B x 900 MHz / 33 = 1.75 GB/s, one thirty-third of the line rate. Every
-cycle of DRAM latency adds seven cycles, so a latency of ``L`` cycles gives
-64 B x 900 MHz / (33 + 7L). A line that is written again before its record
-drains is written through by the drain and then found clean by the flush,
-which saves its write-back.
+cycle of DRAM latency adds seven cycles, so a response that comes ``L``
+cycles later than that gives 64 B x 900 MHz / (33 + 7L). A line that is
+written again before its record drains is written through by the drain and
+then found clean by the flush, which saves its write-back.
 
 The top testbench's ``writes`` run offers first writes to cached lines at one
 line per cycle and reports ``first_write_mbps``. Over six epochs it measured
-4.74 cycles a transaction and 6.47 transactions a line, 1,880 MB/s. The count
+4.74 cycles a transaction and 6.47 transactions a line, 1,881 MB/s. The count
 is below seven because about a third of its lines were written again before
 their records drained, and a tenth of its refills took blocks from the bump
 pointer. While the walker is saturated, a slice's walk queue fills and its
 pipeline stalls, and reads behind the first writes wait at the in-order host
 port.
+
+The ``writes`` run has a second phase for a loaded DRAM controller, which
+answers about 36 ns after a transaction's last transfer. Its DRAM model then
+lets every response be taken 32 cycles after the last transfer, which is
+``L`` = 31, and the formula gives 64 B x 900 MHz / (33 + 7 x 31) = 57,600 MB/s / 250 = 230 MB/s.
+In this phase each epoch takes 32 first writes a slice, offered when the epoch
+before it flips, so every record drains before its line is written again and
+every first write costs all seven transactions. Over two epochs the run
+measured 7.04 transactions a line at 35.86 cycles each, 252 cycles a line, and
+reports 228 MB/s as ``first_write_loaded_mbps``. At this latency the walker
+spends seven eighths of its time waiting for responses, which is the time that
+several transactions in flight, as "Ordering in DRAM" allows, would recover.
+
+========================== ============ ============ ============ ==========
+DRAM answers               transactions cycles each  predicted    measured
+========================== ============ ============ ============ ==========
+in the cycle after         6.47 a line  4.74         1,750 MB/s   1,881 MB/s
+32 cycles after            7.04 a line  35.86        230 MB/s     228 MB/s
+========================== ============ ============ ============ ==========
+
+The predictions assume seven transactions a line. Both measurements come
+from the ``writes`` run of the top testbench on this revision's RTL, as the
+sign-off command's bench check ran it.
 
 Registers
 ---------

@@ -32,9 +32,6 @@ patch -p1 --batch --silent -d "$work" < "$patch_file" > "$work/patch.log" 2>&1 |
     verdict FAIL "patch does not apply (see $work/patch.log)"
 
 # same files as the sign-off bench, taken from designs/kelvin_sce.json
-# The bench is compiled without optimization and split into small functions,
-# which builds in about a minute instead of half an hour, and the runs named
-# in cases.txt are short enough at that speed.
 files=$(python3 -c "import json; d = json.load(open('designs/kelvin_sce.json')); print(' '.join(d['files'] + d['bench']['files']))") ||
     verdict FAIL "designs/kelvin_sce.json unreadable"
 (
@@ -42,7 +39,7 @@ files=$(python3 -c "import json; d = json.load(open('designs/kelvin_sce.json'));
     "$verilator" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
         --top-module kelvin_sce_tb --Mdir obj -o bench -j 1 --build-jobs 1 \
-        --output-split 20000 --output-split-cfuncs 500 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
         sim/macros/*.v tb/slice/ICGx1_ASAP7_75t_R.v $files
 ) > "$work/build.log" 2>&1 || verdict FAIL "build failed (see $work/build.log)"
 
