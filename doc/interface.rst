@@ -381,8 +381,8 @@ issued:
    * - D6
      - A slice header word whose progress covers a record of the drained log
        that the word's previous value did not cover is issued only when no
-       write to that record's entry is outstanding and the entry's durable
-       value holds no shadow of that log's parity.
+       value that the record's entry may hold has a shadow of that log's
+       parity.
      - A covered record is not drained again, so its entry must already be
        canonical in DRAM.
    * - D7
