@@ -245,10 +245,15 @@ The block relies on its neighbours for the following:
   the transaction layer by the host tag, because the engine never sees it.
 * The DRAM controller serves the AXI4 subset of "Kelvin-SCE interface",
   section "Transfers" (64-bit INCR bursts of up to 16 beats, 3-bit IDs, up to
-  16 writes and 16 reads outstanding), and meets requirements C1 to C3 of
-  section "DRAM controller": responses in order within an ID, a write response
-  only once the write is durable, and reads that return the last durable
-  value. This revision's walker keeps one single-beat transaction in flight.
+  16 writes and 16 reads outstanding), and meets requirements C1 to C4 of
+  section "DRAM controller": write responses in order within an AWID and read
+  data in order within an ARID, a write response only once the write is
+  durable, reads that return the last durable value, and a write without a
+  response when ``rst_n`` falls landing before ``rst_n`` rises or never. A
+  controller that keeps its posted writes across its reset and lands them
+  later does not qualify. After an error response (``STATUS.AXI_ERROR``)
+  firmware must treat the DRAM copy as lost and initialise. This revision's
+  walker keeps one single-beat transaction in flight.
 * The transaction layer drives the host port as a valid and ready interface,
   one line per cycle, and matches read data to requests by tag.
 * The register requester holds its request, address and data until

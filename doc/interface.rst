@@ -118,14 +118,16 @@ Commit
 
 A commit is requested by writing ``CTRL.COMMIT``. The commit sequencer then:
 
-1. waits for any drain of the previous commit to finish,
+1. waits for any drain of the previous commit to finish, including the write
+   response of its last slice header word,
 2. closes the host port and waits until the router, the spine's repeaters and
    every slice are empty, and every media write has its ``media_done``,
 3. has every slice write back its dirty remap entries, and waits for all their
    write responses,
 4. writes each slice's header word with its open log count, ``drain_log =
-   E0`` and ``progress = 0``, then writes ``E + 1`` to the header's epoch word
-   and waits for its write response,
+   E0`` and ``progress = 0``, and once all four have their write responses
+   writes ``E + 1`` to the header's epoch word and waits for its write
+   response,
 5. increments ``E``, reopens the host port and starts the drain of the closed
    log in every slice.
 
@@ -269,22 +271,39 @@ The engine requires of the DRAM controller:
    * - id
      - requirement
    * - C1
-     - Responses of one ID come in the order of the address handshakes, as
-       AXI4 requires. Responses of different IDs may come in any order, and
-       the data beats of reads with different IDs may be interleaved. A read
-       returns exactly ``len + 1`` beats with ``rlast`` on the last, and a
-       write gets one response, after its address and all of its data.
+     - Write responses of one ID come in the order of their write addresses,
+       and the read data of one ID in the order of its read addresses, as
+       AXI4 requires. Reads and writes are not ordered against each other,
+       even with the same ID value, and responses of different IDs may come
+       in any order. The data beats of reads with different IDs may be
+       interleaved. A read returns exactly ``len + 1`` beats with ``rlast``
+       on the last, and a write gets one response, after its address and all
+       of its data.
    * - C2
      - A write response is given only when the write is durable. A durable
        write survives a power failure and a reset of the core domain.
    * - C3
      - A read of an address that no outstanding write covers returns the value
-       of the last durable write to it.
+       of the last durable write to it, or the power-up contents when it was
+       never written.
+   * - C4
+     - A write that has no response when ``rst_n`` falls lands before
+       ``rst_n`` rises or never.
 
-The controller may hold any ready low for as long as it needs. An error
-response (``SLVERR`` or ``DECERR``) sets ``STATUS.AXI_ERROR`` and otherwise
-counts as the transaction's response. The controller is reset with the core
-domain ("Reset of the core domain alone").
+The controller may hold any ready low for as long as it needs, and is reset
+with the core domain ("Reset of the core domain alone"). C4 keeps a write of
+an abandoned walker job from landing after the recovery has read its word.
+
+An error response (``SLVERR`` or ``DECERR``) sets the sticky
+``STATUS.AXI_ERROR``. The engine otherwise treats it as ``OKAY``: a read's
+data is used as returned, a write counts as answered, and the walker and the
+commit sequencer go on, so a commit's epoch word can follow a flush write
+that got an error. The rules of "Ordering in DRAM" assume that every answered
+write has landed, so after an error response the DRAM copy no longer meets
+the conditions that a recovery needs. Firmware must then treat the DRAM copy
+as lost. It must not make a recover start from it, but zero the remap table
+and initialise, which also gives up the persistent data that the table
+mapped.
 
 Addresses
 ~~~~~~~~~
@@ -319,26 +338,42 @@ log's count.
 Ordering in DRAM
 ~~~~~~~~~~~~~~~~
 
+An entry of slice ``c`` *names* block ``B`` when ``live_valid`` is set and
+``live`` = ``B``, or when ``shadow_valid`` is set and ``shadow`` = ``B``.
+Slice ``c``'s entries, log records, stack and bump word all refer to blocks of
+channel ``c``, so the rules below compare blocks within one channel only. A
+record *frees* its block when ``no_block`` is clear.
+
+For a value of the epoch word with parity ``e`` and a value of slice ``c``'s
+header word, a recovery *drains* the records of log ``!e`` at indices
+``progress`` up to one below that log's count when ``drain_log`` = ``!e``, and
+no record otherwise. A record is *uncovered* when a recovery drains it for some
+pair of values that the two words may hold. An *append of the open epoch* is a
+record write of slice ``c``'s log region ``E0``, issued after the epoch word
+that opened the epoch (or after the start, for the epoch that the start found),
+at an index below the open log's count.
+
 A recovery finds a copy that it can use only if, at every instant and for
 every choice among the values that the words may hold:
 
-* every entry with an open shadow is named by a record in its slice's open log
-  region, so that the recovery reverts it,
-* every entry with a closed shadow is named by a record of its slice's closed
-  log that the header's progress does not yet cover, so that the drain makes
-  it canonical,
+* every entry with an open shadow is named by an append of the open epoch in
+  its slice's log region ``E0``, so that the recovery reverts it,
+* every entry with a closed shadow is named by an uncovered record of its
+  slice's closed log, so that the drain makes it canonical,
 * no entry has a shadow of the open epoch as its live block, so no write of
   an aborted epoch is live,
-* no block has two owners among the stacks below their tops, the bump ranges
-  at and above the bump words, the live and shadow pointers of the entries and
-  the closed-log records not yet drained (a record's block that the record's
-  own entry still names as ``live`` has one owner),
+* no block of a channel has two owners among the channel's stack below its
+  top, its bump range at and above the bump word, the entries of its slice
+  that name the block and its slice's uncovered records that free it (a
+  record's block that the record's own entry still names as ``live`` has one
+  owner),
 * the header passes the header check only once words 0 to 4 are valid.
 
 Each write may land at any instant while it is outstanding. The rules below
 keep these conditions across every such instant. Each names the writes that
 must be durable, or must not be outstanding, when another transaction is
-issued:
+issued. A write whose response comes in the cycle of another transaction's
+address handshake counts as outstanding at that handshake.
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +391,16 @@ issued:
        write (design review DR-4).
    * - D2
      - An entry write whose value holds a shadow of parity ``p`` is issued
-       only while a record naming its line is durable in its slice's log
-       region ``p`` and no write to that record is outstanding.
-     - A shadow that reaches DRAM without its record is never reverted.
+       only while an append of the open epoch that names its line is durable
+       in its slice's log region ``p`` and no write to that record is
+       outstanding. A log record is written only when, for every line that a
+       value it may hold names, no value that the line's entry may hold has a
+       shadow of the region's parity, or another such append of the line is
+       durable in the region.
+     - A shadow that reaches DRAM without its record is never reverted. A
+       stale record of an earlier epoch can be overwritten by a later append
+       and lies outside the count that the commit drains (design review
+       R3-1).
    * - D3
      - An entry write whose value holds a shadow is issued only when the
        shadow's parity equals that of every value that the epoch word may
@@ -374,44 +416,62 @@ issued:
      - A drain's rewrite that landed before the epoch word would make an open
        shadow live.
    * - D5
-     - The epoch word is issued only when no write to a remap entry, a log
-       record or a slice header word is outstanding.
+     - The epoch word of a commit is issued only when no write to a remap
+       entry, a log record or a slice header word is outstanding, and after
+       the write response of every slice's commit header word (the open log's
+       count, ``drain_log`` = ``E0``, ``progress`` = 0).
      - Once it lands, every flushed entry, every record below the new counts
-       and the commit's slice header words must be in DRAM.
+       and the commit's slice header words must be in DRAM. A slice word
+       that landed after it would leave the old ``drain_log``, and the closed
+       log would never drain (design review R3-3).
    * - D6
-     - A slice header word whose progress covers a record of the drained log
-       that the word's previous value did not cover is issued only when no
-       value that the record's entry may hold has a shadow of that log's
-       parity.
-     - A covered record is not drained again, so its entry must already be
-       canonical in DRAM.
+     - A slice header word is issued only when no record that it takes out of
+       a recovery's drain has an entry that may hold a shadow of the record's
+       log parity. A record leaves the drain when, for some value of the
+       epoch word, it is drained under a value that the header word may hold
+       and not under the new one, by a higher ``progress``, a new
+       ``drain_log`` or a lower count. Within one ``drain_log``, no slice
+       header word has a lower ``progress`` than a value that the word may
+       hold.
+     - A record out of the drain is not drained again, so its entry must
+       already be canonical in DRAM. A lower progress puts a drained record
+       back, and its block may have an owner again (design review R3-4,
+       R3-5).
    * - D7
      - A stack entry is written only at an index at or above every stack top
        that its slice header word may hold. A slice header word raises the
-       stack top over an index only when a write to that index is durable and
-       none is outstanding.
-     - An entry below the top belongs to the stack, and a top raised over an
-       entry that has not landed offers a stale block.
+       stack top over an index, from the lowest top that the word may hold,
+       only when the last write to that index is durable, none is
+       outstanding, and that write was issued after the last slice header
+       word that put the top at or below the index.
+     - An entry below the top belongs to the stack. A top raised over an
+       entry that has not landed offers a stale block, and a top raised over
+       the old entry of a popped block offers that block twice (design review
+       R3-6).
    * - D8
      - A slice header word raises the stack top over a block only when no
-       value that any remap entry may hold names the block, no record of the
-       drained log that the word's own progress leaves uncovered frees it, no
-       other index below the new top holds it, and it lies below every value
-       of its channel's bump word.
+       value that an entry of its slice may hold names the block, no record
+       that a recovery may drain under the new word frees it, no other index
+       below the new top holds it, and it lies below every value of its
+       channel's bump word.
      - The block must have lost every other owner in DRAM first: the drain's
        rewrite or the recovery's revert of its entry, and its record's
        progress.
    * - D9
-     - An entry write that names a block, as ``live`` or as ``shadow``, is
-       issued only when the block lies below every value that its channel's
-       bump word may hold, and no index below any stack top that the slice
-       header word may hold may hold the block.
+     - An entry write that names a block is issued only when the block lies
+       below every value that its channel's bump word may hold, no index
+       below any stack top that the slice header word may hold may hold the
+       block, and no uncovered record frees it, unless that record names the
+       entry's own line and the block as ``live``.
      - A block handed out by the bump pointer or by a stack pop must have left
-       the pool in DRAM before an entry names it (design review M-1).
+       the pool and the drain in DRAM before an entry names it (design review
+       M-1, R3-5).
    * - D10
-     - An initialise issues the last of its four bump words only after the
-       write responses of header words 0 to 4.
-     - The bump words make the header pass the header check.
+     - An initialise issues each of its four bump words only after the write
+       responses of header words 0 to 4.
+     - The bump words make the header pass the header check. One that landed
+       before an old slice word was replaced would offer the old stack's
+       blocks again from ``BLOCK_START_c`` (design review R3-2).
 
 The rules relate only the transactions named in them, so everything else may
 be in flight together: appends of different slices, fetches of different
@@ -419,12 +479,22 @@ lines, a refill's pop and an unrelated flush write. A drain step, for example,
 can issue the rewrite of its entry and the push of its block together, and
 write the slice header word with the new progress and stack top once both have
 their responses. The push itself may land at any time, because an index at or
-above the top belongs to nobody. Where the operation sections above give a
-stricter order (a refill offers a popped block only after the response of the
-header word, the drain pushes only after its rewrite's response), that is how
-the walker of this revision meets these rules with one transaction at a time.
-The top testbench checks every rule of this section and of "Transfers" and
-"DRAM controller" in every run, and names the rule in each error.
+above the top belongs to nobody.
+
+The orders of the operation sections bind a walker with several transactions
+in flight only where a rule states them: a first write's record before its
+entry (D2), the commit's slice header words before its epoch word (D5) and the
+initialise's bump words after words 0 to 4 (D10). The other orders there are
+how the walker of this revision meets the rules with one transaction at a
+time: a refill that offers a popped block only after the response of the
+header word, a drain that pushes only after its rewrite's response, and a
+commit that waits for the response of the last drain header word before it
+writes its own.
+
+The top testbench checks A1 to A7, C1, C3 and D1 to D10 in every run and names
+the rule in each error. It sees C2 only through C3, when a later read returns
+an older value, and it assumes C4 in the form that its DRAM model meets it:
+every write whose address and data were all sent lands at the reset.
 
 Start, reset and recovery
 -------------------------
@@ -437,7 +507,8 @@ sent to DRAM or media. Firmware programs ``REMAP_BASE``, ``META_BASE``,
 * **Initialise** (``START_MODE = 0``): the header is written with ``E = 0``, both
   log counts zero, ``drain_log = 1``, ``progress = 0``, stack tops zero and the
   bump words at ``BLOCK_START_c``. The words are written in order from word 0,
-  so the bump words come last.
+  and each bump word only after the write responses of words 0 to 4 (rule D10
+  of "Ordering in DRAM").
 * **Recover** (``START_MODE = 1``): the header is read and checked (see below).
   For each slice, any unfinished drain of the closed log is completed from the
   DRAM log as in steps 2 to 4 of the drain. Then all 256 records of the open
@@ -472,8 +543,9 @@ block. Firmware can then zero the remap table and initialise.
 An initialise cut off on a device that already held a valid header can leave
 a header that passes the check, with some words new and some old. Recovery
 from it is still safe: the remap table was zeroed before the initialise, so
-no entry owns a block, and the header's drain progress, stack tops and bump
-pointers never offer one block twice. Blocks on the old stacks and below the
+no entry owns a block, and because every bump word is issued after the
+responses of words 0 to 4 (rule D10), the header's drain progress, stack tops
+and bump pointers never offer one block twice. Blocks on the old stacks and below the
 old bump pointers may be leaked.
 
 Reset of the core domain alone
@@ -484,7 +556,9 @@ synchronizer. It resets the whole core clock domain: any commit, drain,
 recovery or DRAM transaction in progress is abandoned, and the remap caches,
 FIFOs and on-chip logs are cleared. The peers on the host, media and DRAM ports
 are reset by the same signal, so media credits return to eight and both sides
-of the AXI port go idle. ``host_req_ready`` and the DRAM port's valid and
+of the AXI port go idle. A DRAM write that had no response when ``rst_n`` fell
+has landed by the time ``rst_n`` rises or never lands (C4 of "DRAM
+controller"). ``host_req_ready`` and the DRAM port's valid and
 ready outputs fall in the cycle in which ``rst_n`` falls. ``csr_ack`` belongs to
 the register port's domain and is not gated by ``rst_n``. The
 registers of the core domain return to their reset values, so firmware must

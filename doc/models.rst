@@ -290,18 +290,25 @@ most two resets in a run.
 
 The walker of the message model keeps one DRAM transaction in flight, and a
 write lands in a step of its own before its response, so a reset can fall
-between the two. The model's checks of ownership and data in the DRAM copy, as
-a recovery would read it, are the conditions from which "Kelvin-SCE
-interface", section "Ordering in DRAM", derives its rules D1 to D10, and the
-model shows that this revision's walker keeps them with its job order and one
-transaction at a time. It does not check the rules as written for a walker
-with several transactions in flight. It never holds two writes that may land
-in either order, nor a read beside a write (D1), and it has no bursts, IDs or
+between the two. Of the conditions from which "Kelvin-SCE interface", section
+"Ordering in DRAM", derives its rules, the model checks two in every state:
+no block is owned twice in the DRAM copy (the fourth), and every open shadow
+in DRAM is named by a record of the DRAM log region of its parity (the first,
+with any record of the region in place of an append of the open epoch). The
+second and third, a closed shadow left undrained and an open shadow made live,
+are checked only where a recovery ends, as "recovery lost or resurrected
+data" and "recovery left a shadow", so they are seen only in runs that reset
+the engine after the fault. The fifth is outside the model, because the
+initialise is one atomic step with no reset inside it, so rule D10 is not
+checked either. The model runs the job order of the operation sections, not
+the RTL walker, and it does not check the rules as written for a walker with
+several transactions in flight. It never holds two writes that may land in
+either order, nor a read beside a write (D1), and it has no bursts, IDs or
 reordering by the controller (C1). The same holds for the model's walk queue:
 a fetch waits for a queued write-back of its line, which is rule D1 for one
-transaction at a time. Until the model has such a walker, a walker with
-several transactions in flight is checked against the rules by the top
-testbench alone.
+transaction at a time. A walker with several transactions in flight is
+checked against the rules only by the top testbench, whose checker is
+exercised by the negative runs of ``make dram-rules-negative``.
 
 The pipeline model has one open epoch, because the sequencer flips the epoch
 only when the slice is empty. It leaves out the skid buffer at the spine edge
