@@ -18,6 +18,9 @@ verdict() {
 line=$(awk -v n="$name" '$1 == n' "$cases")
 [ -n "$line" ] || verdict FAIL "no line in $cases"
 rule=$(echo "$line" | awk '{print $2}')
+# rule~word: the rule's error must also contain the word, to pin one part of the rule
+word=
+case $rule in *~*) word=${rule#*~}; rule=${rule%%~*} ;; esac
 plusargs=$(echo "$line" | awk '{for (i = 3; i <= NF; i++) printf "%s ", $i}')
 patch_file=tests/cases/dram_rules/$name.patch
 [ -f "$patch_file" ] || verdict FAIL "$patch_file missing"
@@ -49,6 +52,6 @@ status=$?
 first=$(grep -m1 '^ERROR' "$work/run.log" | cut -c1-160)
 grep -q '^BENCH PASS' "$work/run.log" && verdict FAIL "run $plusargs passed"
 [ $status -eq 124 ] && verdict FAIL "run $plusargs timed out"
-hit=$(grep -m1 "DRAM rule $rule:" "$work/run.log" | cut -c1-200)
-[ -n "$hit" ] || verdict FAIL "run $plusargs failed without rule $rule, first: ${first:-no error line}"
+hit=$(grep "DRAM rule $rule:" "$work/run.log" | grep -m1 -F -e "$word" | cut -c1-200)
+[ -n "$hit" ] || verdict FAIL "run $plusargs failed without rule $rule${word:+ ($word)}, first: ${first:-no error line}"
 verdict PASS "run $plusargs failed with $hit"
