@@ -313,3 +313,156 @@ test plan in the latter.
      - assertion on the bench's own reset drivers, in every top bench run
      - fix in specification
 
+
+DRAM port rules
+---------------
+
+The port rules of "Kelvin-SCE interface", section "DRAM copy", were rewritten
+so that they hold however many AXI4 transactions are in flight, and that
+change got the same review. The rows below are its findings, each worked by
+hand on the rules before they were fixed. The negative runs are those of
+``make dram-rules-negative``, each a patched copy of the RTL or of the
+testbench's DRAM model that must fail with the named rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 30 7 28 12 8
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R3-1
+     - a stale record satisfies D2
+     - Log region ``p`` still holds a record of line x from two epochs
+       before. x's write-back lands on the strength of it, the append of y
+       then overwrites that record, x's own append has not landed, and power
+       fails. Recovery does not revert x, and the next commit makes the
+       aborted write live.
+     - high
+     - D2 names an append of the open epoch below the open log's count, and
+       forbids overwriting a record while a shadow that only it covers may
+       be in DRAM.
+     - negative runs ``record_stale`` and ``record_overwritten``
+     - fix in specification and testbench
+   * - R3-2
+     - D10 lets early bump words land before the slice words
+     - An initialise over a valid header lands bump word 5 before slice
+       word 1, and a core reset follows. The recover start passes the header
+       check, and stack 0 and the bump pointer both offer the blocks of the
+       old stack.
+     - high
+     - D10 holds every bump word until words 0 to 4 have their responses.
+       The initialise in "Start, reset and recovery" says so.
+     - negative runs ``bump_word_first`` and ``initialise_reversed``
+     - fix in specification and testbench
+   * - R3-3
+     - the epoch word may pass the commit's slice header words
+     - The epoch word lands before slice word 1 of the commit and power
+       fails. The old ``drain_log`` reads as a finished drain, so line x keeps
+       a closed shadow that no record covers, its live block leaks, and a
+       later reset reverts committed data.
+     - high
+     - D5 issues the epoch word only after the responses of every slice's
+       commit header word. Commit step 4 waits for them.
+     - negative run ``header_after_epoch``
+     - fix in specification and testbench
+   * - R3-4
+     - D6 misses the header word that ends the previous drain
+     - The last rewrite of a drain is outstanding when the commit's slice
+       word with a new ``drain_log`` lands, and a reset comes. Nothing drains
+       the closed log, and the line keeps a closed shadow that a later reset
+       reverts.
+     - high
+     - D6 covers any slice header word that takes a record out of a
+       recovery's drain (by progress, ``drain_log`` or count). Commit step 1
+       waits for the response of the last drain header word.
+     - negative run ``drain_ended_by_commit``
+     - fix in specification and testbench
+   * - R3-5
+     - a header word may move the progress back
+     - A refill writes its header word from a stale progress after the
+       drain of record k, whose block B went to the stack, was popped and
+       now backs line y. Record k is uncovered again, so B has two owners.
+     - medium
+     - D6 forbids a lower progress within one ``drain_log``, and D9 forbids
+       naming a block that an uncovered record frees.
+     - negative runs ``progress_lowered`` and ``drained_block_taken``
+     - fix in specification and testbench
+   * - R3-6
+     - D7 counts a popped block's old entry as a push
+     - A pop lowers the top to t-1, and a header word from an older copy
+       raises it to t+1 over index t-1, whose only write is the push of the
+       popped block. The block is offered twice.
+     - medium
+     - D7 raises the top over an index only when its last write was issued
+       after the last header word that lowered the top from above the index.
+     - negative run ``pop_top_stale``
+     - fix in specification and testbench
+   * - R3-7
+     - "names a block" ignores valid bits and channels
+     - Read by raw fields, the 1.0 revert keeps the old shadow in bits 55:28
+       and fails D8, a first write leaves ``live`` = 0 and fails D9 for a
+       range that starts at block 0, and slice 1's block 0x200 clashes with
+       slice 0's.
+     - medium
+     - "Ordering in DRAM" defines once that an entry names a block through
+       its valid bits, and that blocks are compared within one channel.
+     - every top bench run (the checker reads entries that way)
+     - fix in specification
+   * - R3-8
+     - a write outstanding at a core reset may land after it
+     - A controller keeps a posted write-back across its reset and lands it
+       after the recovery has read the entry, so an aborted shadow survives
+       with nothing to revert it.
+     - medium
+     - New requirement C4: such a write lands before ``rst_n`` rises or
+       never. "Reset of the core domain alone" and the integration notes
+       name it.
+     - top bench ``+test=reset_core`` (the DRAM model lands such writes at
+       the reset), no check of its own
+     - fix in specification
+   * - R3-9
+     - the claimed testbench check did not exist
+     - The section said that the top testbench checks every rule, and the
+       bench of that commit had no check of C1 to C3 or D1 to D10.
+     - medium
+     - The rule checker of the top testbench, and a sentence that lists what
+       it checks (A1 to A7, C1, C3, D1 to D10) and what it assumes (C2
+       through C3 only, C4 as its DRAM model meets it).
+     - ``make dram-rules-negative``
+     - fix in specification and testbench
+   * - R3-10
+     - C1 orders reads against writes of one ID
+     - A legal controller returns a read with ID 4 before the response of an
+       earlier write with ID 4, which C1 as written forbade.
+     - low
+     - C1 orders write responses per AWID and read data per ARID, and
+       neither against the other.
+     - negative runs ``response_wrong_id`` and ``rlast_missing``
+     - fix in specification
+   * - R3-11
+     - an error response breaks every D rule
+     - A flush write-back gets ``SLVERR``, the engine writes the epoch word,
+       and the entry never landed, so a reset loses committed data.
+     - low
+     - None in the RTL. The 1.0 engine sets ``STATUS.AXI_ERROR`` and
+       otherwise treats the response as ``OKAY``. "DRAM controller" and the
+       integration notes now say that firmware must then treat the DRAM copy
+       as lost and initialise.
+     - top bench ``+test=reset_csr`` (sticky ``STATUS.AXI_ERROR``)
+     - open, documented
+   * - R3-12
+     - the models page overstated the message model
+     - It said that the model checks the conditions behind D1 to D10, while
+       two are checked only at the end of a recovery, the header check and
+       D10 not at all, and the testbench check it leaned on was missing.
+     - low
+     - "Kelvin-SCE models" says which condition is checked in every state
+       and which only after a recovery, and that the initialise and D10 lie
+       outside the model.
+     - none (document)
+     - fix in specification

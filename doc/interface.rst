@@ -443,7 +443,7 @@ address handshake counts as outstanding at that handshake.
        stack top over an index, from the lowest top that the word may hold,
        only when the last write to that index is durable, none is
        outstanding, and that write was issued after the last slice header
-       word that put the top at or below the index.
+       word that lowered the top from above the index to at or below it.
      - An entry below the top belongs to the stack. A top raised over an
        entry that has not landed offers a stale block, and a top raised over
        the old entry of a popped block offers that block twice (design review
