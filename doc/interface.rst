@@ -358,13 +358,14 @@ every choice among the values that the words may hold:
 
 * every entry with an open shadow is named by an append of the open epoch in
   its slice's log region ``E0``, so that the recovery reverts it,
-* every entry with a closed shadow is named by an uncovered record of its
-  slice's closed log, so that the drain makes it canonical,
+* every entry with a closed shadow is named by a record of its slice's closed
+  log that the recovery drains, so that the drain makes it canonical,
 * no entry has a shadow of the open epoch as its live block, so no write of
   an aborted epoch is live,
 * no block of a channel has two owners among the channel's stack below its
   top, its bump range at and above the bump word, the entries of its slice
-  that name the block and its slice's uncovered records that free it (a
+  that name the block and the records that the recovery drains and that free
+  it (a
   record's block that the record's own entry still names as ``live`` has one
   owner),
 * the header passes the header check only once words 0 to 4 are valid.
