@@ -365,9 +365,8 @@ every choice among the values that the words may hold:
 * no block of a channel has two owners among the channel's stack below its
   top, its bump range at and above the bump word, the entries of its slice
   that name the block and the records that the recovery drains and that free
-  it (a
-  record's block that the record's own entry still names as ``live`` has one
-  owner),
+  it (a record's block that the record's own entry still names as ``live``
+  has one owner),
 * the header passes the header check only once words 0 to 4 are valid.
 
 Each write may land at any instant while it is outstanding. The rules below
