@@ -118,14 +118,16 @@ Commit
 
 A commit is requested by writing ``CTRL.COMMIT``. The commit sequencer then:
 
-1. waits for any drain of the previous commit to finish,
+1. waits for any drain of the previous commit to finish, including the write
+   response of its last slice header word,
 2. closes the host port and waits until the router, the spine's repeaters and
    every slice are empty, and every media write has its ``media_done``,
 3. has every slice write back its dirty remap entries, and waits for all their
    write responses,
 4. writes each slice's header word with its open log count, ``drain_log =
-   E0`` and ``progress = 0``, then writes ``E + 1`` to the header's epoch word
-   and waits for its write response,
+   E0`` and ``progress = 0``, and once all four have their write responses
+   writes ``E + 1`` to the header's epoch word and waits for its write
+   response,
 5. increments ``E``, reopens the host port and starts the drain of the closed
    log in every slice.
 
@@ -197,11 +199,111 @@ blocks, so a write held for either is sent once the port has reopened.
 DRAM copy
 ---------
 
-The DRAM port is AXI4, 64 bits wide, with single-beat transfers only
-(``len = 0``, ``size = 3``, ``burst = INCR``). The table walker issues one
-transaction at a time and waits for its response before the next, so every
-write is complete before any later read or write is issued. Fetches of remap
-entries use the slice number as AXI ID, all other transactions ID 4.
+The engine keeps the remap table, the epoch header, two logs per slice and one
+free-block stack per channel in a DRAM region that survives a power failure,
+and reaches them through its AXI4 port (``dram_*``, 64-bit data, 3-bit IDs). A
+recovery reads this copy as a power failure or a core reset leaves it, at any
+instant, so the rules of the port are stated in terms of what DRAM may hold.
+
+A write is *issued* at its address handshake and is *outstanding* until its
+write response handshake, after which it is *durable*. An outstanding write
+may land in DRAM at any time before its response, or not at all if power fails
+or ``rst_n`` falls. A read is outstanding from its address handshake until the
+handshake of its last data beat. At any moment a word of DRAM *may hold* the
+value of its last durable write and the value of every write to it that is
+outstanding.
+
+Transfers
+~~~~~~~~~
+
+The engine uses this subset of AXI4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 60
+
+   * - id
+     - item
+     - rule
+   * - A1
+     - burst
+     - ``INCR`` bursts of 8-byte beats (``burst = 1``, ``size = 3``) with 1 to
+       16 beats (``len`` 0 to 15), starting at an address aligned to 8 bytes
+   * - A2
+     - 4 KB boundary
+     - no burst crosses one
+   * - A3
+     - write strobes
+     - all eight set on every beat
+   * - A4
+     - write data
+     - sent in the order of the write addresses, exactly ``len + 1`` beats a
+       burst, with ``wlast`` on the last beat only. The data may come before
+       its address.
+   * - A5
+     - handshakes
+     - a valid stays high until its ready, and the ID, address, length, size,
+       burst type, data, strobes and ``wlast`` that it qualifies do not change
+       meanwhile
+   * - A6
+     - IDs
+     - a read of slice ``c``'s remap entries carries ID ``c``, and every other
+       read and every write an ID from 4 to 7
+   * - A7
+     - outstanding
+     - at most 16 writes and 16 reads. A write counts from its first address
+       or data handshake until its response.
+
+The four fetch IDs let the controller answer one slice's fetch without
+waiting for another's, and the engine may spread its other streams over IDs 4
+to 7. The walker of this revision uses single beats, ID 4 for everything but
+the fetches, and one transaction at a time.
+
+DRAM controller
+~~~~~~~~~~~~~~~
+
+The engine requires of the DRAM controller:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 74
+
+   * - id
+     - requirement
+   * - C1
+     - Write responses of one ID come in the order of their write addresses,
+       and the read data of one ID in the order of its read addresses, as
+       AXI4 requires. Reads and writes are not ordered against each other,
+       even with the same ID value, and responses of different IDs may come
+       in any order. The data beats of reads with different IDs may be
+       interleaved. A read returns exactly ``len + 1`` beats with ``rlast``
+       on the last, and a write gets one response, after its address and all
+       of its data.
+   * - C2
+     - A write response is given only when the write is durable. A durable
+       write survives a power failure and a reset of the core domain.
+   * - C3
+     - A read of an address that no outstanding write covers returns the value
+       of the last durable write to it, or the power-up contents when it was
+       never written.
+   * - C4
+     - A write that has no response when ``rst_n`` falls lands before
+       ``rst_n`` rises or never.
+
+The controller may hold any ready low for as long as it needs, and is reset
+with the core domain ("Reset of the core domain alone"). C4 keeps a write of
+an abandoned walker job from landing after the recovery has read its word.
+
+An error response (``SLVERR`` or ``DECERR``) sets the sticky
+``STATUS.AXI_ERROR``. The engine otherwise treats it as ``OKAY``: a read's
+data is used as returned, a write counts as answered, and the walker and the
+commit sequencer go on, so a commit's epoch word can follow a flush write
+that got an error. The rules of "Ordering in DRAM" assume that every answered
+write has landed, so after an error response the DRAM copy no longer meets
+the conditions that a recovery needs. Firmware must then treat the DRAM copy
+as lost. It must not make a recover start from it, but zero the remap table
+and initialise, which also gives up the persistent data that the table
+mapped.
 
 Addresses
 ~~~~~~~~~
@@ -236,15 +338,163 @@ log's count.
 Ordering in DRAM
 ~~~~~~~~~~~~~~~~
 
-Because the walker serialises its transactions:
+An entry of slice ``c`` *names* block ``B`` when ``live_valid`` is set and
+``live`` = ``B``, or when ``shadow_valid`` is set and ``shadow`` = ``B``.
+Slice ``c``'s entries, log records, stack and bump word all refer to blocks of
+channel ``c``, so the rules below compare blocks within one channel only. A
+record *frees* its block when ``no_block`` is clear.
 
-* every log record is in DRAM before any remap entry that holds its shadow,
-  because the slice sends the record to the walker before the entry can be
-  written back,
-* every flush write has its response before the header words are written,
-* a drain's entry write has its response before the progress that covers it,
-  and the progress before the freed block can be handed out again,
-* a fetch never passes a write to the same address (design review DR-4).
+For a value of the epoch word with parity ``e`` and a value of slice ``c``'s
+header word, a recovery *drains* the records of log ``!e`` at indices
+``progress`` up to one below that log's count when ``drain_log`` = ``!e``, and
+no record otherwise. A record is *uncovered* when a recovery drains it for some
+pair of values that the two words may hold. An *append of the open epoch* is a
+record write of slice ``c``'s log region ``E0``, issued after the epoch word
+that opened the epoch (or after the start, for the epoch that the start found),
+at an index below the open log's count.
+
+A recovery finds a copy that it can use only if, at every instant and for
+every choice among the values that the words may hold:
+
+* every entry with an open shadow is named by an append of the open epoch in
+  its slice's log region ``E0``, so that the recovery reverts it,
+* every entry with a closed shadow is named by a record of its slice's closed
+  log that the recovery drains, so that the drain makes it canonical,
+* no entry has a shadow of the open epoch as its live block, so no write of
+  an aborted epoch is live,
+* no block of a channel has two owners among the channel's stack below its
+  top, its bump range at and above the bump word, the entries of its slice
+  that name the block and the records that the recovery drains and that free
+  it (a record's block that the record's own entry still names as ``live``
+  has one owner),
+* the header passes the header check only once words 0 to 4 are valid.
+
+Each write may land at any instant while it is outstanding. The rules below
+keep these conditions across every such instant. Each names the writes that
+must be durable, or must not be outstanding, when another transaction is
+issued. A write whose response comes in the cycle of another transaction's
+address handshake counts as outstanding at that handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 30
+
+   * - id
+     - rule
+     - reason
+   * - D1
+     - A read and a write that cover a common address are never outstanding
+       together. Two writes that do are outstanding together only when they
+       carry the same ID.
+     - AXI orders neither a read against a write nor writes of different IDs,
+       so the read could return either value and DRAM could keep the older
+       write (design review DR-4).
+   * - D2
+     - An entry write whose value holds a shadow of parity ``p`` is issued
+       only while an append of the open epoch that names its line is durable
+       in its slice's log region ``p`` and no write to that record is
+       outstanding. A log record is written only when, for every line that a
+       value it may hold names, no value that the line's entry may hold has a
+       shadow of the region's parity, or another such append of the line is
+       durable in the region.
+     - A shadow that reaches DRAM without its record is never reverted. A
+       stale record of an earlier epoch can be overwritten by a later append
+       and lies outside the count that the commit drains (design review
+       R3-1).
+   * - D3
+     - An entry write whose value holds a shadow is issued only when the
+       shadow's parity equals that of every value that the epoch word may
+       hold.
+     - No shadow is written while the epoch word is outstanding. A shadow of
+       the new epoch that landed before the epoch word would be committed
+       without a commit, and a shadow of the old epoch that landed after it
+       would miss the flush.
+   * - D4
+     - An entry write that makes the shadow of the entry's previous value its
+       live block, with no shadow left, is issued only when that shadow's
+       parity differs from that of every value that the epoch word may hold.
+     - A drain's rewrite that landed before the epoch word would make an open
+       shadow live.
+   * - D5
+     - The epoch word of a commit is issued only when no write to a remap
+       entry, a log record or a slice header word is outstanding, and after
+       the write response of every slice's commit header word (the open log's
+       count, ``drain_log`` = ``E0``, ``progress`` = 0).
+     - Once it lands, every flushed entry, every record below the new counts
+       and the commit's slice header words must be in DRAM. A slice word
+       that landed after it would leave the old ``drain_log``, and the closed
+       log would never drain (design review R3-3).
+   * - D6
+     - A slice header word is issued only when no record that it takes out of
+       a recovery's drain has an entry that may hold a shadow of the record's
+       log parity. A record leaves the drain when, for some value of the
+       epoch word, it is drained under a value that the header word may hold
+       and not under the new one, by a higher ``progress``, a new
+       ``drain_log`` or a lower count. Within one ``drain_log``, no slice
+       header word has a lower ``progress`` than a value that the word may
+       hold.
+     - A record out of the drain is not drained again, so its entry must
+       already be canonical in DRAM. A lower progress puts a drained record
+       back, and its block may have an owner again (design review R3-4,
+       R3-5).
+   * - D7
+     - A stack entry is written only at an index at or above every stack top
+       that its slice header word may hold. A slice header word raises the
+       stack top over an index, from the lowest top that the word may hold,
+       only when the last write to that index is durable, none is
+       outstanding, and that write was issued after the last slice header
+       word that lowered the top from above the index to at or below it.
+     - An entry below the top belongs to the stack. A top raised over an
+       entry that has not landed offers a stale block, and a top raised over
+       the old entry of a popped block offers that block twice (design review
+       R3-6).
+   * - D8
+     - A slice header word raises the stack top over a block only when no
+       value that an entry of its slice may hold names the block, no record
+       that a recovery may drain under the new word frees it, no other index
+       below the new top holds it, and it lies below every value of its
+       channel's bump word.
+     - The block must have lost every other owner in DRAM first: the drain's
+       rewrite or the recovery's revert of its entry, and its record's
+       progress.
+   * - D9
+     - An entry write that names a block is issued only when the block lies
+       below every value that its channel's bump word may hold, no index
+       below any stack top that the slice header word may hold may hold the
+       block, and no uncovered record frees it, unless that record names the
+       entry's own line and the block as ``live``.
+     - A block handed out by the bump pointer or by a stack pop must have left
+       the pool and the drain in DRAM before an entry names it (design review
+       M-1, R3-5).
+   * - D10
+     - An initialise issues each of its four bump words only after the write
+       responses of header words 0 to 4.
+     - The bump words make the header pass the header check. One that landed
+       before an old slice word was replaced would offer the old stack's
+       blocks again from ``BLOCK_START_c`` (design review R3-2).
+
+The rules relate only the transactions named in them, so everything else may
+be in flight together: appends of different slices, fetches of different
+lines, a refill's pop and an unrelated flush write. A drain step, for example,
+can issue the rewrite of its entry and the push of its block together, and
+write the slice header word with the new progress and stack top once both have
+their responses. The push itself may land at any time, because an index at or
+above the top belongs to nobody.
+
+The orders of the operation sections bind a walker with several transactions
+in flight only where a rule states them: a first write's record before its
+entry (D2), the commit's slice header words before its epoch word (D5) and the
+initialise's bump words after words 0 to 4 (D10). The other orders there are
+how the walker of this revision meets the rules with one transaction at a
+time: a refill that offers a popped block only after the response of the
+header word, a drain that pushes only after its rewrite's response, and a
+commit that waits for the response of the last drain header word before it
+writes its own.
+
+The top testbench checks A1 to A7, C1, C3 and D1 to D10 in every run and names
+the rule in each error. It sees C2 only through C3, when a later read returns
+an older value, and it assumes C4 in the form that its DRAM model meets it:
+every write whose address and data were all sent lands at the reset.
 
 Start, reset and recovery
 -------------------------
@@ -257,7 +507,8 @@ sent to DRAM or media. Firmware programs ``REMAP_BASE``, ``META_BASE``,
 * **Initialise** (``START_MODE = 0``): the header is written with ``E = 0``, both
   log counts zero, ``drain_log = 1``, ``progress = 0``, stack tops zero and the
   bump words at ``BLOCK_START_c``. The words are written in order from word 0,
-  so the bump words come last.
+  and each bump word only after the write responses of words 0 to 4 (rule D10
+  of "Ordering in DRAM").
 * **Recover** (``START_MODE = 1``): the header is read and checked (see below).
   For each slice, any unfinished drain of the closed log is completed from the
   DRAM log as in steps 2 to 4 of the drain. Then all 256 records of the open
@@ -292,8 +543,9 @@ block. Firmware can then zero the remap table and initialise.
 An initialise cut off on a device that already held a valid header can leave
 a header that passes the check, with some words new and some old. Recovery
 from it is still safe: the remap table was zeroed before the initialise, so
-no entry owns a block, and the header's drain progress, stack tops and bump
-pointers never offer one block twice. Blocks on the old stacks and below the
+no entry owns a block, and because every bump word is issued after the
+responses of words 0 to 4 (rule D10), the header's drain progress, stack tops
+and bump pointers never offer one block twice. Blocks on the old stacks and below the
 old bump pointers may be leaked.
 
 Reset of the core domain alone
@@ -304,7 +556,9 @@ synchronizer. It resets the whole core clock domain: any commit, drain,
 recovery or DRAM transaction in progress is abandoned, and the remap caches,
 FIFOs and on-chip logs are cleared. The peers on the host, media and DRAM ports
 are reset by the same signal, so media credits return to eight and both sides
-of the AXI port go idle. ``host_req_ready`` and the DRAM port's valid and
+of the AXI port go idle. A DRAM write that had no response when ``rst_n`` fell
+has landed by the time ``rst_n`` rises or never lands (C4 of "DRAM
+controller"). ``host_req_ready`` and the DRAM port's valid and
 ready outputs fall in the cycle in which ``rst_n`` falls. ``csr_ack`` belongs to
 the register port's domain and is not gated by ``rst_n``. The
 registers of the core domain return to their reset values, so firmware must
@@ -536,8 +790,8 @@ uniform interleave.
 First-write rate
 ~~~~~~~~~~~~~~~~
 
-A first write costs DRAM transactions, and the table walker serves them one at
-a time, so first writes run far below the line rate. When every record drains
+A first write costs DRAM transactions, and the table walker of this revision
+serves them one at a time, so first writes run far below the line rate. When every record drains
 before its line is written again, a first write takes seven single-beat
 transactions in five walker jobs:
 
@@ -556,19 +810,42 @@ four cycles (the walker's request is registered, the address and data are
 sent, the response returns and is registered), and the walker needs one more
 cycle to grant each job. A first write then takes 33 cycles, which gives
 64 B x 900 MHz / 33 = 1.75 GB/s, one thirty-third of the line rate. Every
-cycle of DRAM latency adds seven cycles, so a latency of ``L`` cycles gives
-64 B x 900 MHz / (33 + 7L). A line that is written again before its record
-drains is written through by the drain and then found clean by the flush,
-which saves its write-back.
+cycle of DRAM latency adds seven cycles, so a response that comes ``L``
+cycles later than that gives 64 B x 900 MHz / (33 + 7L). A line that is
+written again before its record drains is written through by the drain and
+then found clean by the flush, which saves its write-back.
 
 The top testbench's ``writes`` run offers first writes to cached lines at one
 line per cycle and reports ``first_write_mbps``. Over six epochs it measured
-4.74 cycles a transaction and 6.47 transactions a line, 1,880 MB/s. The count
+4.74 cycles a transaction and 6.47 transactions a line, 1,881 MB/s. The count
 is below seven because about a third of its lines were written again before
 their records drained, and a tenth of its refills took blocks from the bump
 pointer. While the walker is saturated, a slice's walk queue fills and its
 pipeline stalls, and reads behind the first writes wait at the in-order host
 port.
+
+The ``writes`` run has a second phase for a loaded DRAM controller, which
+answers about 36 ns after a transaction's last transfer. Its DRAM model then
+lets every response be taken 32 cycles after the last transfer, which is
+``L`` = 31, and the formula gives 64 B x 900 MHz / (33 + 7 x 31) = 57,600 MB/s / 250 = 230 MB/s.
+In this phase each epoch takes 32 first writes a slice, offered when the epoch
+before it flips, so every record drains before its line is written again and
+every first write costs all seven transactions. Over two epochs the run
+measured 7.04 transactions a line at 35.86 cycles each, 252 cycles a line, and
+reports 228 MB/s as ``first_write_loaded_mbps``. At this latency the walker
+spends seven eighths of its time waiting for responses, which is the time that
+several transactions in flight, as "Ordering in DRAM" allows, would recover.
+
+========================== ============ ============ ============ ==========
+DRAM answers               transactions cycles each  predicted    measured
+========================== ============ ============ ============ ==========
+in the cycle after         6.47 a line  4.74         1,750 MB/s   1,881 MB/s
+32 cycles after            7.04 a line  35.86        230 MB/s     228 MB/s
+========================== ============ ============ ============ ==========
+
+The predictions assume seven transactions a line. Both measurements come
+from the ``writes`` run of the top testbench on this revision's RTL, as the
+sign-off command's bench check ran it.
 
 Registers
 ---------
@@ -613,7 +890,7 @@ a drain request and a host write        in pipeline order, the drain sees the wr
 a miss and the same line's write-back   the fetch waits for the write's response
 a commit and traffic                    lines sent from the router before the port closes belong to the closed epoch, a held write and the lines behind it to the new one
 a write with no reservation left        held at the head of the router's buffer until the pool or a commit frees one, with the lines behind it
-two slices' walker requests             served one at a time, round robin, in any order between slices
+two slices' walker requests             served round robin, in any order between slices that "Ordering in DRAM" allows
 a refill and a drain on one slice       both go through the walker, in any order
 a register write during a commit        applied at once, bases and ranges take effect at the next start
 a register access and a core reset      acknowledged once, a write in progress has no effect after the reset
