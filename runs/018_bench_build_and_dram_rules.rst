@@ -116,7 +116,7 @@ single-beat checks and names the rule in each error, and the scoreboard
 follows every beat of a burst at its own address. The 1.0 RTL passes it
 unchanged (``signoff run ... --only lock,design,bench`` at f18ac52: 16 of 16
 items, 12 of 12 runs). ``make dram-rules-negative`` applies each of 31 patches
-(29 on a copy of the RTL, 2 on the DRAM model) and passes only when every
+(28 on a copy of the RTL, 3 on the DRAM model) and passes only when every
 patched run fails with its rule: 31 of 31 did, among them the entry write
 issued before its record's response (D2), a fetch issued while a write to its
 entry is open (D1) and a burst across 4 KB (A2). The target also fails on a
