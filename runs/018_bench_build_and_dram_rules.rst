@@ -81,7 +81,11 @@ total               5,566 s             392 s (6 min 36 s)
 =================== =================== =====================
 
 Every step now fits the aim of 20 minutes, and the longest chain (the top
-bench with its mutants and coverage) sets the total.
+bench with its mutants and coverage) sets the total. On a clean clone of
+5bf658f, with the DRAM rule checks below in the bench and beside the two
+release runs of record 019 (11 jobs), ``.ci/run`` printed "ci: 10 passed, 0
+failed in 591 s": top_bench 591 s, slice_bench 270 s, slice_place 430 s,
+slice_early 114 s, top_synth 75 s, top_early 187 s, the rest under 15 s.
 
 DRAM port rules
 ---------------
