@@ -11,7 +11,7 @@ instances of one hardened slice (`kelvin_slice`, 8 SRAMs each) around a spine
 
 ![Top after its ECO routing run: four slices (blue) around the spine, the channel between the slices of each row empty](doc/images/kelvin_sce_routed.png)
 
-The picture is the top's final DEF of the rebuild of record 016, drawn by
+The picture is the top's final DEF of release 1.0.1 (record 019), drawn by
 `flow/scripts/placed_image.py` (standard cells grey without fill, slices
 blue). The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification that the benches are written from (`interface.rst`), the design
@@ -20,36 +20,41 @@ the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-**Both levels are signed off.** The layout is the one that `make signoff`
-built from an empty build folder at 1724c47 (record 016). The top's ECO ran
-with the partial reroute of 28f0d37, and its last stage is the setup ECO by
-threshold voltage of 0dad5b9 (`flow/scripts/vt_eco.tcl`). That `make signoff`
-ran out of time in the top's sign-off run. Its stages are stamped by content,
-so the next one in the same build folder rebuilt nothing and ran the sign-off
-runs again on the same databases (record 017):
+**Both levels are signed off, as release 1.0.1.** One `make signoff` in a
+clean clone with an empty build folder rebuilt both levels in 2 hours 51
+minutes, and `make handoff` in the same folder passed (record 019):
 
-- `kelvin_slice`: SIGNOFF PASS, 28 checks (`build/signoff/slice_full`,
-  `--record`, at a935173), and the release run SIGNOFF PASS, 29 checks
-  (`build/signoff/slice_release`, `--release`, at ebc9663).
+- `kelvin_slice`: SIGNOFF PASS, 27 checks (`build/signoff/slice_full`,
+  `--record`), and the release run SIGNOFF PASS (`slice_release`,
+  `--release`). The slice is identical to record 016's.
 - `kelvin_sce`: SIGNOFF PASS, 29 checks (`build/signoff/top_full`,
-  `--record`, at a935173), and the release run SIGNOFF PASS, 30 checks
-  (`build/signoff/top_release`, `--release`, at ebc9663).
+  `--record`), and the release run SIGNOFF PASS (`top_release`, `--release`).
+  Its detailed route took one pass more on this machine than in record 016,
+  so the layout and a few figures moved (setup +9.0 ps, hold +3.8 ps). The
+  flow repeats exactly on this machine, and record 019 gives what was ruled
+  out.
 - The project's own checks on these runs passed: scan shift through all 8
   slice chains and all 9 top chains, four-state check, flat timing in both
   modes at SS and FF, clock report, SLVT share, IR sum per rail, pin check and
-  model self-test.
-- `make handoff` built every hand-off view from these databases and passed
-  its 24 checks.
+  model self-test. `make handoff` passed its 24 checks.
 
-Release 1.0 is this layout with the design, constraint, flow and bench files
-of ebc9663. Later commits change records, documents and the hand-off
-scripts, which the sign-off runs do not read.
+The make started on 0ab045f and was fast-forwarded to 2bd73a3 before the top's
+sign-off run, when the new top bench had landed (no stage input changed).
+The release runs ran on 5bf658f, with the DRAM port rules of record
+018 in the bench. Release 1.0.1 is that layout with the files of
+5bf658f.
+
+Changed since release 1.0 (record 018): the top bench builds in about 20 s
+instead of 35 minutes, so `.ci/run` takes 7 to 10 minutes instead of 93, and
+the DRAM port is specified and checked as rules that hold however many AXI4
+transactions are in flight ("Kelvin-SCE interface", section "DRAM copy"),
+with a negative test for each rule (`make dram-rules-negative`).
 
 Open:
 
 - first writes run at 1,881 MB/s, one thirtieth of the line rate, through the
-  serial table walker (row T-3, pending key `first_write_rate`). Fixing it is
-  an architecture change.
+  serial table walker, and at 228 MB/s behind a loaded DRAM controller (row
+  T-3, pending key `first_write_rate`). Fixing it is an architecture change.
 - the top's control mutant 95 survives, because the top's ports cannot show it
   (the slice bench kills it). The slice's control mutants 91 and 98 survive
   (18 of 20 caught, limit 14). Neither changes a slice output: every output of
@@ -57,42 +62,48 @@ Open:
   identical. Mutant 91 clears the sweep's history in idle cycles, which always
   come before the next flush, and 98 differs only for a set whose way 0 is
   invalid while a higher way is valid, which fills in way order never leave.
-- the top bench takes about 35 minutes to compile. Verilator inlines every
-  task into one coroutine, and it refuses `no_inline_task` on tasks that write
-  module variables.
+- the DRAM rule checks have run only against the 1.0 walker, which keeps one
+  transaction in flight. Their burst, reordering and interleaving paths ran
+  only in a harness that is not kept, so false errors against a correct
+  multi-transaction walker are not ruled out. After an AXI error response the
+  1.0 engine goes on and only sets `STATUS.AXI_ERROR` (review row R3-11).
+- the top bench's class methods must not write a pin of the design or a peer,
+  because Verilator does not evaluate continuous assignments again after such
+  a write. A comment says so, and nothing checks it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slice, setup | 1111 ps at SS, both modes | +45.4 ps (extracted, SS) | `slice_release`, 017 |
-| core clock, slice, hold | no negative slack at SS and FF | +3.8 ps at FF | `slice_release`, 017 |
-| core clock, top | 1111 ps | setup +5.5 ps at SS, hold +4.4 ps at FF, both modes | `top_release`, 017 |
-| flat timing, both levels | no negative slack | met in both modes at SS and FF: design +5.5 / +4.4 ps, slice boundaries +67.4 / +21.7 ps, slices' registers +100.4 / +5.1 ps | `make flat-timing` on `slice_full` and `top_full`, 017 |
-| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_release`, 017 |
-| first-write rate | none stated | 1,881 MB/s (open) | top bench `+test=writes`, `top_release`, 017 |
-| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_release`, 017 |
-| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, `slice_release`, 017 |
-| reads with one pool short | accepted | accepted, `host_req_ready` low 323 cycles | top bench `+test=full`, `top_release`, 017 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 30 and 19 | `slice_release`, `top_release`, 017 |
-| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.6% lines, 98.6% branches | `slice_release`, `top_release`, 017 |
+| core clock, slice, setup | 1111 ps at SS, both modes | +45.4 ps (extracted, SS) | `slice_release`, 019 |
+| core clock, slice, hold | no negative slack at SS and FF | +3.8 ps at FF | `slice_release`, 019 |
+| core clock, top | 1111 ps | setup +9.0 ps at SS, hold +3.8 ps at FF, both modes | `top_release`, 019 |
+| flat timing, both levels | no negative slack | met in both modes at SS and FF: design +9.0 / +3.8 ps, slice boundaries +78.9 / +22.1 ps, slices' registers +100.6 / +5.2 ps | `make flat-timing` on `slice_full` and `top_full`, 019 |
+| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_release`, 019 |
+| first-write rate | none stated | 1,881 MB/s, and 228 MB/s behind a loaded DRAM controller (open) | top bench `+test=writes`, `top_release`, 019 |
+| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_release`, 019 |
+| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, `slice_release`, 019 |
+| reads with one pool short | accepted | accepted, `host_req_ready` low 318 cycles | top bench `+test=full`, `top_release`, 019 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 30 and 19 | `slice_release`, `top_release`, 019 |
+| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.6% lines, 98.6% branches | `slice_release`, `top_release`, 019 |
 | memories | 32 | 32 (8 per slice) | synthesis |
-| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | `slice_release`, 017 |
-| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.8 ps, 11.4 ps; top 26.1 ps, 9.1 ps | `slice_release`, `top_release`, 017 |
-| clock at the slices' port registers in the top | balanced | means of the four instances within 7.2 ps at SS and FF | `make clock-report`, 017 |
-| SLVT share | at most 25% of cells | slice 13.9%, top 15.0%, top with its slices 14.2% | `make slvt-share`, 017 |
-| scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (31,507) pass | `make scan-sim`, 017 |
-| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.78% VDD, 0.73% VSS; top 1.22%, 1.11%; sums 1.99%, 1.84% | `slice_release`, `top_release`, `make ir-sum`, 017 |
-| DRC, LVS | clean | both met at both levels | `slice_release`, `top_release`, 017 |
-| routing | no marker | 0 at both levels | `slice_release`, `top_release`, 017 |
-| power at the workload (TT) | none stated | slice 58.4 mW, top 249.2 mW | `slice_release`, `top_release`, 017 |
+| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | `slice_release`, 019 |
+| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.8 ps, 11.4 ps; top 25.1 ps, 8.9 ps | `slice_release`, `top_release`, 019 |
+| clock at the slices' port registers in the top | balanced | means of the four instances within 5.9 ps at SS and FF | `make clock-report`, 019 |
+| SLVT share | at most 25% of cells | slice 13.9%, top 15.1%, top with its slices 14.2% | `make slvt-share`, 019 |
+| scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (31,507) pass | `make scan-sim`, 019 |
+| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.78% VDD, 0.73% VSS; top 1.22%, 1.11%; sums 1.99%, 1.84% | `slice_release`, `top_release`, `make ir-sum`, 019 |
+| DRC, LVS | clean | both met at both levels (DRC on 47 of 234 and 214 of 1,066 windows) | `slice_release`, `top_release`, 019 |
+| routing | no marker | 0 at both levels | `slice_release`, `top_release`, 019 |
+| power at the workload (TT) | none stated | slice 58.4 mW, top 249.2 mW | `slice_release`, `top_release`, 019 |
 
 ![Static IR drop of VDD at the top, red at 1.5%; each slice stands as its supply point](doc/images/kelvin_sce_ir_vdd.png)
 
 The timing, power and IR figures use typical-only SRAM views (with a 10%
 derate in timing), so they are estimates. Every figure of the two release runs equals
-that of the runs with `--record` (`runs/signoff.csv`). `.ci/run` on a clean
-clone of caaa70b gave "ci: 10 passed, 0 failed" in 5,566 s, beside the top's
-release run. The top bench step took 5,562 s of it, over the aim of 20
-minutes and under the limit of 180.
+that of the runs with `--record` (`runs/signoff.csv`, whose bench figures
+were renewed with `--only lock,design,bench --record` once the DRAM rule
+checks were in). `.ci/run` on a clean clone of 5bf658f gave "ci: 10 passed, 0
+failed in 591 s" beside the two release runs, with the longest step, the top
+bench with its mutants and coverage, at 591 s (record 018).
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
 failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
@@ -102,7 +113,9 @@ Closed: the specification, the review table with cases T-1 to T-5 (T-3 open as
 an architecture change), the two models, the reference model, the RTL of both
 levels at full size, both benches with their figures, the layout of both
 levels through GDS with every check of their sign-off runs met, flat timing
-with the second budget set, the Murphi message model with the router of T-4
+with the second budget set, the DRAM port's rules with a bench check and a
+negative test for each (review rows R3-1 to R3-12, R3-11 documented as the
+1.0 outcome), the Murphi message model with the router of T-4
 (with and without resets), and the hand-off views with their checks.
 
 ## Running
@@ -114,7 +127,7 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels |
+| `bash .ci/run` | the landing checks, side by side: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels |
 | `make bench` | both benches through the sign-off command |
 | `make mutants` | mutants of both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan flops, power grid and placement |
@@ -122,4 +135,5 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 | `make checks` | the project's own checks that need no layout |
 | `make signoff` | both levels to GDS, the sign-off command on each with `--record`, and the own checks |
 | `make flat-timing`, `make budget-columns` | flat timing of both levels' sign-off outputs, and the budgets' column of flat slack written from it |
+| `make dram-rules-negative` | each DRAM port rule check of the top bench seen to fail on a patched copy of the RTL or the DRAM model (outside CI, about 15 minutes) |
 | `make handoff` | the hand-off views in `build/handoff/` and their checks; `make handoff-negative` shows each check failing on a broken copy |
