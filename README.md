@@ -25,10 +25,10 @@ clean clone with an empty build folder rebuilt both levels in 2 hours 51
 minutes, and `make handoff` in the same folder passed (record 019):
 
 - `kelvin_slice`: SIGNOFF PASS, 27 checks (`build/signoff/slice_full`,
-  `--record`), and the release run SIGNOFF PASS (`slice_release`,
+  `--record`), and the release run SIGNOFF PASS, 29 checks (`slice_release`,
   `--release`). The slice is identical to record 016's.
 - `kelvin_sce`: SIGNOFF PASS, 29 checks (`build/signoff/top_full`,
-  `--record`), and the release run SIGNOFF PASS (`top_release`, `--release`).
+  `--record`), and the release run SIGNOFF PASS, 30 checks (`top_release`, `--release`).
   Its detailed route took one pass more on this machine than in record 016,
   so the layout and a few figures moved (setup +9.0 ps, hold +3.8 ps). The
   flow repeats exactly on this machine, and record 019 gives what was ruled
