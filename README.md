@@ -52,9 +52,12 @@ with a negative test for each rule (`make dram-rules-negative`).
 
 Open:
 
-- first writes run at 1,881 MB/s, one thirtieth of the line rate, through the
-  serial table walker, and at 228 MB/s behind a loaded DRAM controller (row
-  T-3, pending key `first_write_rate`). Fixing it is an architecture change.
+- first writes behind a loaded DRAM controller run at 228 MB/s against the
+  goal of at least 3,600 MB/s, one sixteenth of the line rate (pending key
+  `kelvin_sce:goals:bench_first_write_loaded_mbps`), and at 1,881 MB/s with a
+  DRAM that answers at once (row T-3, pending key `first_write_rate`). The
+  serial table walker keeps one DRAM transaction in flight. Release 1.1 lets
+  it keep several.
 - the top's control mutant 95 survives, because the top's ports cannot show it
   (the slice bench kills it). The slice's control mutants 91 and 98 survive
   (18 of 20 caught, limit 14). Neither changes a slice output: every output of
@@ -78,7 +81,7 @@ Open:
 | core clock, top | 1111 ps | setup +9.0 ps at SS, hold +3.8 ps at FF, both modes | `top_release`, 019 |
 | flat timing, both levels | no negative slack | met in both modes at SS and FF: design +9.0 / +3.8 ps, slice boundaries +78.9 / +22.1 ps, slices' registers +100.6 / +5.2 ps | `make flat-timing` on `slice_full` and `top_full`, 019 |
 | host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_release`, 019 |
-| first-write rate | none stated | 1,881 MB/s, and 228 MB/s behind a loaded DRAM controller (open) | top bench `+test=writes`, `top_release`, 019 |
+| first-write rate behind a loaded DRAM controller | goal: at least 3,600 MB/s | 228 MB/s (open, pending); 1,881 MB/s with a DRAM that answers at once | top bench `+test=writes`, `top_release`, 019 |
 | host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_release`, 019 |
 | slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, `slice_release`, 019 |
 | reads with one pool short | accepted | accepted, `host_req_ready` low 318 cycles | top bench `+test=full`, `top_release`, 019 |
