@@ -45,10 +45,14 @@ model:
 # The top's synthesis runs beside the slice's flow, and the slice's sign-off
 # run (3 jobs) beside the top's flow (8 threads), which needs only the
 # slice's views.
-.PHONY: signoff signoff-slice signoff-top
+# The run identity holds the checksum of every stage of both levels with the
+# machine that made them, because the top can route differently on another
+# CPU model. scripts/run_identity compare names the stage at which two runs part.
+.PHONY: signoff signoff-slice signoff-top run-identity
 signoff:
 	$(MAKE) -j2 slice-views top-synth
 	$(MAKE) -j2 signoff-slice top-final
+	$(MAKE) run-identity
 	$(MAKE) signoff-top
 	$(MAKE) scan-sim flat-timing clock-report slvt-share ir-sum checks
 
@@ -57,3 +61,6 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/kelvin_sce.toml -j 12 --record --out build/signoff/top_full
+
+run-identity:
+	python3 scripts/run_identity write build/run_identity.txt

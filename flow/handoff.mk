@@ -28,8 +28,11 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 
 # The databases come from the flow first, so that a clean checkout builds
 # every view.
+# The manifest checks the databases against the run identity of make signoff,
+# which is written here only when the build folder has none.
 handoff:
 	$(MAKE) --no-print-directory slice-views top-final
+	@[ -f build/run_identity.txt ] || $(MAKE) --no-print-directory run-identity
 	@start=$$(date +%s); rm -f $(HANDOFF_LOGS)/check_*.log; \
 	$(HANDOFF_SUBMAKE) handoff-checks; status=$$?; \
 	if [ $$status -eq 0 ]; then $(PYTHON_EXE) scripts/handoff/manifest.py --handoff $(HANDOFF) \

@@ -23,7 +23,8 @@ step() {
 }
 
 # The steps run side by side on the 15 cores. The slice's placement takes
-# 14 threads for about four minutes, the benches' mutant runs 4 and 3 jobs.
+# 8 threads for about four minutes (flow/scripts/kit.tcl pins every OpenROAD
+# session to 8), the benches' mutant runs 4 and 3 jobs.
 # A chain stops at its first failed step, and the steps after it count as failed.
 chain() {
     (

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--slice-run", required=True)
 parser.add_argument("--top-run", required=True)
+parser.add_argument("--identity", default="build/run_identity.txt")
 args = parser.parse_args()
 
 CORNERS = ("SS", "TT", "FF")
@@ -82,9 +83,41 @@ lines += [f"Built by ``make handoff`` at commit ``{commit}``{state}.", ""]
 
 lines += [".. list-table::", "   :header-rows: 1", "", "   * - view", "     - file", "     - sha256", "     - source"]
 for view, path, source in rows:
-    digest = sha256(os.path.join(args.handoff, path))[:16]
+    digest = sha256(os.path.join(args.handoff, path))
     lines += [f"   * - {view}", f"     - ``{path}``", f"     - ``{digest}``", f"     - {source}"]
 lines.append("")
+
+# the run that built the databases, as make signoff recorded it
+folders = {"kelvin_slice": "build/slice", "kelvin_sce": "build/top"}
+identity, machine = {}, {}
+try:
+    with open(args.identity) as file:
+        for line in file:
+            words = line.split()
+            if not words or line.startswith("#"):
+                continue
+            if len(words) == 5 and words[0] in folders:
+                identity[os.path.join(folders[words[0]], words[3])] = words[4]
+            else:
+                machine[words[0]] = " ".join(words[1:])
+except OSError as error:
+    sys.exit(f"manifest: no run identity ({error}); make run-identity writes it")
+sources = [setting["database"] for setting in LEVELS.values()]
+sources += [source.split(",")[0] for _, _, source in rows if source.startswith("build/")]
+copies = {source.split(",")[0]: os.path.join(args.handoff, path) for _, path, source in rows if source.startswith("build/")}
+parted = []
+for source in sources:
+    if source not in identity:
+        sys.exit(f"manifest: {source} is not in {args.identity}")
+    if sha256(source) != identity[source] or (source in copies and sha256(copies[source]) != identity[source]):
+        parted.append(source)
+if parted:
+    sys.exit(f"manifest: {', '.join(parted)} differ from {args.identity}")
+lines += ["Run identity", "------------", "",
+          f"The databases and the copied views equal the checksums of ``{args.identity}``, which the flow wrote "
+          f"at commit ``{machine.get('commit', '?')}`` on {machine.get('cpu', '?')}, with "
+          f"{machine.get('openroad_threads', '?')} OpenROAD threads. Its checksums are those of every stage of "
+          f"both levels, and ``scripts/run_identity compare`` names the first stage at which two runs part.", ""]
 
 # runs
 lines += ["Runs", "----", ""]
