@@ -114,7 +114,7 @@ for source in sources:
 if parted:
     sys.exit(f"manifest: {', '.join(parted)} differ from {args.identity}")
 lines += ["Run identity", "------------", "",
-          f"The databases and the copied views equal the checksums of ``{args.identity}``, which the flow wrote "
+          f"The databases and the copied views equal the checksums of ``{args.identity}``, written "
           f"at commit ``{machine.get('commit', '?')}`` on {machine.get('cpu', '?')}, with "
           f"{machine.get('openroad_threads', '?')} OpenROAD threads. Its checksums are those of every stage of "
           f"both levels, and ``scripts/run_identity compare`` names the first stage at which two runs part.", ""]
