@@ -176,8 +176,10 @@ records and fresh blocks, and it sees each slice's ``req_ready`` two stages
 late.
 
 The table walker serves the four miss handlers, the flush, the drains, the log
-appends and the refill on the 64-bit AXI4 port, one transaction at a time. The
-commit sequencer and the register port sit beside it at the east end. Their
+appends and the refill on the 64-bit AXI4 port. Release 1.0's walker keeps one
+transaction in flight, and release 1.1's keeps several (see "Table walker with
+several transactions in flight"). The commit sequencer and the register port
+sit beside it at the east end. Their
 behaviour is specified in "Kelvin-SCE interface", sections "Operation" and
 "DRAM copy".
 
@@ -196,6 +198,492 @@ With uniform interleave each slice receives a line every fourth cycle, which is
 half of what it can take. The spare cycles absorb short runs of lines to one
 slice. A long run to a single slice is limited to that slice's rate of
 28.8 GB/s.
+
+Table walker with several transactions in flight
+------------------------------------------------
+
+Release 1.0's walker keeps one DRAM transaction in flight, so behind a loaded
+controller it waits for responses seven eighths of its time ("Kelvin-SCE
+interface", section "First-write rate"). Release 1.1 replaces it with a walker
+that keeps up to 16 writes and 16 reads in flight (rule A7), writes log
+records and stack entries in bursts, and batches header words. It keeps every
+ordering rule of "Ordering in DRAM" by tracking the transactions it has in
+flight, and never waits for the port to empty.
+
+The slice does not change, and neither do the router, the repeaters, the
+register port or any slice port. The rework is confined to
+``kelvin_spine_walker``, ``kelvin_spine_axi`` and the commit steps of
+``kelvin_spine_sequencer``. ``kelvin_spine_refill`` keeps its one block
+register per slice. The slice still sends one walker request at a time in
+program order, one log append per first write (``walk_req_op`` 2), holds at
+most one fetch or write-through waiting for ``walk_rsp_valid``, and drains
+one record at a time. Two of these limits of the unchanged slice, its serial
+drain and its flush sweep over all 256 sets, bound the loaded first-write
+rate below the aim of 7,200 MB/s (see "Walker budgets").
+
+Structure
+~~~~~~~~~
+
+The walker keeps its input registers at the slice pins and adds the
+structures below. The per-slice ones sit beside their slice's walker pins and
+the shared ones at the east end next to the DRAM port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52
+
+   * - structure
+     - copies
+     - contents and job
+   * - record buffer
+     - one per slice
+     - up to four log appends of one slice with consecutive indices, sent as
+       one burst
+   * - free buffer
+     - one per channel
+     - up to four drained records (block, ``no_block``, fence count) taken
+       from ``free_*``, until their progress is durable and their blocks are
+       recycled or pushed
+   * - entry-write table
+     - one, 16 slots
+     - slice and ``line[11:0]`` of every remap entry write in flight, in
+       issue order
+   * - response queues
+     - one per write ID 4, 5 and 7
+     - slice or channel and kind of each write in flight, popped by its
+       write response
+   * - W order queue
+     - one, 16 entries
+     - source and length of each issued write whose data beats are not all
+       sent
+   * - header state
+     - one per slice
+     - bookkeeping values, the values last made durable, and whether a
+       header word is in flight and whether it lowers the stack top
+
+The single-transaction master ``kelvin_spine_axi`` becomes an issue stage
+with a next register behind each of the AW, W and AR output registers, and a
+retire stage that registers every DRAM input before it decodes it.
+
+Streams and IDs
+~~~~~~~~~~~~~~~
+
+Each kind of DRAM word has its own ID. Two writes to one address are then
+always of one kind and carry one ID, which meets the second sentence of D1
+outright, and the write responses of each ID come back in issue order (C1),
+so each stream retires through a queue.
+
+==== =================================================== ======================================== ========================
+ID   stream                                              transactions                             data beats
+==== =================================================== ======================================== ========================
+0-3  fetches of slice 0 to 3, recovery reads of entries  read, one beat                           1
+4    log records                                         append bursts, recovery reads of records 1 to 4
+5    free-block stacks                                   push bursts, pops                        1 to 4 (pushes), 1 (pops)
+6    remap entry writes                                  write-back, write-through, recovery      1
+                                                         rewrite and revert
+7    header                                              slice words, epoch word, bump words,     1
+                                                         header reads of a recover start
+==== =================================================== ======================================== ========================
+
+Reads stay single beats. Fetches are one entry, a channel has at most one
+pop in flight, and the recovery, which runs while the refill is stopped,
+issues one control job at a time. At most eight reads are ever in flight, so
+the read limit of A7 is never reached. The issue stage still counts them and
+holds a read at 16.
+
+What each job issues
+~~~~~~~~~~~~~~~~~~~~
+
+================================ ======================================= =====================================================
+job                              release 1.0                             release 1.1
+================================ ======================================= =====================================================
+log append                       one record write                        one beat of an append burst of up to four
+write-back (eviction, flush)     one entry write                         one entry write
+fetch                            one entry read                          one entry read
+drain write-through              one entry write, response when durable  one entry write, response when issued
+drained record                   push, then header word                  progress in a batched header word, then the block
+                                                                         recycled to the slice's refill or pushed in a burst
+refill                           pop and header word, or bump word       recycled block, else pop and header word, else bump
+                                                                         word
+commit                           flush, 4 header words, epoch word       4 header words during the flush, then the epoch word
+start and recovery               one control job at a time               unchanged
+================================ ======================================= =====================================================
+
+Log records in bursts
+~~~~~~~~~~~~~~~~~~~~~
+
+An append from a slice goes into that slice's record buffer. The buffer
+closes and its records leave as one ``INCR`` burst of ``len`` + 1 beats at the
+record address of its first index when any of these holds:
+
+* it holds four records,
+* the next append's index is not the next one, or its parity differs (the
+  epoch flipped),
+* the next index would be 256, the end of the 2 KB log region, so a burst
+  never crosses a region or a 4 KB boundary (A2),
+* an entry write of the same slice that holds an open shadow waits for it
+  (rule D2 below),
+* the oldest record has waited 16 cycles, or the host port has closed for a
+  commit.
+
+Four records is what the cell ceiling allows (see "Walker budgets"). A buffer
+of sixteen records in each slice would hold 3,584 bits, about 9,000 cells,
+more than the 7,700 cells left under the ceiling for the whole walker.
+
+Drained records and blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 walker gives ``walk_req_ready`` when it issues the request to DRAM,
+or for an append when the request enters the record buffer, so every request
+that a slice has handed over is issued or buffered. The slice offers a
+drained record on ``free_*`` only after ``walk_rsp_valid`` for its
+write-through. For a write-through that response now follows the ready by one
+cycle, and does not wait until the write is durable. The spine takes the
+record into the channel's free buffer with ``free_ready`` as soon as there is
+room. The obligations that the slice's wait used to meet then lie with the
+spine. Each record is stored with the fence count, the number of entry writes
+issued so far. The entry writes all carry ID 6 and retire in issue order, so
+once the retired count passes the fence count, every entry write that the
+slice sent before the record is durable, its write-through included.
+
+The slice's header word then raises ``progress`` past every record whose fence
+has passed, in log order. Once that word is durable, the record's block has no
+owner left in DRAM. It then goes to the slice's refill register if the
+slice's FIFO has room (a recycled block), or else it is pushed onto the
+channel's stack with the other blocks of the buffer in one burst of up to four
+beats at the current top, and a later header word raises the top over it once
+the push is durable. A burst is split where it would cross a 4 KB boundary
+(every 512 entries). A record with ``no_block`` set only moves ``progress``.
+
+Recycling removes a push and a pop from every first write whose freed block is
+needed again by its own channel, which is the normal case. The refill takes a
+recycled block first, then the stack top, then the bump pointer. Pops stay
+single-beat reads with one in flight per channel. The popped block is offered
+only after the header word that lowers the top is durable, and the bump word is
+written before its chunk's first block, both as in release 1.0.
+
+Header words
+~~~~~~~~~~~~
+
+Each slice has at most one header word in flight. The word is built from the
+slice's bookkeeping when it is issued and carries every change made since the
+last one (counts, ``drain_log``, ``progress`` and stack top). A new word is
+issued when the previous one has its response and one of these is pending:
+four records whose fence has passed, the last record of the drain, a recycled
+block that the refill register waits for, a raise over a durable push burst,
+a lowered top after a pop, or the commit's word. Behind the loaded
+controller this gives about one word per four records.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The issue stage checks each transaction against the rules below before it
+takes part in arbitration. Every check reads registered state, either the
+tables above or counters kept per slice, channel and kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 70
+
+   * - rule
+     - how the 1.1 walker keeps it
+   * - D1
+     - A fetch is compared with every slot of the entry-write table and waits
+       while a slot of its slice matches ``line[11:0]``. A false match only
+       delays the fetch until that write retires, and the key takes
+       ``line[11:8]`` as well as the set bits so that a fetch rarely matches
+       the write-back of its own victim. A pop reads an index below the top,
+       where every push is durable, and a push goes at or above it. A pop also
+       waits while a push burst of its channel is in flight or not yet raised
+       over, so that the stack never gets a gap (D7). Record
+       and header reads happen only during a start, one at a time. The slice
+       writes a line only after its fetch has returned, so a write never
+       meets a read of its address. Two writes to one address share an ID.
+   * - D2
+     - An entry write that holds an open shadow waits until its slice's
+       record buffer is empty and no append burst of the slice is in flight,
+       and its wait closes the buffer. The slice's requests are taken in
+       program order, so the line's append is among those. A record write
+       overwrites a record of two epochs before, whose line can hold a shadow
+       of the region's parity in DRAM only through an entry write that has
+       passed this check, so the line's own append is durable first.
+   * - D3, D4
+     - Entry writes are held while the epoch word is in flight. Closed
+       shadows are never written, because a flushed entry with one is clean
+       until a write or the drain changes it.
+   * - D5
+     - The epoch word waits for the response of each slice's commit header
+       word, for ``cmt_done`` of every slice, and until no entry write,
+       record write or slice header word is in flight or waiting in a record
+       buffer or an input register.
+   * - D6
+     - A header word raises ``progress`` only past records whose fence has
+       passed, so their entries are canonical in DRAM. ``progress`` and the
+       counts change only in the walker's own bookkeeping, and with one word
+       in flight per slice no word can hold a lower ``progress`` than one
+       before it. The commit's word changes ``drain_log`` and the count only
+       after the drain has finished (commit step 1).
+   * - D7
+     - A push goes at or above the bookkeeping top and waits while a header
+       word that lowers the top is in flight, so it lands above every top the
+       word may hold and is issued after the word that lowered the top. A word
+       raises the top only over pushes that are durable.
+   * - D8
+     - A block is pushed only after a durable word has moved ``progress``
+       past its record, and the fence has passed, so no entry and no drained
+       record names it when a later word raises the top over it.
+   * - D9
+     - The slice can name only blocks from its FIFO. The spine offers a
+       recycled block after the ``progress`` word, a popped block after the
+       lowering word and a bump block after the bump word, each durable.
+   * - D10
+     - The initialise runs as one control job at a time, as in release 1.0.
+
+The holds are on single transactions and end when a transaction already in
+flight retires, or when a record buffer that the hold itself has closed is
+sent. None needs the port to be empty, and none waits on a transaction that
+waits on it.
+
+Commit and drain
+~~~~~~~~~~~~~~~~
+
+The steps of "Kelvin-SCE interface", section "Commit", stay, and release 1.1
+overlaps them where no rule orders them:
+
+1. The sequencer waits until every slice's drain is finished in DRAM, that is
+   until the header word that moved ``progress`` to the closed log's count
+   has its response. Records still waiting in a free buffer for recycling do
+   not hold it.
+2. The host port closes, and the sequencer waits for the router, the
+   repeaters and the slices as before. Every record buffer then closes.
+3. ``cmt_flush`` goes to the slices, and each slice's commit header word is
+   issued as soon as that slice has no other header word in flight. The
+   write-backs of the flush go out up to 16 at a time.
+4. The epoch word is issued under D5 above.
+5. The flip is unchanged.
+
+From step 3 until the epoch word's response, slice header words other than
+the commit's are held, so a pop's lowering word waits. Pops, recycled blocks
+and bump blocks may still be offered.
+
+After the flip each slice drains its closed log. The drain's write-throughs
+and header words overlap the host's first writes and their append bursts, and
+the drains of the four slices overlap one another. A write-through that holds
+an open shadow, for a line written again before its record drained, waits
+for its slice's appends (D2).
+
+Limits, errors and mode changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset with transactions in flight abandons them, as in release 1.0.
+By C4 a write without a response lands before ``rst_n`` rises or never, and
+each word of a burst that was cut off may hold its old or its new value, as
+"DRAM copy" defines for any outstanding write. Every rule was checked against
+both values of each word, so the copy that the recovery reads meets the
+recovery's conditions. The new buffers lose their contents:
+
+* appends still in a record buffer, whose entries never reached DRAM with an
+  open shadow (D2),
+* drained records whose ``progress`` was not yet durable, which the recovery
+  drains again,
+* blocks in a free buffer whose ``progress`` was durable, which are leaked,
+  up to four for each channel,
+* push bursts that were not yet raised over, which are harmless because an
+  index at or above the top belongs to nobody.
+
+An error response keeps the outcome of design review R3-11. It sets
+``STATUS.AXI_ERROR``, a burst's one response stands for all its beats, and
+an error on any read beat counts. The walker otherwise treats the response
+as ``OKAY`` and does not retry, so R3-11 stays open and documented.
+
+A recover start is issued only while the engine is stopped, after a reset,
+so nothing is in flight and the buffers are empty. The recovery keeps its one
+control job at a time and takes as long as in release 1.0.
+
+A ``CTRL.COMMIT`` during a drain waits in step 1 for that drain's last header
+word. A refill in flight goes on through the commit. Its pop finishes, and its
+lowering word waits until the epoch word has its response. This costs the
+refill about one word's latency but never holds the commit, because the
+sequencer never waits on the refill.
+
+A walk queue fills when the spine holds its slice's next request: all 16 write
+slots are taken, the record buffer is full and waits for a slot, or an entry
+write or fetch waits under D1 or D2. The slice then stalls at its merge stage
+as in release 1.0, and the host requests behind it wait in order. Each hold
+ends when a write in flight retires, so the queue always moves again. The
+free port is held only while the channel's free buffer is full, which ends
+when a progress word or a push burst retires.
+
+A slice whose pool runs short gets recycled blocks as soon as its drain's
+progress words are durable, ahead of its stack and bump range.
+``STATUS.POOL_EMPTY`` is set while a channel's stack is empty, its bump range
+is used up and its free buffer holds no block. Writes to that slice wait at
+the router's head as in "Design review", row T-4, and reads go on.
+
+Walker budgets
+~~~~~~~~~~~~~~
+
+**Loaded first-write rate.** The loaded phase of the ``writes`` run measures
+two epochs from a flip. In each, 32 first writes a slice (128 lines) are
+offered after the flip, the commit is requested once the host has taken them,
+and every response comes 32 cycles after the last transfer. An epoch then
+takes the previous epoch's drain, which the commit waits for, followed by the
+commit:
+
+=============================================================== ======
+part of an epoch (cycles)                                       cycles
+=============================================================== ======
+drain start to the first record's issue                         4
+32 records, one at a time, about 18 cycles each (14 in the      576
+slice's pipeline, walk queue and port registers, 4 in the
+spine's two handshakes)
+write-throughs waiting behind the 32 appends in the walk queue  64
+last write-through's response, then its progress word (28 + 2   66
++ 34 + 2)
+close the port, settle and quiesce                              25
+flush sweep: 48 clean sets before the dirty ones (2 each)       98
+flush sweep: 32 dirty sets, 128 write-backs at most 16 in       250
+flight for 34 cycles each
+flush sweep: 176 clean sets (2 each) and ``cmt_done``           356
+epoch word, issue and response                                  36
+flip and reopening                                              3
+total                                                           1,478
+=============================================================== ======
+
+This gives 128 x 64 B / (1,478 x 1.111 ns) = 4,990 MB/s, so we predict
+``first_write_loaded_mbps`` of about 5,000, 39% above the goal of 3,600. The
+18-cycle loop is counted from the slice's RTL and is the figure's largest
+term, so each cycle more or less moves the prediction by about 2%. The
+slice's own parts (its drain loop, 580 cycles, and its sweep, 614 cycles
+without the port's limit) and the close, the epoch word and the flip
+(64 cycles) make 1,258 cycles, which caps any walker at about 5,900 MB/s in
+this phase. The aim of 7,200 MB/s therefore cannot be met without a change to
+the slice. The
+flush sweep is the larger term. A sweep that skipped clean sets would take
+the epoch to about 1,030 cycles, 7,150 MB/s, and is the first slice change we
+would propose for a later release.
+
+The port is not the limit. A first write costs 0.25 append bursts, one
+write-back, one write-through and about 0.29 header words (one per four
+records and the commit's five), 2.54 writes of about 34 cycles each. At 16
+slots that is 5.4 cycles a line, and the port alone would carry about
+10,700 MB/s. The W channel carries 3.3 beats a line. A walker of single beats
+without recycling would need six writes and a read a line, 12.75 cycles a line
+on the 16 write slots, about 4,500 MB/s before any serial part, which is why
+records and stack entries go in bursts and freed blocks are recycled.
+
+**First-write rate with the fast controller.** In the first phase of the
+``writes`` run the DRAM answers in the cycle after each transfer, and the
+drain is again the limit. The port stays open for the whole drain of about
+255 records a slice (4,590 cycles at 18 each), longer than the host needs to
+fill the log, so every epoch holds its limit of 1,020 lines ("Reservation at
+the host port" of "Kelvin-SCE interface", 255 records a slice). We add about
+2 cycles a record for write-throughs behind appends, about 3 a record on
+average for the write-throughs that hold an open shadow and wait for their
+appends (D2), taking half the lines as written again before their records
+drain, and a sweep with about 255 dirty entries a slice (1,190 cycles with the
+commit's other steps). An epoch then takes about
+7,070 cycles for 1,020 lines, 6.9 cycles a line, and we predict
+``first_write_mbps`` of about 8,300 MB/s. This figure rests on the share of
+lines written again before their records drain, which is less certain than
+the loaded phase.
+
+**Hits.** The router, the repeaters and the slices are unchanged, and the
+walker is not on the path of a hit, so the hit rate (57,606 MB/s measured in
+release 1.0.1, at least 57,000) and the hit latency (8 cycles) stay as they
+are.
+
+**Cells.** The spine synthesized to 37,296 cells in release 1.0.1, under the
+sign-off configuration's limit of 45,000 (1.5 times 30,000). We estimate the
+new structures from the per-bit ratios of the first synthesis, 2.0 cells a bit
+for the clock-gated data pipe and 4.1 for the ingress buffer with its
+multiplexers, at 2.5 cells a bit for a buffer read at its head:
+
+================================================================= ====== ==========
+structure                                                         bits   cells
+================================================================= ====== ==========
+record buffers, 4 x (4 x 56 record bits, index, parity, count,    964    2,400
+timer)
+free buffers, 4 x 4 x (block, ``no_block``, fence count, state)   592    1,500
+entry-write table, 16 x (slice, ``line[11:0]``, valid), with 16   240    900
+comparators
+response queues of IDs 4, 5 and 7 and the W order queue           288    720
+next registers behind the AW, W and AR output registers           167    420
+arbitration over 14 sources and the AW and W multiplexers         \      900
+header state, fence and pop control                               160    600
+release 1.0's job registers and single-transaction control        \      -900
+total added                                                       \      6,540
+================================================================= ====== ==========
+
+The spine would then hold about 43,800 cells, 97.4% of the limit. If the
+first synthesis of the 1.1 RTL gives more than 44,000, the record buffers go
+to two records each (about 1,100 cells fewer). That doubles the append bursts,
+which costs the loaded phase about 3% through the slots that they take while
+the host's writes arrive.
+
+**Timing at 1.111 ns.** The paths that the walker adds are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30
+
+   * - path
+     - logic
+     - pipelining
+   * - fetch against the entry-write table
+     - 16 comparisons of 14 bits and their OR
+     - compared from the input register, result registered, so a fetch
+       issues one cycle later than now. An entry write accepted in the same
+       cycle is of another slice or older, so no bypass is needed.
+   * - fence against the retired count
+     - 16 comparisons of 6 bits
+     - the count is updated from the registered response, the result is
+       registered per free buffer entry
+   * - AW arbitration
+     - round robin over 14 sources with registered eligibility, one-hot
+       multiplexer of 51 bits
+     - into the AW next register. The output register only chooses between
+       holding and loading on ``dram_awready``.
+   * - burst assembly
+     - ``awlen`` from the registered count, address by concatenation, the
+       4 KB split as a 10-bit sum on the stack top
+     - all computed from registers when the buffer closes
+   * - W data
+     - one-hot multiplexer of 64 bits over the sources, selected by the
+       registered head of the W order queue
+     - into the W next register, beat counter and ``wlast`` from registers
+   * - DRAM inputs
+     - ``dram_b*`` and ``dram_r*`` arrive 610 ps into the cycle
+     - registered with no logic before them, ``dram_bready`` and
+       ``dram_rready`` held high from a register, since every response has a
+       place reserved at issue
+
+Release 1.0.1 closed with its worst setup path at +9.0 ps, on the bound of
+``rst_n`` to ``dram_wvalid``, and record 017 at ``u_walker/job_data[51]``
+(+5.5 ps), so the walker's paths are already among the longest.
+The gating by the raw reset stays on the same output registers, and none of
+the new paths above has more than a round robin and a one-hot multiplexer
+between two registers.
+
+**Floorplan.** The spine stays 55 um high. In the layout of release 1.0.1 its
+east end, where the walker, the sequencer and the register port sit next to the
+DRAM and register pins, is the densest part, and the middle of the spine
+around the channel between the slice columns is the sparsest. The walker adds
+about 6,500 cells, 18% of the spine, and about 960 um2 at the top's present
+0.147 um2 a cell (5,472 um2 of top cells in release 1.0.1's sign-off run for
+37,296 synthesized cells). The per-slice record and free buffers, about 3,900
+of those cells, go beside the walker pins of their slices. For the near pair that is
+the spine's middle, west of the near and far cut, and for the far pair the
+stretch in front of ``u_slice1`` and ``u_slice3``. Only the entry-write table,
+the queues and the issue stage, about 2,600 cells, go to the east end. The
+spine's input and output registers of the walker groups stay at the slice
+pins, so the slice port budgets of "Slice port budgets" hold as they are.
+Each near slice then sends east its buffers' burst data and its single-beat
+requests on one 64-bit data path, with address and control, fewer wires than
+the 252 a slice for which the cut was sized (design review DR-9). The top
+floorplan places the spine's cells by the global placer alone today. The 1.1
+flow adds a placement region for each near slice's buffers, found by instance
+name, if the first global placement leaves them at the east end.
 
 Sizes and floorplan
 -------------------
