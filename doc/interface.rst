@@ -147,11 +147,20 @@ record (line, ``B``) through its pipeline as a drain request:
 2. If the entry holds a closed shadow, it is rewritten to the canonical form
    (``live = shadow``, ``live_valid = 1``, ``shadow_valid = 0``).
 3. If the entry changed or is dirty, it is written through to the DRAM copy and
-   the slice waits for the write response. The cache entry is then clean.
-4. The record goes to the spine on the ``free_*`` port. The spine pushes ``B``
-   onto the channel's free-block stack in DRAM (unless ``no_block`` is set) and
-   writes the slice's header word with the new drain progress and stack top.
-   Only then is ``free_ready`` given.
+   the slice waits for the walker's response. The cache entry is then clean.
+4. The record goes to the spine on the ``free_*`` port. Once the write-through
+   and every entry write that the slice sent before it are durable, the spine
+   raises the slice's drain progress past the record in its header word. It
+   frees ``B`` (unless ``no_block`` is set) by pushing it onto the channel's
+   free-block stack in DRAM and raising the stack top over it once the push is
+   durable, or by handing it to the slice's refill ("Free pool and refill").
+
+The walker of release 1.0 answers a write-through when it is durable, pushes
+``B``, writes the progress and the stack top in one header word after the
+push's response, and only then gives ``free_ready``. The walker of release
+1.1 answers a write-through as soon as it has issued it, takes the record at
+once, and raises the progress in a later header word, which may be durable
+before ``B`` is pushed or recycled.
 
 If the line was written again in the new epoch before its record drained, its
 entry holds the new epoch's shadow, step 2 leaves it alone, and only ``B`` is
@@ -161,7 +170,10 @@ waits until every drain has finished.
 Free pool and refill
 ~~~~~~~~~~~~~~~~~~~~
 
-The spine keeps each slice's free-block FIFO topped up. A refill takes the top
+The spine keeps each slice's free-block FIFO topped up. The walker of release
+1.1 first offers a block that a drain of the same channel has freed, once the
+header word that raised the drain progress past its record is durable. Such a
+recycled block never reaches the stack. Otherwise a refill takes the top
 of the channel's free-block stack in DRAM when the stack is not empty: it reads
 the entry, writes the slice's header word with the lowered stack top, and
 offers the block only after that write's response, so a block is never both on
@@ -169,7 +181,8 @@ the stack in DRAM and in a FIFO. Otherwise it takes the next block of the bump
 pointer, which runs from
 ``BLOCK_START_c`` up to but not including ``BLOCK_END_c``. The bump pointer is
 made durable in chunks of 16 blocks: the header's bump word is written with the
-end of a chunk before the chunk's first block is used. When both are exhausted,
+end of a chunk before the chunk's first block is used. When the stack and the
+bump range are exhausted and the spine holds no freed block of the channel,
 ``STATUS.POOL_EMPTY`` is set until a block is freed.
 
 Reservation at the host port
@@ -256,8 +269,12 @@ The engine uses this subset of AXI4:
 
 The four fetch IDs let the controller answer one slice's fetch without
 waiting for another's, and the engine may spread its other streams over IDs 4
-to 7. The walker of this revision uses single beats, ID 4 for everything but
-the fetches, and one transaction at a time.
+to 7. The walker of release 1.0 uses single beats, ID 4 for everything but
+the fetches, and one transaction at a time. The walker of release 1.1 keeps
+up to 16 writes and 16 reads in flight, with ID 4 for log records, 5 for
+stack entries, 6 for remap entry writes and 7 for the header, writes log
+records and stack entries in bursts of up to four beats, and reads single
+beats.
 
 DRAM controller
 ~~~~~~~~~~~~~~~
@@ -485,11 +502,15 @@ The orders of the operation sections bind a walker with several transactions
 in flight only where a rule states them: a first write's record before its
 entry (D2), the commit's slice header words before its epoch word (D5) and the
 initialise's bump words after words 0 to 4 (D10). The other orders there are
-how the walker of this revision meets the rules with one transaction at a
+how the walker of release 1.0 meets the rules with one transaction at a
 time: a refill that offers a popped block only after the response of the
 header word, a drain that pushes only after its rewrite's response, and a
 commit that waits for the response of the last drain header word before it
-writes its own.
+writes its own. The walker of release 1.1 keeps the first and the last of
+these, and departs from the operation sections in four places: it answers a
+write-through when it issues it, it raises the drain progress before the
+record's block is pushed, it recycles freed blocks without the stack, and it
+writes the commit's slice header words while the flush runs.
 
 The top testbench checks A1 to A7, C1, C3 and D1 to D10 in every run and names
 the rule in each error. It sees C2 only through C3, when a later read returns
@@ -600,7 +621,10 @@ any more and they are never allocated again:
 * shadow blocks of the open epoch whose entry had not reached DRAM, up to 255
   for each channel,
 * up to 15 blocks of each channel's current bump chunk,
-* a reverted shadow whose stack push had not completed.
+* a reverted shadow whose stack push had not completed,
+* with the walker of release 1.1, up to four blocks of each channel that a
+  drain had freed and that were waiting in the spine to be recycled or
+  pushed.
 
 No block is ever owned twice, and no write of an aborted epoch becomes live.
 No register counts the leaked blocks. Firmware can find what is left of a
@@ -733,7 +757,7 @@ port                      width dir   meaning
 ``walk_req_line``         27    out   line of a fetch, write-back or write-through
 ``walk_req_index``        8     out   log index of a log append
 ``walk_req_data``         64    out   entry, or the log record of a log append
-``walk_rsp_valid``        1     in    pulse: response to a fetch or a write-through
+``walk_rsp_valid``        1     in    pulse: response to a fetch, or to a write-through once issued
 ``walk_rsp_data``         64    in    fetched entry
 ``refill_valid``          1     in    fresh block offered
 ``refill_ready``          1     out   the FIFO has room
@@ -776,8 +800,10 @@ Walker, refill and drain handshakes
 These are valid and ready handshakes: the sender holds valid and data until the
 cycle in which both are high. The slice sends walker requests in program order
 and has at most one fetch or write-through waiting for ``walk_rsp_valid``. The
-spine accepts a slice's ``free_*`` record only after every walker request that
-slice sent earlier is complete.
+spine takes a slice's ``free_*`` record only after it has issued to DRAM every
+walker request that the slice sent earlier (the walker of release 1.0 only
+after each is complete), and raises the drain progress past the record only
+once those writes are durable.
 
 Hit latency
 ~~~~~~~~~~~
@@ -790,7 +816,7 @@ uniform interleave.
 First-write rate
 ~~~~~~~~~~~~~~~~
 
-A first write costs DRAM transactions, and the table walker of this revision
+A first write costs DRAM transactions, and the table walker of release 1.0
 serves them one at a time, so first writes run far below the line rate. When every record drains
 before its line is written again, a first write takes seven single-beat
 transactions in five walker jobs:
@@ -844,8 +870,28 @@ in the cycle after         6.47 a line  4.74         1,750 MB/s   1,881 MB/s
 ========================== ============ ============ ============ ==========
 
 The predictions assume seven transactions a line. Both measurements come
-from the ``writes`` run of the top testbench on this revision's RTL, as the
-sign-off command's bench check ran it.
+from the ``writes`` run of the top testbench on the RTL of release 1.0.1, as
+the sign-off command's bench check ran it.
+
+The walker of release 1.1 keeps several transactions in flight. In the loaded
+phase a first write then costs about 2.5 writes (a quarter of an append
+burst, a write-back, a write-through and a share of the header words), and
+its freed block is recycled without a push or a pop. The port would carry
+about 10,700 MB/s of that. The figures are set instead by the slice, which
+drains its records one at a time and sweeps all 256 sets at each commit,
+so the prediction stays below one eighth of the line rate:
+
+========================== ============ ============ ============= ============
+DRAM answers               1.0          1.0.1        1.1           1.1 cycles
+                           predicted    measured     predicted     a line
+========================== ============ ============ ============= ============
+in the cycle after         1,750 MB/s   1,881 MB/s   8,300 MB/s    6.9
+32 cycles after            230 MB/s     228 MB/s     5,000 MB/s    11.5
+========================== ============ ============ ============= ============
+
+The derivations are in "Kelvin-SCE plan", section "Walker budgets". Both 1.1
+figures are predictions for RTL that does not exist yet, and the loaded one
+meets the goal of 3,600 MB/s for ``first_write_loaded_mbps`` by about 39%.
 
 Registers
 ---------
