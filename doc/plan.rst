@@ -249,9 +249,9 @@ the shared ones at the east end next to the DRAM port.
      - slice and ``line[11:0]`` of every remap entry write in flight, in
        issue order
    * - response queues
-     - one per write ID 4, 5 and 7
+     - one per write ID 4, 5 and 7, one for pops
      - slice or channel and kind of each write in flight, popped by its
-       write response
+       write response, and the channel of each pop, popped by its read data
    * - W order queue
      - one, 16 entries
      - source and length of each issued write whose data beats are not all
@@ -488,8 +488,8 @@ recovery's conditions. The new buffers lose their contents:
   drains again,
 * blocks in a free buffer whose ``progress`` was durable, which are leaked,
   up to four for each channel,
-* push bursts that were not yet raised over, which are harmless because an
-  index at or above the top belongs to nobody.
+* push bursts that were not yet raised over, whose entries lie at or above
+  the top and belong to nobody, and whose blocks are among the four above.
 
 An error response keeps the outcome of design review R3-11. It sets
 ``STATUS.AXI_ERROR``, a burst's one response stands for all its beats, and
@@ -528,7 +528,9 @@ two epochs from a flip. In each, 32 first writes a slice (128 lines) are
 offered after the flip, the commit is requested once the host has taken them,
 and every response comes 32 cycles after the last transfer. An epoch then
 takes the previous epoch's drain, which the commit waits for, followed by the
-commit:
+commit. The host hands over its 128 lines and the commit request arrives
+within about 250 cycles of the flip, well before the drain ends, so neither
+appears in the sum:
 
 =============================================================== ======
 part of an epoch (cycles)                                       cycles
@@ -558,10 +560,9 @@ slice's own parts (its drain loop, 580 cycles, and its sweep, 614 cycles
 without the port's limit) and the close, the epoch word and the flip
 (64 cycles) make 1,258 cycles, which caps any walker at about 5,900 MB/s in
 this phase. The aim of 7,200 MB/s therefore cannot be met without a change to
-the slice. The
-flush sweep is the larger term. A sweep that skipped clean sets would take
-the epoch to about 1,030 cycles, 7,150 MB/s, and is the first slice change we
-would propose for a later release.
+the slice. The flush sweep is the larger term. A sweep that skipped clean
+sets would take the epoch to about 1,030 cycles, 7,150 MB/s, and is the first
+slice change we would propose for a later release.
 
 The port is not the limit. A first write costs 0.25 append bursts, one
 write-back, one write-through and about 0.29 header words (one per four
@@ -582,9 +583,9 @@ the host port" of "Kelvin-SCE interface", 255 records a slice). We add about
 average for the write-throughs that hold an open shadow and wait for their
 appends (D2), taking half the lines as written again before their records
 drain, and a sweep with about 255 dirty entries a slice (1,190 cycles with the
-commit's other steps). An epoch then takes about
-7,070 cycles for 1,020 lines, 6.9 cycles a line, and we predict
-``first_write_mbps`` of about 8,300 MB/s. This figure rests on the share of
+commit's other steps). An epoch then takes about 7,070 cycles for 1,020
+lines, 6.9 cycles a line, and we predict ``first_write_mbps`` of about
+8,300 MB/s. This figure rests on the share of
 lines written again before their records drain, which is less certain than
 the loaded phase.
 
