@@ -536,9 +536,10 @@ appears in the sum:
 part of an epoch (cycles)                                       cycles
 =============================================================== ======
 drain start to the first record's issue                         4
-32 records, one at a time, about 18 cycles each (14 in the      576
-slice's pipeline, walk queue and port registers, 4 in the
-spine's two handshakes)
+32 records, one at a time, about 18 cycles each (10 in the      576
+slice's pipeline, walk queue and port registers, 5 in the
+spine's two handshakes and the write-through's response, up
+to 3 waiting for an issue slot between host requests)
 write-throughs waiting behind the 32 appends in the walk queue  64
 last write-through's response, then its progress word (28 + 2   66
 + 34 + 2)
@@ -554,9 +555,11 @@ total                                                           1,478
 
 This gives 128 x 64 B / (1,478 x 1.111 ns) = 4,990 MB/s, so we predict
 ``first_write_loaded_mbps`` of about 5,000, 39% above the goal of 3,600. The
-18-cycle loop is counted from the slice's RTL and is the figure's largest
-term, so each cycle more or less moves the prediction by about 2%. The
-slice's own parts (its drain loop, 580 cycles, and its sweep, 614 cycles
+18-cycle loop is counted from the RTL of the slice (from ``drain_issue`` to
+the port's ``walk_req_valid``, and from ``walk_rsp_valid`` through
+``free_valid`` and ``free_ready`` to the next ``drain_valid``) and is the
+figure's largest term, so each cycle more or less moves the prediction by
+about 2%. The slice's own parts (its drain loop, 580 cycles, and its sweep, 614 cycles
 without the port's limit) and the close, the epoch word and the flip
 (64 cycles) make 1,258 cycles, which caps any walker at about 5,900 MB/s in
 this phase. The aim of 7,200 MB/s therefore cannot be met without a change to
