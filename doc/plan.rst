@@ -463,8 +463,9 @@ overlaps them where no rule orders them:
 5. The flip is unchanged.
 
 From step 3 until the epoch word's response, slice header words other than
-the commit's are held, so a pop's lowering word waits. Pops, recycled blocks
-and bump blocks may still be offered.
+the commit's are held, so a pop's lowered top is written by the commit's own
+word or after the epoch word. Pops, recycled blocks and bump blocks may still
+be offered once their words are durable.
 
 After the flip each slice drains its closed log. The drain's write-throughs
 and header words overlap the host's first writes and their append bursts, and
@@ -496,8 +497,8 @@ An error response keeps the outcome of design review R3-11. It sets
 an error on any read beat counts. The walker otherwise treats the response
 as ``OKAY`` and does not retry, so R3-11 stays open and documented.
 
-A recover start is issued only while the engine is stopped, after a reset,
-so nothing is in flight and the buffers are empty. The recovery keeps its one
+A recover start is taken only while the engine is stopped, after a reset or
+a failed header check, so nothing is in flight and the buffers are empty. The recovery keeps its one
 control job at a time and takes as long as in release 1.0.
 
 A ``CTRL.COMMIT`` during a drain waits in step 1 for that drain's last header
@@ -512,7 +513,7 @@ write or fetch waits under D1 or D2. The slice then stalls at its merge stage
 as in release 1.0, and the host requests behind it wait in order. Each hold
 ends when a write in flight retires, so the queue always moves again. The
 free port is held only while the channel's free buffer is full, which ends
-when a progress word or a push burst retires.
+when the refill takes a recycled block or a push burst is raised over.
 
 A slice whose pool runs short gets recycled blocks as soon as its drain's
 progress words are durable, ahead of its stack and bump range.
