@@ -800,10 +800,11 @@ Walker, refill and drain handshakes
 These are valid and ready handshakes: the sender holds valid and data until the
 cycle in which both are high. The slice sends walker requests in program order
 and has at most one fetch or write-through waiting for ``walk_rsp_valid``. The
-spine takes a slice's ``free_*`` record only after it has issued to DRAM every
-walker request that the slice sent earlier (the walker of release 1.0 only
-after each is complete), and raises the drain progress past the record only
-once those writes are durable.
+spine takes a slice's ``free_*`` record only after every walker request that
+the slice sent earlier has been issued to DRAM or, for a log append, taken into
+the spine's record buffer (the walker of release 1.0 only after each is
+complete). It raises the drain progress past the record only once the entry
+writes among those requests are durable.
 
 Hit latency
 ~~~~~~~~~~~

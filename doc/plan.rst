@@ -395,9 +395,10 @@ tables above or counters kept per slice, channel and kind.
        the write-back of its own victim. A pop reads an index below the top,
        where every push is durable, and a push goes at or above it. A pop also
        waits while a push burst of its channel is in flight or not yet raised
-       over, so that the stack never gets a gap (D7). Record
-       and header reads happen only during a start, one at a time. The slice
-       writes a line only after its fetch has returned, so a write never
+       over, and a push waits for a pop of its channel as under D7, so that a
+       pop and a push never meet on one index and the stack never gets a gap.
+       Record and header reads happen only during a start, one at a time. The
+       slice writes a line only after its fetch has returned, so a write never
        meets a read of its address. Two writes to one address share an ID.
    * - D2
      - An entry write that holds an open shadow waits until its slice's
@@ -424,10 +425,11 @@ tables above or counters kept per slice, channel and kind.
        before it. The commit's word changes ``drain_log`` and the count only
        after the drain has finished (commit step 1).
    * - D7
-     - A push goes at or above the bookkeeping top and waits while a header
-       word that lowers the top is in flight, so it lands above every top the
-       word may hold and is issued after the word that lowered the top. A word
-       raises the top only over pushes that are durable.
+     - A push goes at or above the bookkeeping top. It waits from the issue
+       of a pop of its channel until the header word that lowers the top for
+       that pop is durable, so it lands above every top the word may hold and
+       is issued after the word that lowered the top. A word raises the top
+       only over pushes that are durable.
    * - D8
      - A block is pushed only after a durable word has moved ``progress``
        past its record, and the fence has passed, so no entry and no drained
