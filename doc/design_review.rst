@@ -466,3 +466,219 @@ testbench's DRAM model that must fail with the named rule.
        outside the model.
      - none (document)
      - fix in specification
+
+
+Release 1.1 walker plan
+-----------------------
+
+The walker with several DRAM transactions in flight ("Kelvin-SCE plan",
+sections "Table walker with several transactions in flight" and "Walker
+budgets") and the changes that it made to "Kelvin-SCE interface" were read
+against the requirements, the rules of "DRAM copy", "Kelvin-SCE models", the
+RTL of release 1.0.1 that the walker builds on and the top testbench. Each case
+below was worked by hand through rules D1 to D10 and the five recovery
+conditions, and the budgets were recomputed from the parts that the plan gives,
+with no simulation or model run. Write-throughs answered at issue, progress
+raised before the push and the commit's header words during the flush keep the
+rules as the plan tracks them, while the faults lie in the stack's pushes and
+pops, the issue stage, the free buffer, the budgets and what the bench can
+observe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 30 7 28 12 8
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R4-1
+     - a push can take a popped block's place
+     - The durable top of stack 0 is 10 and index 9 holds block P. The refill
+       issues the pop of index 9. Before its data returns, a drained block B
+       is pushed at the bookkeeping top, still 10, because no word that lowers
+       the top is in flight yet. The data returns, the lowering word makes P
+       free to hand out, and line y's entry names P. Any later word that raises
+       the top over B's index 10 also covers index 9, which still holds P, so
+       P is on the stack while an entry names it (D7, D8). If the top is
+       lowered at the pop's issue instead, the push writes the index that the
+       pop is reading (D1).
+     - high
+     - A push waits from the issue of a pop of its channel until the header
+       word that lowers the top for that pop is durable, as a pop already
+       waits until the channel's pushes are raised over.
+     - D7 and D8 checks of the top bench on the 1.1 RTL, and an illegal
+       variant of the checker's traffic run that pushes during a pop, which
+       must report D7
+     - fixed in plan
+   * - R4-2
+     - registered eligibility lags a grant by one cycle
+     - The issue stage grants from eligibility that was registered from the
+       tables and counters of the cycle before. With 15 writes in flight an
+       entry write is granted in cycle t. The eligibility used in cycle t+1
+       was computed before that grant, so an append burst is granted as the
+       17th write (A7). In the same way a push in cycle t and a pop of the
+       same channel in cycle t+1 pass the exclusion of R4-1, and two header
+       words of one slice can both be in flight.
+     - high
+     - The eligibility register is loaded from the state as it stands after
+       the grant of the same cycle, so that each grant clears the eligibility
+       of what it excludes (the other stack operation of its channel, its
+       slice's next header word, the last write slot). The timing table must
+       then count the grant's decode between the round robin and that
+       register, or the stage grants at most every second cycle.
+     - A7 and D7 checks of the top bench on the 1.1 RTL with the 16 write
+       slots filled. None yet, because the checker's traffic run has no issue
+       stage.
+     - open
+   * - R4-3
+     - the four-entry free buffer holds back the loaded drain
+     - Loaded phase, one slice. A record leaves the free buffer only after
+       its write-through is durable (about 32 cycles after it is taken), a
+       word has raised the progress past it (about 36 more, up to 36 longer
+       while the previous word is in flight), and its block has gone to the
+       refill register or has been pushed and raised over (about 70 more).
+       Records come every 18 cycles, so the fifth waits at ``free_*`` and the
+       drain takes 18 to 26 cycles a record when the blocks are recycled and
+       35 to 44 when they are pushed. They are pushed whenever the FIFO is
+       full, for example after the refill has topped it up from the bump
+       pointer during the host's writes, and the one refill register is not
+       free for a recycled block while a pop is in flight. The epoch then
+       takes up to 1,734 cycles (4,250 MB/s) with recycled blocks, and 2,022
+       to 2,310 cycles (3,650 down to 3,200 MB/s) with pushed ones, which
+       misses the goal of 3,600.
+     - high
+     - Size the free buffer for the loaded round trip (about 6 entries a
+       channel when blocks are recycled and 10 when they are pushed), or move
+       a block whose progress is durable into a smaller per-channel block
+       queue, and let a recycled block go ahead of a new pop. Then recompute
+       the drain term and the port's share of pushes and pops, since
+       recycling is not the normal case while the FIFO is full. Either
+       change costs cells (R4-5).
+     - top bench ``+test=writes`` (``FIGURE first_write_loaded_mbps``) on the
+       1.1 RTL. Its loaded phase measures two epochs, so a pool that the
+       refill does not keep up with over more epochs is not seen, and nothing
+       covers that yet.
+     - open
+   * - R4-4
+     - a single-beat write's data has no place between grant and W beat
+     - The walker gives ``walk_req_ready`` when it issues an entry write, and
+       its input register then takes the slice's next request. The W
+       order queue keeps only the source and length of a write whose beats
+       are not all sent. With ``wready`` low while a four-beat record burst
+       holds the W registers, an entry write granted on AW has its data only
+       in an input register that now holds the next request, so its W beat
+       carries the wrong entry (A4, C3). A header word whose beat is formed
+       after its grant has the same fault.
+     - medium
+     - State that a single-beat write is granted only when the W next
+       register is free and is loaded with its beat at the grant, so that
+       only bursts wait in the W order queue, or add a data queue of 16 beats
+       and count its cells (about 2,500).
+     - A4 and C3 checks of the top bench on the 1.1 RTL in the runs with
+       ``wready`` stalls (``+test=misses``, ``+test=random``), none yet
+     - open
+   * - R4-5
+     - the cell estimate leaves out parts that the plan needs
+     - The plan adds 6,540 cells to 37,296, which leaves 164 below its own
+       trigger of 44,000 and 1,164 below the limit of 45,000. Its table has
+       16 comparators for the entry-write table, while each of the four
+       slices' input registers can hold a fetch, so three more sets (about
+       900 cells) or a multiplexer in front of the one compare (more logic on
+       that path of the timing table) are needed. It has no data queue for
+       R4-4 (about 2,500 cells) and no growth of the free buffer for R4-3
+       (1,500 to 2,200). Any one of these passes 44,000, and the fallback to
+       record buffers of two saves about 1,100. The spine's first synthesis
+       came to 2.6 times its estimate.
+     - medium
+     - Count these parts in the table and choose, before the RTL is written,
+       what the spine gives up (record buffers of two, one fetch compare
+       shared by the slices, single-beat writes loaded with their W beat) so
+       that the total with the free buffer of R4-3 stays below 44,000.
+     - first synthesis of the 1.1 RTL against the spine's cell limit in its
+       sign-off configuration, none yet
+     - open
+   * - R4-6
+     - the far pair's buffers land at the east end
+     - The slice floorplan puts the ``walk_*``, ``refill_*``, ``free_*`` and
+       ``cmt_*`` pins on the east half of the spine edge, east of ``clk``,
+       and ``u_slice1`` and ``u_slice3`` stand at the east without a mirror
+       in x. Their walker pins therefore run from the middle of those slices
+       to the die's east edge, which is the dense east end of the 1.0.1
+       placement. Their record and free buffers, about 1,950 cells, go there
+       too, so the east end takes about 4,550 of the new cells rather than
+       2,600. The near pair's burst beats cross 100 um or more to the W next
+       register in the same cycle as the one-hot multiplexer, a wire that
+       the timing table does not count.
+     - medium
+     - Give the far pair's buffers a placement region nearer the middle of
+       the spine, or budget the east end's density with them. Register the
+       near pair's burst beat at its buffer, so that the multiplexer path
+       starts at the east end.
+     - top global placement of the 1.1 RTL in CI with its placed picture, and
+       setup of the W data path in the top sign-off run, none yet
+     - open
+   * - R4-7
+     - the free port's condition in the specification excluded buffered
+       appends
+     - "Walker, refill and drain handshakes" said that the spine takes a
+       ``free_*`` record only after it has issued to DRAM every earlier
+       request of the slice, and raises the progress once those writes are
+       durable. The plan's walker takes a record while the slice's last
+       append waits in the record buffer, and its fence counts entry writes
+       only, so a correct 1.1 walker broke both sentences.
+     - low
+     - The section now names an append taken into the record buffer as
+       handed over, and requires only the entry writes among the earlier
+       requests to be durable before the progress passes the record.
+     - none (document)
+     - fixed in specification
+   * - R4-8
+     - two terms of the loaded sum are short
+     - The sum counts 64 cycles for the write-throughs behind 32 appends, two
+       cycles an append. The walker of release 1.0 takes a slice's requests at
+       most every fourth cycle (a one-cycle ready, the input register and
+       three blanked cycles), and the plan keeps the input registers without
+       a new rate, so one slice's appends hold its channel for 128 cycles
+       while the host's writes arrive. The flush term of 250 cycles is below
+       the port's own bound of 128 x 34 / 16 = 272 cycles before the commit's
+       four header words take their slots. Together they add about 90 cycles,
+       6% of the loaded figure.
+     - low
+     - State the 1.1 walker's request rate on a slice channel and recompute
+       both terms.
+     - top bench ``+test=writes`` on the 1.1 RTL
+     - open
+   * - R4-9
+     - the bench never lands part of a cut burst
+     - At a core reset the bench's DRAM model lands each write whose address
+       and data it holds in full and drops the others whole. An append or push
+       burst cut after two of its four beats therefore never leaves two new
+       words and two old ones, although "DRAM copy" lets each word of an
+       outstanding write land or not, and the plan's claim that every rule
+       holds for each word of a cut burst has no run behind it.
+     - low
+     - The DRAM model lands the beats of a write cut by a reset one by one
+       at random, and the message model with several transactions in flight
+       lets a burst's words land separately.
+     - none yet
+     - open
+   * - R4-10
+     - the scoreboard rejects the plan's legal orders
+     - The top bench's scoreboard reports an error when a slice header word
+       moves the progress past a record whose block has not been pushed, and
+       when a header word's stack top differs from the count of pushes it has
+       seen. The 1.1 walker raises the progress before the push, recycles
+       blocks that are never pushed and writes progress words while a push
+       burst waits to be raised over, so every first-write run of a correct
+       1.1 walker would fail, and the rows above that name a bench run have
+       no cover until it changes.
+     - low
+     - The scoreboard follows the orders that "Ordering in DRAM" allows, with
+       a pushed block matched to a record whose progress is durable and a
+       stack top checked against the pushes that are durable.
+     - top bench runs on the 1.1 RTL, none yet
+     - open
