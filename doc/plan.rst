@@ -225,45 +225,100 @@ Structure
 ~~~~~~~~~
 
 The walker keeps its input registers at the slice pins and adds the
-structures below. The per-slice ones sit beside their slice's walker pins and
-the shared ones at the east end next to the DRAM port.
+structures below. Those of one slice and its channel form the slice's group,
+which is placed in the middle of the spine, and the shared ones sit at the
+east end next to the DRAM port (see "Floorplan" under "Walker budgets").
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 52
+   :widths: 18 12 50
 
    * - structure
      - copies
      - contents and job
    * - record buffer
      - one per slice
-     - up to four log appends of one slice with consecutive indices, sent as
+     - up to two log appends of one slice with consecutive indices, sent as
        one burst
    * - free buffer
      - one per channel
-     - up to four drained records (block, ``no_block``, fence count) taken
-       from ``free_*``, until their progress is durable and their blocks are
-       recycled or pushed
+     - up to four freed blocks (block, ``no_block``) taken from ``free_*``,
+       each until it is pushed or recycled
+   * - progress marks
+     - two per slice
+     - record count, entry writes granted and blocks pushed when the mark
+       was set
+   * - beat register
+     - one per slice
+     - the next beat of the group's granted burst, a record or a stack entry
    * - entry-write table
      - one, 16 slots
      - slice and ``line[11:0]`` of every remap entry write in flight, in
-       issue order
+       grant order, with one fetch compare shared by the slices
+   * - push counts
+     - one set per channel
+     - blocks pushed above the stack top, those of them that are durable,
+       and those that a passed mark covers
    * - response queues
      - one per write ID 4, 5 and 7, one for pops
-     - slice or channel and kind of each write in flight, popped by its
-       write response, and the channel of each pop, popped by its read data
-   * - W order queue
-     - one, 16 entries
-     - source and length of each issued write whose data beats are not all
-       sent
+     - slice or channel, kind and length of each write in flight, popped by
+       its write response, and the channel of each pop, popped by its read
+       data
+   * - AW, W and AR queues
+     - one each, of 2, 4 and 1 entries
+     - granted transactions that the port has not taken yet, in front of
+       the output registers
    * - header state
      - one per slice
      - bookkeeping values, the values last made durable, and whether a
        header word is in flight and whether it lowers the stack top
 
-The single-transaction master ``kelvin_spine_axi`` becomes an issue stage
-with a next register behind each of the AW, W and AR output registers, and a
-retire stage that registers every DRAM input before it decodes it.
+The single-transaction master ``kelvin_spine_axi`` becomes the issue stage
+below and a retire stage that registers every DRAM input before it decodes it.
+Every buffer entry is written through a clock gate of its own
+(``kelvin_clock_gate``), which the cell budget assumes.
+
+The walker takes a request from a slice at most every fourth cycle, as in
+release 1.0. Its ready is a one-cycle pulse, and the slice's valid is ignored
+for the three cycles after it, because the slice may drop valid only two
+cycles after the handshake. A faster channel would need a second input
+register for each slice, about 1,000 cells, and would gain nothing while the
+port bounds the append bursts more tightly than the channel (see "Walker
+budgets").
+
+Issue stage
+~~~~~~~~~~~
+
+Every source of a transaction has an eligibility bit that is registered from
+the tables and counters: a slice's input register, record buffer, free buffer
+and pop, the header words and the control jobs. A round robin picks at most
+one write and one read a cycle and loads its choice into a grant register. In
+the next cycle the transaction is loaded from its source into the AW or AR
+queue, and its first beat into the W queue. The source is released only then,
+so a single-beat write keeps its data in its own register (the slice's input
+register, or the header state from which the word is built in that cycle)
+until its beat is queued, and no data queue is needed. The walker gives an
+entry write's ``walk_req_ready`` once that load is done, and a fetch's once
+the fetch compare has taken it.
+
+The registered eligibility does not yet show the latest grants. The round
+robin therefore sees it masked by the grant register and the one before it,
+which covers the two cycles until the state at the east end shows a grant. A
+grant masks its own source, the other stack operation of its channel and the
+next header word of its slice. A source in a slice group is masked longer, by
+a busy bit that its grant sets and that the group's answer to the grant
+clears, because the group's state reaches the eligibility register through
+two more registers. The A7 counts rise at the grant, which is earlier than
+A7 requires, and the write limit is registered twice, as at most 14 and at
+most 15 writes in flight. A write in the grant register selects the first, so
+a 17th write is never granted. Reads are checked the same way.
+
+A write is granted only when the AW queue has room for its address and the W
+queue for all of its beats, counting what the grant register will load. The
+beats therefore enter the W queue in grant order, which is also the order of
+the addresses (A4). A burst's later beats follow one a cycle from its group's
+beat register. The port may take a write's data before its address, as A4
+allows.
 
 Streams and IDs
 ~~~~~~~~~~~~~~~
@@ -277,7 +332,7 @@ so each stream retires through a queue.
 ID   stream                                              transactions                             data beats
 ==== =================================================== ======================================== ========================
 0-3  fetches of slice 0 to 3, recovery reads of entries  read, one beat                           1
-4    log records                                         append bursts, recovery reads of records 1 to 4
+4    log records                                         append bursts, recovery reads of records 1 or 2
 5    free-block stacks                                   push bursts, pops                        1 to 4 (pushes), 1 (pops)
 6    remap entry writes                                  write-back, write-through, recovery      1
                                                          rewrite and revert
@@ -294,20 +349,39 @@ holds a read at 16.
 What each job issues
 ~~~~~~~~~~~~~~~~~~~~
 
-================================ ======================================= =====================================================
-job                              release 1.0                             release 1.1
-================================ ======================================= =====================================================
-log append                       one record write                        one beat of an append burst of up to four
-write-back (eviction, flush)     one entry write                         one entry write
-fetch                            one entry read                          one entry read
-drain write-through              one entry write, response when durable  one entry write, response when issued
-drained record                   push, then header word                  progress in a batched header word, then the block
-                                                                         recycled to the slice's refill or pushed in a burst
-refill                           pop and header word, or bump word       recycled block, else pop and header word, else bump
-                                                                         word
-commit                           flush, 4 header words, epoch word       4 header words during the flush, then the epoch word
-start and recovery               one control job at a time               unchanged
-================================ ======================================= =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 40
+
+   * - job
+     - release 1.0
+     - release 1.1
+   * - log append
+     - one record write
+     - one beat of an append burst of up to two
+   * - write-back (eviction, flush)
+     - one entry write
+     - one entry write
+   * - fetch
+     - one entry read
+     - one entry read
+   * - drain write-through
+     - one entry write, response when durable
+     - one entry write, response when queued
+   * - drained record
+     - push, then header word
+     - the block pushed in a burst while the FIFO is full, else recycled
+       after the progress word, and the progress and the stack top in
+       batched header words
+   * - refill
+     - pop and header word, or bump word
+     - recycled block, else pop and header word, else bump word
+   * - commit
+     - flush, 4 header words, epoch word
+     - 4 header words during the flush, then the epoch word
+   * - start and recovery
+     - one control job at a time
+     - unchanged
 
 Log records in bursts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +390,7 @@ An append from a slice goes into that slice's record buffer. The buffer
 closes and its records leave as one ``INCR`` burst of ``len`` + 1 beats at the
 record address of its first index when any of these holds:
 
-* it holds four records,
+* it holds two records,
 * the next append's index is not the next one, or its parity differs (the
   epoch flipped),
 * the next index would be 256, the end of the 2 KB log region, so a burst
@@ -326,60 +400,99 @@ record address of its first index when any of these holds:
 * the oldest record has waited 16 cycles, or the host port has closed for a
   commit.
 
-Four records is what the cell ceiling allows (see "Walker budgets"). A buffer
-of sixteen records in each slice would hold 3,584 bits, about 9,000 cells,
-more than the 7,700 cells left under the ceiling for the whole walker.
+Two records is what the cell ceiling allows (see "Walker budgets"). With
+bursts of two the port already bounds the appends more tightly than the slice
+channel does. Buffers of four records would cost about 1,300 cells more and
+save 12 cycles of a loaded epoch.
 
 Drained records and blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.1 walker gives ``walk_req_ready`` when it issues the request to DRAM,
-or for an append when the request enters the record buffer, so every request
-that a slice has handed over is issued or buffered. The slice offers a
-drained record on ``free_*`` only after ``walk_rsp_valid`` for its
-write-through. For a write-through that response now follows the ready by one
-cycle, and does not wait until the write is durable. The spine takes the
-record into the channel's free buffer with ``free_ready`` as soon as there is
-room. The obligations that the slice's wait used to meet then lie with the
-spine. Each record is stored with the fence count, the number of entry writes
-issued so far. The entry writes all carry ID 6 and retire in issue order, so
-once the retired count passes the fence count, every entry write that the
-slice sent before the record is durable, its write-through included.
+The 1.1 walker gives ``walk_req_ready`` when it loads an entry write into the
+AW queue, when the fetch compare takes a fetch, or for an append when the
+request enters the record buffer, so every request that a slice has handed
+over is queued or buffered. The slice offers a drained record on ``free_*``
+only after ``walk_rsp_valid`` for its write-through. For a write-through that
+response now follows the ready by one cycle, and does not wait until the write
+is durable. The spine takes the record with ``free_ready`` as soon as the
+channel's free buffer has room, counts it and keeps its block. The obligations
+that the slice's wait used to meet then lie with the spine.
 
-The slice's header word then raises ``progress`` past every record whose fence
-has passed, in log order. Once that word is durable, the record's block has no
-owner left in DRAM. It then goes to the slice's refill register if the
-slice's FIFO has room (a recycled block), or else it is pushed onto the
-channel's stack with the other blocks of the buffer in one burst of up to four
-beats at the current top, and a later header word raises the top over it once
-the push is durable. A burst is split where it would cross a 4 KB boundary
-(every 512 entries). A record with ``no_block`` set only moves ``progress``.
+The progress follows the slice's two marks. The entry writes all carry ID 6
+and retire in grant order, so once the count of retired entry writes reaches a
+mark's count of granted ones, every entry write granted before the mark is
+durable, among them the write-through of every record that the mark counts.
+When a record is taken or a push is granted, the newer mark is set to the
+counts of that moment, or the older one if that is free. When the older mark's
+entry writes are durable, a header word may move ``progress`` to its record
+count, and the newer mark becomes the older. A record therefore waits at most
+for the write-through of the record taken after it, about 18 cycles more than
+a count for each record would cost, and the marks take 38 bits a slice.
 
-Recycling removes a push and a pop from every first write whose freed block is
-needed again by its own channel, which is the normal case. The refill takes a
-recycled block first, then the stack top, then the bump pointer. Pops stay
-single-beat reads with one in flight per channel. The popped block is offered
-only after the header word that lowers the top is durable, and the bump word is
-written before its chunk's first block, both as in release 1.0.
+A freed block leaves the free buffer in one of two ways:
+
+* While the slice's FIFO is full (``refill_ready`` low), the block is pushed
+  onto the channel's stack, in one burst of up to four beats with the other
+  blocks of the buffer and above every push still pending. The burst is
+  granted when the buffer holds four blocks or the drain's last record, or
+  when its oldest block has waited 32 cycles. The entries are free at the
+  grant.
+* Otherwise the block waits until a durable header word has moved
+  ``progress`` past its record, and then goes to the slice's refill register
+  (a recycled block). A full buffer pushes its oldest block alone.
+
+A push can go out before the progress passes its record, because an index at
+or above the stack top belongs to nobody. A header word raises the top over
+pushed blocks only when their pushes are durable, every block below them is
+under the top, and a mark set after their pushes has passed, so the word
+itself moves ``progress`` past their records. The top and the progress then
+pass a block in one word, as in release 1.0. A push waits while 12 blocks of
+its channel are pushed and not yet under the top, and a burst is split where
+it would cross a 4 KB boundary (every 512 entries). A record with
+``no_block`` set only moves the progress.
+
+The refill takes a recycled block first, then the stack top, then the bump
+pointer, and it does not issue a pop while the channel's free buffer holds a
+block that waits for recycling. Pops stay single-beat reads with one in
+flight per channel. The popped block is offered only after the header word
+that lowers the top is durable, and the bump word is written before its
+chunk's first block, both as in release 1.0.
+
+Over many epochs the blocks balance. Each first write takes a block from its
+slice's FIFO and gives its record a block to free. A FIFO that the host's
+writes have drawn down is therefore filled again by recycled blocks during
+the next drain, and blocks are pushed only while it is full.
 
 Header words
 ~~~~~~~~~~~~
 
 Each slice has at most one header word in flight. The word is built from the
-slice's bookkeeping when it is issued and carries every change made since the
+slice's bookkeeping when it is loaded and carries every change made since the
 last one (counts, ``drain_log``, ``progress`` and stack top). A new word is
 issued when the previous one has its response and one of these is pending:
-four records whose fence has passed, the last record of the drain, a recycled
-block that the refill register waits for, a raise over a durable push burst,
-a lowered top after a pop, or the commit's word. Behind the loaded
-controller this gives about one word per four records.
+
+* a passed mark that moves ``progress`` by four records or more, or to the
+  drain's last record,
+* a passed mark that covers a block waiting for recycling while the refill
+  register is free,
+* a raise over durable pushes, when no record waits for its mark or when a
+  pop waits for the raise,
+* a lowered top after a pop,
+* the commit's word.
+
+Behind the loaded controller this gives one word per four records, about
+every 72 cycles, twice a word's latency. A second word in flight would shorten
+no wait that bounds a figure, so we keep one. A slice's header word in DRAM
+then may hold only two values, the durable one and the one in flight, when D6
+and D7 are checked.
 
 Ordering rules
 ~~~~~~~~~~~~~~
 
 The issue stage checks each transaction against the rules below before it
 takes part in arbitration. Every check reads registered state, either the
-tables above or counters kept per slice, channel and kind.
+tables above or counters kept per slice, channel and kind, masked by the
+grants that the state does not show yet.
 
 .. list-table::
    :header-rows: 1
@@ -388,18 +501,20 @@ tables above or counters kept per slice, channel and kind.
    * - rule
      - how the 1.1 walker keeps it
    * - D1
-     - A fetch is compared with every slot of the entry-write table and waits
-       while a slot of its slice matches ``line[11:0]``. A false match only
-       delays the fetch until that write retires, and the key takes
-       ``line[11:8]`` as well as the set bits so that a fetch rarely matches
-       the write-back of its own victim. A pop reads an index below the top,
-       where every push is durable, and a push goes at or above it. A pop also
-       waits while a push burst of its channel is in flight or not yet raised
-       over, and a push waits for a pop of its channel as under D7, so that a
-       pop and a push never meet on one index and the stack never gets a gap.
-       Record and header reads happen only during a start, one at a time. The
-       slice writes a line only after its fetch has returned, so a write never
-       meets a read of its address. Two writes to one address share an ID.
+     - A fetch is taken from its input register into the shared fetch
+       compare, one slice at a time, and compared with every slot of the
+       entry-write table. It waits while a slot of its slice matches
+       ``line[11:0]``. A false match only delays the fetch until that write
+       retires, and the key takes ``line[11:8]`` as well as the set bits so
+       that a fetch rarely matches the write-back of its own victim. A pop
+       reads an index below the top, where every push is durable, and a push
+       goes at or above it. A pop also waits while a push of its channel is
+       in flight or not yet under the top, and a push waits for a pop of its
+       channel as under D7, so that a pop and a push never meet on one index
+       and the stack never gets a gap. Record and header reads happen only
+       during a start, one at a time. The slice writes a line only after its
+       fetch has returned, so a write never meets a read of its address. Two
+       writes to one address share an ID.
    * - D2
      - An entry write that holds an open shadow waits until its slice's
        record buffer is empty and no append burst of the slice is in flight,
@@ -416,28 +531,36 @@ tables above or counters kept per slice, channel and kind.
      - The epoch word waits for the response of each slice's commit header
        word, for ``cmt_done`` of every slice, and until no entry write,
        record write or slice header word is in flight or waiting in a record
-       buffer or an input register.
+       buffer, an input register, the grant register or the AW queue.
    * - D6
-     - A header word raises ``progress`` only past records whose fence has
-       passed, so their entries are canonical in DRAM. ``progress`` and the
-       counts change only in the walker's own bookkeeping, and with one word
-       in flight per slice no word can hold a lower ``progress`` than one
-       before it. The commit's word changes ``drain_log`` and the count only
-       after the drain has finished (commit step 1).
+     - A header word moves ``progress`` only to the record count of a mark
+       whose entry writes are durable, so the entries of the records it
+       passes are canonical in DRAM. ``progress`` and the counts change only
+       in the walker's own bookkeeping, and with one word in flight per slice
+       no word can hold a lower ``progress`` than one before it. The commit's
+       word changes ``drain_log`` and the count only after the drain has
+       finished (commit step 1).
    * - D7
-     - A push goes at or above the bookkeeping top. It waits from the issue
-       of a pop of its channel until the header word that lowers the top for
-       that pop is durable, so it lands above every top the word may hold and
-       is issued after the word that lowered the top. A word raises the top
-       only over pushes that are durable.
+     - A push goes at or above the bookkeeping top and above every push
+       still pending. It waits from the grant of a pop of its channel until
+       the header word that lowers the top for that pop is durable, so it
+       lands above every top the word may hold and is issued after the word
+       that lowered the top. A word raises the top only over pushes that are
+       durable, from the top of the durable word upwards.
    * - D8
-     - A block is pushed only after a durable word has moved ``progress``
-       past its record, and the fence has passed, so no entry and no drained
-       record names it when a later word raises the top over it.
+     - A word raises the top over a block only when a mark set after the
+       block's push has passed, and the word moves ``progress`` to that
+       mark's record count or beyond. No record drained under the word then
+       frees the block, and the write-through of its record is durable, so
+       no entry names it. A block under the top is in no entry and no FIFO,
+       and every index that a word raises over holds a push issued after the
+       top was last lowered below it (D7), so no other index below the new
+       top holds the block.
    * - D9
      - The slice can name only blocks from its FIFO. The spine offers a
        recycled block after the ``progress`` word, a popped block after the
-       lowering word and a bump block after the bump word, each durable.
+       lowering word and a bump block after the bump word, each durable. A
+       recycled block is never pushed.
    * - D10
      - The initialise runs as one control job at a time, as in release 1.0.
 
@@ -454,8 +577,8 @@ overlaps them where no rule orders them:
 
 1. The sequencer waits until every slice's drain is finished in DRAM, that is
    until the header word that moved ``progress`` to the closed log's count
-   has its response. Records still waiting in a free buffer for recycling do
-   not hold it.
+   has its response. Blocks still waiting in a free buffer, or pushed and not
+   yet under the top, do not hold it.
 2. The host port closes, and the sequencer waits for the router, the
    repeaters and the slices as before. Every record buffer then closes.
 3. ``cmt_flush`` goes to the slices, and each slice's commit header word is
@@ -465,9 +588,9 @@ overlaps them where no rule orders them:
 5. The flip is unchanged.
 
 From step 3 until the epoch word's response, slice header words other than
-the commit's are held, so a pop's lowered top is written by the commit's own
-word or after the epoch word. Pops, recycled blocks and bump blocks may still
-be offered once their words are durable.
+the commit's are held, so a pop's lowered top and a raise over pushes are
+written by the commit's own word or after the epoch word. Pops, recycled
+blocks and bump blocks may still be offered once their words are durable.
 
 After the flip each slice drains its closed log. The drain's write-throughs
 and header words overlap the host's first writes and their append bursts, and
@@ -488,11 +611,16 @@ recovery's conditions. The new buffers lose their contents:
 * appends still in a record buffer, whose entries never reached DRAM with an
   open shadow (D2),
 * drained records whose ``progress`` was not yet durable, which the recovery
-  drains again,
-* blocks in a free buffer whose ``progress`` was durable, which are leaked,
-  up to four for each channel,
-* push bursts that were not yet raised over, whose entries lie at or above
-  the top and belong to nobody, and whose blocks are among the four above.
+  drains again, and whose blocks may lie pushed above the top, where they
+  belong to nobody,
+* blocks in a free buffer that waited for recycling, whose ``progress`` was
+  durable, which are leaked, up to four for each channel,
+* pushed blocks whose ``progress`` was durable and that were not yet under
+  the top, which are leaked, up to 12 for each channel.
+
+The testbench's DRAM model must therefore land each beat of a write that the
+reset cuts off on its own, at random, so that a burst can leave some words new
+and others old (design review R4-9).
 
 An error response keeps the outcome of design review R3-11. It sets
 ``STATUS.AXI_ERROR``, a burst's one response stands for all its beats, and
@@ -500,22 +628,27 @@ an error on any read beat counts. The walker otherwise treats the response
 as ``OKAY`` and does not retry, so R3-11 stays open and documented.
 
 A recover start is taken only while the engine is stopped, after a reset or
-a failed header check, so nothing is in flight and the buffers are empty. The recovery keeps its one
-control job at a time and takes as long as in release 1.0.
+a failed header check, so nothing is in flight and the buffers are empty. The
+recovery keeps its one control job at a time and takes as long as in release
+1.0.
 
 A ``CTRL.COMMIT`` during a drain waits in step 1 for that drain's last header
 word. A refill in flight goes on through the commit. Its pop finishes, and its
 lowering word waits until the epoch word has its response. This costs the
 refill about one word's latency but never holds the commit, because the
-sequencer never waits on the refill.
+sequencer never waits on the refill. The channel's pushes wait for that word
+too, and so does the free port once the free buffer is full, which can happen
+only in the next drain, after the flip.
 
 A walk queue fills when the spine holds its slice's next request: all 16 write
-slots are taken, the record buffer is full and waits for a slot, or an entry
-write or fetch waits under D1 or D2. The slice then stalls at its merge stage
-as in release 1.0, and the host requests behind it wait in order. Each hold
-ends when a write in flight retires, so the queue always moves again. The
-free port is held only while the channel's free buffer is full, which ends
-when the refill takes a recycled block or a push burst is raised over.
+slots are taken, the AW or W queue has no room, the record buffer is full and
+waits for a slot, or an entry write or fetch waits under D1 or D2. The slice
+then stalls at its merge stage as in release 1.0, and the host requests behind
+it wait in order. Each hold ends when a write in flight retires or the port
+takes a queued transaction, so the queue always moves again. The free port is
+held only while the channel's free buffer is full and its push waits, for a
+pop's lowering word (about 70 cycles at the loaded setting) or until fewer
+than 12 blocks are pending above the top.
 
 A slice whose pool runs short gets recycled blocks as soon as its drain's
 progress words are durable, ahead of its stack and bump range.
@@ -529,69 +662,93 @@ Walker budgets
 **Loaded first-write rate.** The loaded phase of the ``writes`` run measures
 two epochs from a flip. In each, 32 first writes a slice (128 lines) are
 offered after the flip, the commit is requested once the host has taken them,
-and every response comes 32 cycles after the last transfer. An epoch then
-takes the previous epoch's drain, which the commit waits for, followed by the
-commit. The host hands over its 128 lines and the commit request arrives
-within about 250 cycles of the flip, well before the drain ends, so neither
-appears in the sum:
+and every response comes 32 cycles after the last transfer, so a write holds
+one of the 16 write slots for about 34 cycles (35 for a burst of two and 37
+for one of four). An epoch then takes the previous epoch's drain, which the
+commit waits for, followed by the commit. The host hands over its 128 lines
+and the commit request arrives within about 250 cycles of the flip, well
+before the drain ends, so neither appears in the sum:
 
-=============================================================== ======
-part of an epoch (cycles)                                       cycles
-=============================================================== ======
-drain start to the first record's issue                         4
-32 records, one at a time, about 18 cycles each (10 in the      576
-slice's pipeline, walk queue and port registers, 5 in the
-spine's two handshakes and the write-through's response, up
-to 3 waiting for an issue slot between host requests)
-write-throughs waiting behind the 32 appends in the walk queue  64
-last write-through's response, then its progress word (28 + 2   66
-+ 34 + 2)
-close the port, settle and quiesce                              25
-flush sweep: 48 clean sets before the dirty ones (2 each)       98
-flush sweep: 32 dirty sets, 128 write-backs at most 16 in       250
-flight for 34 cycles each
-flush sweep: 176 clean sets (2 each) and ``cmt_done``           356
-epoch word, issue and response                                  36
-flip and reopening                                              3
-total                                                           1,478
-=============================================================== ======
+.. list-table::
+   :header-rows: 1
+   :widths: 64 10
 
-This gives 128 x 64 B / (1,478 x 1.111 ns) = 4,990 MB/s, so we predict
-``first_write_loaded_mbps`` of about 5,000, 39% above the goal of 3,600. The
-18-cycle loop is counted from the RTL of the slice (from ``drain_issue`` to
-the port's ``walk_req_valid``, and from ``walk_rsp_valid`` through
-``free_valid`` and ``free_ready`` to the next ``drain_valid``) and is the
-figure's largest term, so each cycle more or less moves the prediction by
-about 2%. The slice's own parts (its drain loop, 580 cycles, and its sweep, 614 cycles
-without the port's limit) and the close, the epoch word and the flip
-(64 cycles) make 1,258 cycles, which caps any walker at about 5,900 MB/s in
-this phase. The aim of 7,200 MB/s therefore cannot be met without a change to
-the slice. The flush sweep is the larger term. A sweep that skipped clean
-sets would take the epoch to about 1,030 cycles, 7,150 MB/s, and is the first
+   * - part of an epoch
+     - cycles
+   * - drain start to the first record's issue
+     - 4
+   * - the 32 appends of each slice ahead of its drain's write-throughs: 128
+       cycles at one request per four cycles, but 64 bursts of two at 16 in
+       flight for 35 cycles each take 140
+     - 140
+   * - 32 records, one at a time, about 18 cycles each (10 in the slice's
+       pipeline, walk queue and port registers, 5 in the spine's two
+       handshakes and the write-through's response, up to 3 waiting for an
+       issue slot between host requests)
+     - 576
+   * - last write-through's response, then its progress word (28 + 2 + 34 +
+       2)
+     - 66
+   * - close the port, settle and quiesce
+     - 25
+   * - flush sweep: 48 clean sets before the dirty ones (2 each)
+     - 98
+   * - flush sweep: 32 dirty sets, 128 write-backs and the 4 commit header
+       words at 16 in flight for 34 cycles each (132 x 34 / 16)
+     - 281
+   * - flush sweep: 176 clean sets (2 each) and ``cmt_done``
+     - 356
+   * - epoch word, issue and response
+     - 36
+   * - flip and reopening
+     - 3
+   * - total
+     - 1,585
+
+This gives 128 x 64 B / (1,585 x 1.111 ns) = 4,650 MB/s, so we predict
+``first_write_loaded_mbps`` of about 4,650, 29% above the goal of 3,600. The
+goal holds while an epoch stays under 2,048 cycles, which leaves 463 cycles,
+enough for a drain loop of 32 cycles instead of 18. The 18-cycle loop is
+counted from the RTL of the slice (from ``drain_issue`` to the port's
+``walk_req_valid``, and from ``walk_rsp_valid`` through ``free_valid`` and
+``free_ready`` to the next ``drain_valid``) and is the figure's largest term,
+so each cycle more or less moves the prediction by about 2%. The free buffer
+does not enter the loop. In the drain a block leaves it at a push's grant
+within about 60 cycles of its record, or is recycled, and a full buffer pushes
+at once.
+
+The slice's own parts (its drain loop, 580 cycles, and its sweep, 614 cycles
+without the port's limit) and the close, the epoch word and the flip (64
+cycles) make 1,258 cycles, which caps any walker at about 5,900 MB/s in this
+phase. The aim of 7,200 MB/s therefore cannot be met without a change to the
+slice. The flush sweep is the larger term. A sweep that skipped clean sets
+would save about 450 cycles an epoch, to about 6,500 MB/s, and is the first
 slice change we would propose for a later release.
 
-The port is not the limit. A first write costs 0.25 append bursts, one
-write-back, one write-through and about 0.29 header words (one per four
-records and the commit's five), 2.54 writes of about 34 cycles each. At 16
-slots that is 5.4 cycles a line, and the port alone would carry about
-10,700 MB/s. The W channel carries 3.3 beats a line. A walker of single beats
-without recycling would need six writes and a read a line, 12.75 cycles a line
-on the 16 write slots, about 4,500 MB/s before any serial part, which is why
-records and stack entries go in bursts and freed blocks are recycled.
+The port is not the limit. A first write costs half an append burst, one
+write-back, one write-through, a quarter of a header word and its share of
+the commit's five words, 2.8 writes, and a quarter of a push burst more when
+the FIFO is full. With a pop and its lowering word for a block that comes
+back from the stack it costs up to 4.0 writes. At 34 cycles each on 16 slots
+the port alone would carry 6,700 to 9,700 MB/s. Phase by phase, the appends
+fill the 16 slots (their term above is the port's bound), the drain's
+write-throughs, header words and push bursts hold 7.6 + 1.9 + 2.1 = 11.6 slots
+on average, and the flush fills them again. The W channel carries at most one
+beat a cycle, and the appends come closest with 128 beats in 140 cycles.
 
 **First-write rate with the fast controller.** In the first phase of the
 ``writes`` run the DRAM answers in the cycle after each transfer, and the
 drain is again the limit. The port stays open for the whole drain of about
 255 records a slice (4,590 cycles at 18 each), longer than the host needs to
 fill the log, so every epoch holds its limit of 1,020 lines ("Reservation at
-the host port" of "Kelvin-SCE interface", 255 records a slice). We add about
-2 cycles a record for write-throughs behind appends, about 3 a record on
-average for the write-throughs that hold an open shadow and wait for their
-appends (D2), taking half the lines as written again before their records
-drain, and a sweep with about 255 dirty entries a slice (1,190 cycles with the
-commit's other steps). An epoch then takes about 7,070 cycles for 1,020
-lines, 6.9 cycles a line, and we predict ``first_write_mbps`` of about
-8,300 MB/s. This figure rests on the share of
+the host port" of "Kelvin-SCE interface", 255 records a slice). We add 4
+cycles a record for the write-throughs behind appends on the slice channel,
+about 3 a record on average for the write-throughs that hold an open shadow
+and wait for their appends (D2), taking half the lines as written again
+before their records drain, and a sweep with about 255 dirty entries a slice
+(1,190 cycles with the commit's other steps). An epoch then takes about 7,570
+cycles for 1,020 lines, 7.4 cycles a line, and we predict
+``first_write_mbps`` of about 7,800 MB/s. This figure rests on the share of
 lines written again before their records drain, which is less certain than
 the loaded phase.
 
@@ -604,29 +761,74 @@ are.
 sign-off configuration's limit of 45,000 (1.5 times 30,000). We estimate the
 new structures from the per-bit ratios of the first synthesis, 2.0 cells a bit
 for the clock-gated data pipe and 4.1 for the ingress buffer with its
-multiplexers, at 2.5 cells a bit for a buffer read at its head:
+multiplexers, at 2.5 cells a bit for a buffer whose entries are written
+through clock gates and read at its head, and 4.1 for registers loaded
+through a multiplexer. The spine has no clock gates today. A quick Yosys run
+outside the flow, with the ASAP7 libraries, gave an eight-entry buffer of 34
+bits 2.4 cells a bit with a clock gate per entry and 4.5 without, so the
+buffers must be built with them.
 
-================================================================= ====== ==========
-structure                                                         bits   cells
-================================================================= ====== ==========
-record buffers, 4 x (4 x 56 record bits, index, parity, count,    964    2,400
-timer)
-free buffers, 4 x 4 x (block, ``no_block``, fence count, state)   592    1,500
-entry-write table, 16 x (slice, ``line[11:0]``, valid), with 16   240    900
-comparators
-response queues of IDs 4, 5 and 7 and the W order queue           288    720
-next registers behind the AW, W and AR output registers           167    420
-arbitration over 14 sources and the AW and W multiplexers         \      900
-header state, fence and pop control                               160    600
-release 1.0's job registers and single-transaction control        \      -900
-total added                                                       \      6,540
-================================================================= ====== ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 60 8 10
 
-The spine would then hold about 43,800 cells, 97.4% of the limit. If the
-first synthesis of the 1.1 RTL gives more than 44,000, the record buffers go
-to two records each (about 1,100 cells fewer). That doubles the append bursts,
-which costs the loaded phase about 3% through the slots that they take while
-the host's writes arrive.
+   * - structure
+     - bits
+     - cells
+   * - record buffers, 4 x 2 records of 56 bits
+     - 448
+     - 1,120
+   * - record buffer control, 4 x (index, parity, count, timer, beat)
+     - 64
+     - 260
+   * - free buffers, 4 x 4 x (block, ``no_block``)
+     - 464
+     - 1,160
+   * - free buffer control, 4 x (pointers, count, timer)
+     - 48
+     - 200
+   * - beat registers with their select, 4 x 57
+     - 228
+     - 520
+   * - progress marks, 4 x 2 x (record count, entry writes granted, blocks
+       pushed)
+     - 152
+     - 620
+   * - entry-write table, 16 x (slice, ``line[11:0]``, valid), 16
+       comparators and the shared fetch compare
+     - 256
+     - 1,020
+   * - push counts, A7 and entry-write counts, header flags
+     - 88
+     - 360
+   * - response queues of IDs 4, 5 and 7 and of the pops
+     - 115
+     - 390
+   * - AW queue (2 entries), AR register, W queue (4 entries)
+     - 399
+     - 1,000
+   * - issue stage: eligibility, two grant registers, masks, round robin
+       over 13 write and 6 read sources, one-hot AW, AR and W multiplexers
+     - \
+     - 1,000
+   * - release 1.0's job registers (140 bits), job arbitration and issue
+       multiplexers, and the control of ``kelvin_spine_axi`` (its output
+       registers stay)
+     - \
+     - -1,600
+   * - total added
+     - \
+     - 6,050
+
+The spine would then hold about 43,350 cells, 96.3% of the limit and 1,650
+below it. The four slices share one fetch compare instead of having one
+each, and the W queue of four beats replaces a data queue of 16 (about 2,500
+cells). If the
+first synthesis of the 1.1 RTL gives more than 44,000, the free buffers go to
+three blocks (about 380 cells fewer, pushes in bursts of three, 0.7 more slots
+held in the drain), and then the record buffers to one record (about 690
+fewer). Appends then go as single beats, which takes the loaded epoch to about
+1,717 cycles and the prediction to about 4,290 MB/s.
 
 **Timing at 1.111 ns.** The paths that the walker adds are these:
 
@@ -638,59 +840,83 @@ the host's writes arrive.
      - logic
      - pipelining
    * - fetch against the entry-write table
-     - 16 comparisons of 14 bits and their OR
-     - compared from the input register, result registered, so a fetch
-       issues one cycle later than now. An entry write accepted in the same
-       cycle is of another slice or older, so no bypass is needed.
-   * - fence against the retired count
-     - 16 comparisons of 6 bits
+     - a 4:1 select of the waiting fetches, then 16 comparisons of 14 bits
+       and their OR
+     - the select loads the compare register and the result is registered,
+       so a fetch issues two cycles later than now. An entry write of the
+       same slice is granted before the slice's next request is taken, so
+       the table holds it when the fetch is compared, and no bypass is
+       needed.
+   * - marks against the retired count
+     - 8 comparisons of 5 bits
      - the count is updated from the registered response, the result is
-       registered per free buffer entry
-   * - AW arbitration
-     - round robin over 14 sources with registered eligibility, one-hot
-       multiplexer of 51 bits
-     - into the AW next register. The output register only chooses between
-       holding and loading on ``dram_awready``.
+       registered per mark
+   * - grant
+     - registered eligibility masked by the two grant registers, round robin
+       over 13 write sources, the A7 count raised from the OR of the grant
+       bits
+     - into the grant register and the counts. The masks and the choice of
+       the A7 threshold are two gates before the round robin.
+   * - load
+     - one-hot multiplexers of 47 address and 64 data bits, selected by the
+       grant register
+     - into the AW and W queues. The sources are registers, and those of the
+       slice groups lie up to about 180 um west of the queues, a wire with
+       only the multiplexer at the east end after it.
    * - burst assembly
      - ``awlen`` from the registered count, address by concatenation, the
-       4 KB split as a 10-bit sum on the stack top
+       4 KB split as a 10-bit sum on the stack top and the push count
      - all computed from registers when the buffer closes
-   * - W data
-     - one-hot multiplexer of 64 bits over the sources, selected by the
-       registered head of the W order queue
-     - into the W next register, beat counter and ``wlast`` from registers
+   * - beat register
+     - a 2:1 select of a record or a block by the registered beat counter
+     - at the group, loaded one beat a cycle once the grant register's
+       notice has reached the group through a register
    * - DRAM inputs
      - ``dram_b*`` and ``dram_r*`` arrive 610 ps into the cycle
      - registered with no logic before them, ``dram_bready`` and
        ``dram_rready`` held high from a register, since every response has a
-       place reserved at issue
+       place reserved at the grant
 
 Release 1.0.1 closed with its worst setup path at +9.0 ps, on the bound of
 ``rst_n`` to ``dram_wvalid``, and record 017 at ``u_walker/job_data[51]``
-(+5.5 ps), so the walker's paths are already among the longest.
-The gating by the raw reset stays on the same output registers, and none of
-the new paths above has more than a round robin and a one-hot multiplexer
-between two registers.
+(+5.5 ps), where the sequencer's state is decoded through AND gates into the
+walker's job register. In the 1.1 issue stage the grant register stands
+between the round robin and the multiplexers, so no decode is in series with
+a wide load. The gating by the raw reset stays on the same output registers.
+Signals from the east end to the slice groups, such as a grant's notice and
+the release of a source, leave a register and enter one with no logic in
+front of the wire.
 
 **Floorplan.** The spine stays 55 um high. In the layout of release 1.0.1 its
-east end, where the walker, the sequencer and the register port sit next to the
-DRAM and register pins, is the densest part, and the middle of the spine
-around the channel between the slice columns is the sparsest. The walker adds
-about 6,500 cells, 18% of the spine, and about 960 um2 at the top's present
-0.147 um2 a cell (5,472 um2 of top cells in release 1.0.1's sign-off run for
-37,296 synthesized cells). The per-slice record and free buffers, about 3,900
-of those cells, go beside the walker pins of their slices. For the near pair that is
-the spine's middle, west of the near and far cut, and for the far pair the
-stretch in front of ``u_slice1`` and ``u_slice3``. Only the entry-write table,
-the queues and the issue stage, about 2,600 cells, go to the east end. The
-spine's input and output registers of the walker groups stay at the slice
-pins, so the slice port budgets of "Slice port budgets" hold as they are.
-Each near slice then sends east its buffers' burst data and its single-beat
-requests on one 64-bit data path, with address and control, fewer wires than
-the 252 a slice for which the cut was sized (design review DR-9). The top
-floorplan places the spine's cells by the global placer alone today. The 1.1
-flow adds a placement region for each near slice's buffers, found by instance
-name, if the first global placement leaves them at the east end.
+east end, where the walker, the sequencer and the register port sit next to
+the DRAM and register pins, is the densest part, and the middle of the spine
+around the channel between the slice columns is the sparsest. The slice
+floorplan puts the walker, refill, free and commit pins on the east half of
+each slice's spine edge. For the near pair that is the stretch just west of
+the near and far cut, and for the far pair the stretch from the middle of
+``u_slice1`` and ``u_slice3`` to the die's east edge, which is the east end.
+
+The slice groups (record and free buffers, marks and beat registers) hold
+about 3,880 cells, about 970 a slice. Each group gets a placement region of
+its own in the top floorplan script, found by instance name: the near pair's
+in front of the east half of ``u_slice0`` and ``u_slice2``, beside their pins,
+and the far pair's in front of the west half of ``u_slice1`` and ``u_slice3``,
+east of the cut next to the far-pair repeaters and up to about 60 um west of
+their pins. The input registers of every slice stay at its pins, so the slice
+port budgets of "Slice port budgets" hold as they are. The east end takes the
+issue stage, the queues, the entry-write table, the push counts and the
+header state, about 3,770 cells, less the about 1,600 of release 1.0's job
+logic that they replace there. It grows by about 2,170 cells, about 320 um2 at
+the top's present 0.147 um2 a cell (5,472 um2 of top cells in release 1.0.1's
+sign-off run for 37,296 synthesized cells), a third of what the walker adds.
+
+Each group sends east its beats and its single-beat data on one 64-bit path,
+with address and control, fewer wires than the 252 a slice for which the cut
+between the pairs was sized (design review DR-9). In front of the far slices
+the far pair's requests run west to their groups and the groups' output runs
+back east, about 2 x 250 wires, which with the near pair's 2 x 115 stays well
+under the 1,196 of that cut. CI's global placement of the top shows in its
+placed picture whether the groups stay in their regions.
 
 Sizes and floorplan
 -------------------
