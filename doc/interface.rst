@@ -158,9 +158,11 @@ record (line, ``B``) through its pipeline as a drain request:
 The walker of release 1.0 answers a write-through when it is durable, pushes
 ``B``, writes the progress and the stack top in one header word after the
 push's response, and only then gives ``free_ready``. The walker of release
-1.1 answers a write-through as soon as it has issued it, takes the record at
-once, and raises the progress in a later header word, which may be durable
-before ``B`` is pushed or recycled.
+1.1 answers a write-through as soon as it has queued it, takes the record at
+once, and raises the progress in a later header word. It may push ``B``
+before that word, and then raises the stack top over ``B`` in the same word as
+the progress or in a later one, or it hands ``B`` to the refill once that word
+is durable.
 
 If the line was written again in the new epoch before its record drained, its
 entry holds the new epoch's shadow, step 2 leaves it alone, and only ``B`` is
@@ -272,9 +274,9 @@ waiting for another's, and the engine may spread its other streams over IDs 4
 to 7. The walker of release 1.0 uses single beats, ID 4 for everything but
 the fetches, and one transaction at a time. The walker of release 1.1 keeps
 up to 16 writes and 16 reads in flight, with ID 4 for log records, 5 for
-stack entries, 6 for remap entry writes and 7 for the header, writes log
-records and stack entries in bursts of up to four beats, and reads single
-beats.
+stack entries, 6 for remap entry writes and 7 for the header. It writes log
+records in bursts of up to two beats and stack entries in bursts of up to
+four, reads single beats, and may send a write's data before its address.
 
 DRAM controller
 ~~~~~~~~~~~~~~~
@@ -508,9 +510,10 @@ header word, a drain that pushes only after its rewrite's response, and a
 commit that waits for the response of the last drain header word before it
 writes its own. The walker of release 1.1 keeps the first and the last of
 these, and departs from the operation sections in four places: it answers a
-write-through when it issues it, it raises the drain progress before the
-record's block is pushed, it recycles freed blocks without the stack, and it
-writes the commit's slice header words while the flush runs.
+write-through when it queues it, it may raise the drain progress in an
+earlier header word than the stack top over the record's block, it recycles
+freed blocks without the stack, and it writes the commit's slice header words
+while the flush runs.
 
 The top testbench checks A1 to A7, C1, C3 and D1 to D10 in every run and names
 the rule in each error. It sees C2 only through C3, when a later read returns
@@ -622,9 +625,10 @@ any more and they are never allocated again:
   for each channel,
 * up to 15 blocks of each channel's current bump chunk,
 * a reverted shadow whose stack push had not completed,
-* with the walker of release 1.1, up to four blocks of each channel that a
-  drain had freed and that were waiting in the spine to be recycled or
-  pushed.
+* with the walker of release 1.1, up to 16 blocks of each channel that a
+  drain had freed after their progress was durable: up to four waiting in
+  the spine to be recycled, and up to 12 pushed but not yet under the stack
+  top.
 
 No block is ever owned twice, and no write of an aborted epoch becomes live.
 No register counts the leaked blocks. Firmware can find what is left of a
@@ -757,7 +761,7 @@ port                      width dir   meaning
 ``walk_req_line``         27    out   line of a fetch, write-back or write-through
 ``walk_req_index``        8     out   log index of a log append
 ``walk_req_data``         64    out   entry, or the log record of a log append
-``walk_rsp_valid``        1     in    pulse: response to a fetch, or to a write-through once issued
+``walk_rsp_valid``        1     in    pulse: response to a fetch, or to a write-through once queued
 ``walk_rsp_data``         64    in    fetched entry
 ``refill_valid``          1     in    fresh block offered
 ``refill_ready``          1     out   the FIFO has room
@@ -801,10 +805,10 @@ These are valid and ready handshakes: the sender holds valid and data until the
 cycle in which both are high. The slice sends walker requests in program order
 and has at most one fetch or write-through waiting for ``walk_rsp_valid``. The
 spine takes a slice's ``free_*`` record only after every walker request that
-the slice sent earlier has been issued to DRAM or, for a log append, taken into
-the spine's record buffer (the walker of release 1.0 only after each is
-complete). It raises the drain progress past the record only once the entry
-writes among those requests are durable.
+the slice sent earlier has been taken by the spine for issue to DRAM or, for a
+log append, into the spine's record buffer (the walker of release 1.0 only
+after each is complete). It raises the drain progress past the record only once
+the entry writes among those requests are durable.
 
 Hit latency
 ~~~~~~~~~~~
@@ -875,24 +879,25 @@ from the ``writes`` run of the top testbench on the RTL of release 1.0.1, as
 the sign-off command's bench check ran it.
 
 The walker of release 1.1 keeps several transactions in flight. In the loaded
-phase a first write then costs about 2.5 writes (a quarter of an append
-burst, a write-back, a write-through and a share of the header words), and
-its freed block is recycled without a push or a pop. The port would carry
-about 10,700 MB/s of that. The figures are set instead by the slice, which
-drains its records one at a time and sweeps all 256 sets at each commit,
-so the prediction stays below one eighth of the line rate:
+phase a first write then costs about three writes (half an append burst, a
+write-back, a write-through, a share of the header words and, while the
+slice's FIFO is full, a quarter of a push burst), and up to four when its
+block comes back through a pop. The port would carry 6,700 to 9,700 MB/s of
+that. The figures are set instead by the slice, which drains its records one
+at a time and sweeps all 256 sets at each commit, so the prediction stays
+below one eighth of the line rate:
 
 ========================== ============ ============ ============= ============
 DRAM answers               1.0          1.0.1        1.1           1.1 cycles
                            predicted    measured     predicted     a line
 ========================== ============ ============ ============= ============
-in the cycle after         1,750 MB/s   1,881 MB/s   8,300 MB/s    6.9
-32 cycles after            230 MB/s     228 MB/s     5,000 MB/s    11.5
+in the cycle after         1,750 MB/s   1,881 MB/s   7,800 MB/s    7.4
+32 cycles after            230 MB/s     228 MB/s     4,650 MB/s    12.4
 ========================== ============ ============ ============= ============
 
 The derivations are in "Kelvin-SCE plan", section "Walker budgets". Both 1.1
 figures are predictions for RTL that does not exist yet, and the loaded one
-meets the goal of 3,600 MB/s for ``first_write_loaded_mbps`` by about 39%.
+meets the goal of 3,600 MB/s for ``first_write_loaded_mbps`` by about 29%.
 
 Registers
 ---------
