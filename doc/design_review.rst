@@ -482,7 +482,8 @@ with no simulation or model run. Write-throughs answered at issue, progress
 raised before the push and the commit's header words during the flush keep the
 rules as the plan tracks them, while the faults lie in the stack's pushes and
 pops, the issue stage, the free buffer, the budgets and what the bench can
-observe.
+observe. The plan was revised after this reading, which closed R4-2 to R4-6
+and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -524,16 +525,18 @@ observe.
        same channel in cycle t+1 pass the exclusion of R4-1, and two header
        words of one slice can both be in flight.
      - high
-     - The eligibility register is loaded from the state as it stands after
-       the grant of the same cycle, so that each grant clears the eligibility
-       of what it excludes (the other stack operation of its channel, its
-       slice's next header word, the last write slot). The timing table must
-       then count the grant's decode between the round robin and that
-       register, or the stage grants at most every second cycle.
+     - The round robin loads a grant register and sees the registered
+       eligibility masked by that register and the one before it, and a slice
+       group's source also by a busy bit until the group answers. A grant so
+       excludes at once the other stack operation of its channel and its
+       slice's next header word. The A7 counts rise at the grant, and a write
+       in the grant register selects a limit of 14 instead of 15 in flight.
+       The decode stays off the load path, which starts at the grant
+       register.
      - A7 and D7 checks of the top bench on the 1.1 RTL with the 16 write
        slots filled. None yet, because the checker's traffic run has no issue
        stage.
-     - open
+     - fixed in plan
    * - R4-3
      - the four-entry free buffer holds back the loaded drain
      - Loaded phase, one slice. A record leaves the free buffer only after
@@ -551,18 +554,21 @@ observe.
        to 2,310 cycles (3,650 down to 3,200 MB/s) with pushed ones, which
        misses the goal of 3,600.
      - high
-     - Size the free buffer for the loaded round trip (about 6 entries a
-       channel when blocks are recycled and 10 when they are pushed), or move
-       a block whose progress is durable into a smaller per-channel block
-       queue, and let a recycled block go ahead of a new pop. Then recompute
-       the drain term and the port's share of pushes and pops, since
-       recycling is not the normal case while the FIFO is full. Either
-       change costs cells (R4-5).
+     - While the slice's FIFO is full, a freed block is pushed at once, in a
+       burst of up to four above the pending pushes, before its progress, and
+       its free-buffer entry is free at the push's grant, within about 60
+       cycles of its record. A header word raises the top over durable pushes
+       only together with the progress past their records. Only blocks
+       waiting for recycling wait for the progress word, a full buffer pushes
+       its oldest block, and the refill takes a waiting block before it pops.
+       The free buffer stays at four blocks, the drain keeps its 18-cycle
+       loop, and the loaded sum counts the pushes' slots (11.6 of 16 in the
+       drain).
      - top bench ``+test=writes`` (``FIGURE first_write_loaded_mbps``) on the
        1.1 RTL. Its loaded phase measures two epochs, so a pool that the
        refill does not keep up with over more epochs is not seen, and nothing
        covers that yet.
-     - open
+     - fixed in plan
    * - R4-4
      - a single-beat write's data has no place between grant and W beat
      - The walker gives ``walk_req_ready`` when it issues an entry write, and
@@ -574,13 +580,15 @@ observe.
        carries the wrong entry (A4, C3). A header word whose beat is formed
        after its grant has the same fault.
      - medium
-     - State that a single-beat write is granted only when the W next
-       register is free and is loaded with its beat at the grant, so that
-       only bursts wait in the W order queue, or add a data queue of 16 beats
-       and count its cells (about 2,500).
+     - A write is granted only when the W queue of four beats has room for
+       all its beats. The cycle after the grant loads its address and first
+       beat from the source, which is released only then, so a single-beat
+       write keeps its data in its own register until its beat is queued. W
+       beats are queued in grant order, with or before their addresses, and
+       there is no data queue and no W order queue.
      - A4 and C3 checks of the top bench on the 1.1 RTL in the runs with
        ``wready`` stalls (``+test=misses``, ``+test=random``), none yet
-     - open
+     - fixed in plan
    * - R4-5
      - the cell estimate leaves out parts that the plan needs
      - The plan adds 6,540 cells to 37,296, which leaves 164 below its own
@@ -594,13 +602,16 @@ observe.
        record buffers of two saves about 1,100. The spine's first synthesis
        came to 2.6 times its estimate.
      - medium
-     - Count these parts in the table and choose, before the RTL is written,
-       what the spine gives up (record buffers of two, one fetch compare
-       shared by the slices, single-beat writes loaded with their W beat) so
-       that the total with the free buffer of R4-3 stays below 44,000.
+     - The plan gives up record buffers of four for two, shares one fetch
+       compare among the slices, keeps write data in its source and the free
+       buffer at four, and counts the marks, beat registers, push counts and
+       queues. The spine comes to about 43,350 cells, 1,650 below the limit
+       and 650 below the trigger, with buffer entries written through clock
+       gates. Free buffers of three and record buffers of one are the
+       fallbacks beyond 44,000 (about 1,070 cells).
      - first synthesis of the 1.1 RTL against the spine's cell limit in its
        sign-off configuration, none yet
-     - open
+     - fixed in plan
    * - R4-6
      - the far pair's buffers land at the east end
      - The slice floorplan puts the ``walk_*``, ``refill_*``, ``free_*`` and
@@ -614,13 +625,15 @@ observe.
        register in the same cycle as the one-hot multiplexer, a wire that
        the timing table does not count.
      - medium
-     - Give the far pair's buffers a placement region nearer the middle of
-       the spine, or budget the east end's density with them. Register the
-       near pair's burst beat at its buffer, so that the multiplexer path
-       starts at the east end.
+     - Every slice group gets a placement region of its own, the far pair's
+       in front of the west half of their slices next to the far-pair
+       repeaters, so the east end grows by about 2,170 cells. Burst beats
+       leave a beat register at the group, every path from a group is a
+       register, the wire and the east end's one-hot multiplexer, and the
+       timing table counts the wire (up to about 180 um).
      - top global placement of the 1.1 RTL in CI with its placed picture, and
        setup of the W data path in the top sign-off run, none yet
-     - open
+     - fixed in plan
    * - R4-7
      - the free port's condition in the specification excluded buffered
        appends
@@ -648,10 +661,12 @@ observe.
        four header words take their slots. Together they add about 90 cycles,
        6% of the loaded figure.
      - low
-     - State the 1.1 walker's request rate on a slice channel and recompute
-       both terms.
+     - The walker keeps one request per four cycles on each slice channel.
+       The appends' term is now 140 cycles, the port's bound for bursts of
+       two, and the flush 281 with the commit's four words, so the epoch is
+       1,585 cycles and the prediction 4,650 MB/s.
      - top bench ``+test=writes`` on the 1.1 RTL
-     - open
+     - fixed in plan
    * - R4-9
      - the bench never lands part of a cut burst
      - At a core reset the bench's DRAM model lands each write whose address
@@ -665,7 +680,7 @@ observe.
        at random, and the message model with several transactions in flight
        lets a burst's words land separately.
      - none yet
-     - open
+     - open, a testbench item (the plan states what the DRAM model must do)
    * - R4-10
      - the scoreboard rejects the plan's legal orders
      - The top bench's scoreboard reports an error when a slice header word
@@ -681,4 +696,4 @@ observe.
        a pushed block matched to a record whose progress is durable and a
        stack top checked against the pushes that are durable.
      - top bench runs on the 1.1 RTL, none yet
-     - open
+     - open, a testbench item
