@@ -556,13 +556,14 @@ and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open.
      - high
      - While the slice's FIFO is full, a freed block is pushed at once, in a
        burst of up to four above the pending pushes, before its progress, and
-       its free-buffer entry is free at the push's grant, within about 60
+       its free-buffer entry is free at the push's grant, within about 65
        cycles of its record. A header word raises the top over durable pushes
        only together with the progress past their records. Only blocks
        waiting for recycling wait for the progress word, a full buffer pushes
        its oldest block, and the refill takes a waiting block before it pops.
-       The free buffer stays at four blocks, the drain keeps its 18-cycle
-       loop, and the loaded sum counts the pushes' slots (11.6 of 16 in the
+       The free buffer stays at four blocks and no longer holds the drain,
+       whose loop is about 20 cycles with the issue stage's two registers,
+       and the loaded sum counts the pushes' slots (10.4 of 16 in the
        drain).
      - top bench ``+test=writes`` (``FIGURE first_write_loaded_mbps``) on the
        1.1 RTL. Its loaded phase measures two epochs, so a pool that the
@@ -663,8 +664,9 @@ and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open.
      - low
      - The walker keeps one request per four cycles on each slice channel.
        The appends' term is now 140 cycles, the port's bound for bursts of
-       two, and the flush 281 with the commit's four words, so the epoch is
-       1,585 cycles and the prediction 4,650 MB/s.
+       two, and the flush 281 with the commit's four words. With the drain
+       loop at 20 cycles, 2 of them for the issue stage's registers, the
+       epoch is 1,651 cycles and the prediction 4,470 MB/s.
      - top bench ``+test=writes`` on the 1.1 RTL
      - fixed in plan
    * - R4-9

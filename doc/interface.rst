@@ -891,13 +891,13 @@ below one eighth of the line rate:
 DRAM answers               1.0          1.0.1        1.1           1.1 cycles
                            predicted    measured     predicted     a line
 ========================== ============ ============ ============= ============
-in the cycle after         1,750 MB/s   1,881 MB/s   7,800 MB/s    7.4
-32 cycles after            230 MB/s     228 MB/s     4,650 MB/s    12.4
+in the cycle after         1,750 MB/s   1,881 MB/s   7,300 MB/s    7.9
+32 cycles after            230 MB/s     228 MB/s     4,470 MB/s    12.9
 ========================== ============ ============ ============= ============
 
 The derivations are in "Kelvin-SCE plan", section "Walker budgets". Both 1.1
 figures are predictions for RTL that does not exist yet, and the loaded one
-meets the goal of 3,600 MB/s for ``first_write_loaded_mbps`` by about 29%.
+meets the goal of 3,600 MB/s for ``first_write_loaded_mbps`` by about 24%.
 
 Registers
 ---------

@@ -250,7 +250,8 @@ east end next to the DRAM port (see "Floorplan" under "Walker budgets").
        was set
    * - beat register
      - one per slice
-     - the next beat of the group's granted burst, a record or a stack entry
+     - the next beat of the one burst that the group offers, a record or a
+       stack entry, holding the first beat before the grant
    * - entry-write table
      - one, 16 slots
      - slice and ``line[11:0]`` of every remap entry write in flight, in
@@ -317,8 +318,8 @@ A write is granted only when the AW queue has room for its address and the W
 queue for all of its beats, counting what the grant register will load. The
 beats therefore enter the W queue in grant order, which is also the order of
 the addresses (A4). A burst's later beats follow one a cycle from its group's
-beat register. The port may take a write's data before its address, as A4
-allows.
+beat register, and no other write is granted before its last beat is loaded.
+The port may take a write's data before its address, as A4 allows.
 
 Streams and IDs
 ~~~~~~~~~~~~~~~
@@ -426,7 +427,7 @@ When a record is taken or a push is granted, the newer mark is set to the
 counts of that moment, or the older one if that is free. When the older mark's
 entry writes are durable, a header word may move ``progress`` to its record
 count, and the newer mark becomes the older. A record therefore waits at most
-for the write-through of the record taken after it, about 18 cycles more than
+for the write-through of the record taken after it, about 20 cycles more than
 a count for each record would cost, and the marks take 38 bits a slice.
 
 A freed block leaves the free buffer in one of two ways:
@@ -481,7 +482,7 @@ issued when the previous one has its response and one of these is pending:
 * the commit's word.
 
 Behind the loaded controller this gives one word per four records, about
-every 72 cycles, twice a word's latency. A second word in flight would shorten
+every 80 cycles, more than twice a word's latency. A second word in flight would shorten
 no wait that bounds a figure, so we keep one. A slice's header word in DRAM
 then may hold only two values, the durable one and the one in flight, when D6
 and D7 are checked.
@@ -681,14 +682,15 @@ before the drain ends, so neither appears in the sum:
        cycles at one request per four cycles, but 64 bursts of two at 16 in
        flight for 35 cycles each take 140
      - 140
-   * - 32 records, one at a time, about 18 cycles each (10 in the slice's
+   * - 32 records, one at a time, about 20 cycles each (10 in the slice's
        pipeline, walk queue and port registers, 5 in the spine's two
-       handshakes and the write-through's response, up to 3 waiting for an
-       issue slot between host requests)
-     - 576
-   * - last write-through's response, then its progress word (28 + 2 + 34 +
-       2)
-     - 66
+       handshakes and the write-through's response as in release 1.0, 2 for
+       the eligibility and grant registers of the issue stage, up to 3
+       waiting for an issue slot between host requests)
+     - 640
+   * - last write-through's response, then its progress word (28 + 2 + 2 +
+       34 + 2)
+     - 68
    * - close the port, settle and quiesce
      - 25
    * - flush sweep: 48 clean sets before the dirty ones (2 each)
@@ -703,26 +705,26 @@ before the drain ends, so neither appears in the sum:
    * - flip and reopening
      - 3
    * - total
-     - 1,585
+     - 1,651
 
-This gives 128 x 64 B / (1,585 x 1.111 ns) = 4,650 MB/s, so we predict
-``first_write_loaded_mbps`` of about 4,650, 29% above the goal of 3,600. The
-goal holds while an epoch stays under 2,048 cycles, which leaves 463 cycles,
-enough for a drain loop of 32 cycles instead of 18. The 18-cycle loop is
-counted from the RTL of the slice (from ``drain_issue`` to the port's
-``walk_req_valid``, and from ``walk_rsp_valid`` through ``free_valid`` and
-``free_ready`` to the next ``drain_valid``) and is the figure's largest term,
-so each cycle more or less moves the prediction by about 2%. The free buffer
-does not enter the loop. In the drain a block leaves it at a push's grant
-within about 60 cycles of its record, or is recycled, and a full buffer pushes
-at once.
+This gives 128 x 64 B / (1,651 x 1.111 ns) = 4,470 MB/s, so we predict
+``first_write_loaded_mbps`` of about 4,470, 24% above the goal of 3,600. The
+goal holds while an epoch stays under 2,048 cycles, which leaves 397 cycles,
+enough for a drain loop of 32 cycles instead of 20. The loop is counted from
+the RTL of the slice (from ``drain_issue`` to the port's ``walk_req_valid``,
+and from ``walk_rsp_valid`` through ``free_valid`` and ``free_ready`` to the
+next ``drain_valid``) and of release 1.0's spine, with the two registers that
+the issue stage adds. It is the figure's largest term, so each cycle more or
+less moves the prediction by about 2%. The free buffer does not enter the
+loop. In the drain a block leaves it at a push's grant within about 65 cycles
+of its record, or is recycled, and a full buffer pushes at once.
 
 The slice's own parts (its drain loop, 580 cycles, and its sweep, 614 cycles
 without the port's limit) and the close, the epoch word and the flip (64
 cycles) make 1,258 cycles, which caps any walker at about 5,900 MB/s in this
 phase. The aim of 7,200 MB/s therefore cannot be met without a change to the
 slice. The flush sweep is the larger term. A sweep that skipped clean sets
-would save about 450 cycles an epoch, to about 6,500 MB/s, and is the first
+would save about 450 cycles an epoch, to about 6,100 MB/s, and is the first
 slice change we would propose for a later release.
 
 The port is not the limit. A first write costs half an append burst, one
@@ -732,23 +734,23 @@ the FIFO is full. With a pop and its lowering word for a block that comes
 back from the stack it costs up to 4.0 writes. At 34 cycles each on 16 slots
 the port alone would carry 6,700 to 9,700 MB/s. Phase by phase, the appends
 fill the 16 slots (their term above is the port's bound), the drain's
-write-throughs, header words and push bursts hold 7.6 + 1.9 + 2.1 = 11.6 slots
+write-throughs, header words and push bursts hold 6.8 + 1.7 + 1.9 = 10.4 slots
 on average, and the flush fills them again. The W channel carries at most one
 beat a cycle, and the appends come closest with 128 beats in 140 cycles.
 
 **First-write rate with the fast controller.** In the first phase of the
 ``writes`` run the DRAM answers in the cycle after each transfer, and the
 drain is again the limit. The port stays open for the whole drain of about
-255 records a slice (4,590 cycles at 18 each), longer than the host needs to
+255 records a slice (5,100 cycles at 20 each), longer than the host needs to
 fill the log, so every epoch holds its limit of 1,020 lines ("Reservation at
 the host port" of "Kelvin-SCE interface", 255 records a slice). We add 4
 cycles a record for the write-throughs behind appends on the slice channel,
 about 3 a record on average for the write-throughs that hold an open shadow
 and wait for their appends (D2), taking half the lines as written again
 before their records drain, and a sweep with about 255 dirty entries a slice
-(1,190 cycles with the commit's other steps). An epoch then takes about 7,570
-cycles for 1,020 lines, 7.4 cycles a line, and we predict
-``first_write_mbps`` of about 7,800 MB/s. This figure rests on the share of
+(1,190 cycles with the commit's other steps). An epoch then takes about 8,080
+cycles for 1,020 lines, 7.9 cycles a line, and we predict
+``first_write_mbps`` of about 7,300 MB/s. This figure rests on the share of
 lines written again before their records drain, which is less certain than
 the loaded phase.
 
@@ -828,7 +830,7 @@ first synthesis of the 1.1 RTL gives more than 44,000, the free buffers go to
 three blocks (about 380 cells fewer, pushes in bursts of three, 0.7 more slots
 held in the drain), and then the record buffers to one record (about 690
 fewer). Appends then go as single beats, which takes the loaded epoch to about
-1,717 cycles and the prediction to about 4,290 MB/s.
+1,783 cycles and the prediction to about 4,140 MB/s.
 
 **Timing at 1.111 ns.** The paths that the walker adds are these:
 
@@ -868,9 +870,11 @@ fewer). Appends then go as single beats, which takes the loaded epoch to about
        4 KB split as a 10-bit sum on the stack top and the push count
      - all computed from registers when the buffer closes
    * - beat register
-     - a 2:1 select of a record or a block by the registered beat counter
-     - at the group, loaded one beat a cycle once the grant register's
-       notice has reached the group through a register
+     - a 2:1 select of a record or a block, and the next beat chosen by the
+       registered beat counter
+     - at the group. The grant register's notice crosses from the east end
+       with no logic in front of the wire and loads the second beat in the
+       cycle in which the first is queued, so the beats follow one a cycle.
    * - DRAM inputs
      - ``dram_b*`` and ``dram_r*`` arrive 610 ps into the cycle
      - registered with no logic before them, ``dram_bready`` and
