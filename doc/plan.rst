@@ -445,7 +445,7 @@ A freed block leaves the free buffer in one of two ways:
 A push can go out before the progress passes its record, because an index at
 or above the stack top belongs to nobody. A header word raises the top over
 pushed blocks only when their pushes are durable, every block below them is
-under the top, and a mark set after their pushes has passed, so the word
+under the top, and a mark that counts their pushes has passed, so the word
 itself moves ``progress`` past their records. The top and the progress then
 pass a block in one word, as in release 1.0. A push waits while 12 blocks of
 its channel are pushed and not yet under the top, and a burst is split where
@@ -549,7 +549,7 @@ grants that the state does not show yet.
        that lowered the top. A word raises the top only over pushes that are
        durable, from the top of the durable word upwards.
    * - D8
-     - A word raises the top over a block only when a mark set after the
+     - A word raises the top over a block only when a mark that counts the
        block's push has passed, and the word moves ``progress`` to that
        mark's record count or beyond. No record drained under the word then
        frees the block, and the write-through of its record is durable, so
@@ -719,8 +719,8 @@ less moves the prediction by about 2%. The free buffer does not enter the
 loop. In the drain a block leaves it at a push's grant within about 65 cycles
 of its record, or is recycled, and a full buffer pushes at once.
 
-The slice's own parts (its drain loop, 580 cycles, and its sweep, 614 cycles
-without the port's limit) and the close, the epoch word and the flip (64
+The slice's own parts (its drain loop with release 1.0's handshakes, 580
+cycles, and its sweep, 614 cycles without the port's limit) and the close, the epoch word and the flip (64
 cycles) make 1,258 cycles, which caps any walker at about 5,900 MB/s in this
 phase. The aim of 7,200 MB/s therefore cannot be met without a change to the
 slice. The flush sweep is the larger term. A sweep that skipped clean sets
