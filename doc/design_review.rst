@@ -483,7 +483,10 @@ raised before the push and the commit's header words during the flush keep the
 rules as the plan tracks them, while the faults lie in the stack's pushes and
 pops, the issue stage, the free buffer, the budgets and what the bench can
 observe. The plan was revised after this reading, which closed R4-2 to R4-6
-and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open.
+and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open. A
+second reading worked each fixed row's case and the revision's marks, buffers
+and grant registers through the revised plan by hand, again with nothing run,
+and it reopened R4-5 and found the faults in rows R4-11 to R4-15.
 
 .. list-table::
    :header-rows: 1
@@ -609,10 +612,15 @@ and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open.
        queues. The spine comes to about 43,350 cells, 1,650 below the limit
        and 650 below the trigger, with buffer entries written through clock
        gates. Free buffers of three and record buffers of one are the
-       fallbacks beyond 44,000 (about 1,070 cells).
+       fallbacks beyond 44,000 (about 1,070 cells). The revised table still
+       leaves out the durable copy of each slice's ``progress`` and stack top
+       that the header state keeps (about 150 bits, 600 cells at 4.1 a bit)
+       and prices the beat registers at 2.3 cells a bit, below the 2.5 of a
+       clock-gated entry without its select, so the spine comes to about
+       44,300 cells, past the trigger.
      - first synthesis of the 1.1 RTL against the spine's cell limit in its
        sign-off configuration, none yet
-     - fixed in plan
+     - open
    * - R4-6
      - the far pair's buffers land at the east end
      - The slice floorplan puts the ``walk_*``, ``refill_*``, ``free_*`` and
@@ -699,3 +707,103 @@ and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open.
        stack top checked against the pushes that are durable.
      - top bench runs on the 1.1 RTL, none yet
      - open, a testbench item
+   * - R4-11
+     - a mark set before a commit moves the next drain's progress
+     - Slice 0's drain of log 1 ends with ``progress`` 32 durable while two
+       of its blocks still wait in the free buffer for recycling. The host
+       port closes, the refill register passes one block to the FIFO, which
+       is then full, and the other block is pushed during the flush. The
+       push's grant sets a mark with record count 32. Its entry writes
+       retire, but every header word except the commit's is held until the
+       epoch word's response. The commit's word (``drain_log`` 0,
+       ``progress`` 0, ``count0`` 32) and the epoch word land. After the flip
+       the drain of log 0 takes its first record, and the next header word
+       moves ``progress`` to the old mark's 32, which takes records 0 to 31
+       out of the recovery's drain while their entries in DRAM hold closed
+       shadows (D6). A core reset then leaves those shadows never made
+       canonical and their blocks never freed, and even without a reset the
+       next commit's step 1 finds the drain finished while the slice still
+       drains.
+     - high
+     - None yet. A mark belongs to one ``drain_log``, so the plan must clear
+       or rebase the marks when the commit's word is built, and a raise over
+       blocks pushed after the drain has finished must not move
+       ``progress``.
+     - D6 check of the top bench on the 1.1 RTL in a run that pushes during
+       the flush, and ``+test=reset_core`` with a reset after the next
+       drain's first header word, none yet
+     - open
+   * - R4-12
+     - a block offered for a push can also be recycled
+     - Slice 2's FIFO is full, so its group offers block B, whose
+       ``progress`` is durable, as a push and holds it in the beat register.
+       A first write then takes a block from the FIFO, the refill register's
+       block moves in, and the group hands B to the empty refill register.
+       The east end sees the group's state two registers late, so the round
+       robin still finds the push eligible and grants it, and B is loaded
+       from the beat register and pushed. A later word raises the top over B
+       while B sits in the FIFO, and once a line's entry names B, a pop hands
+       it out again (D8, D9). Had the group cleared the beat register
+       instead, the grant would load whatever it holds next, such as a
+       record, to a stack address.
+     - high
+     - None yet. The busy bit stops a second grant of one source but not a
+       source that withdraws its offer, so the plan must keep an offered
+       burst, and its blocks out of the refill, until it is granted or the
+       east end has seen the offer withdrawn.
+     - ``+test=commit`` (one owner for every block) on the 1.1 RTL with the
+       FIFO filling and emptying during a drain, none yet
+     - open
+   * - R4-13
+     - a push and a pop of one channel can be granted in one cycle
+     - Stack 0's top is 10. The refill register passes its block into slice
+       0's FIFO, which is then full, and the refill asks for a pop, while
+       the group now offers block B from the free buffer as a push, so no
+       block waits for recycling and no push is pending. Both sources are
+       eligible in the same cycle, and the write round robin grants the push
+       of B to index 10 while the read round robin grants the pop of index
+       9. The grant registers mask the other stack operation only from the
+       next cycle. The pop returns P, and its word lowers the top to 9 with
+       B's push pending above it. This is the case of R4-1, because a word
+       that raises the top over B also covers index 9, which holds P while
+       an entry names it (D7, D8).
+     - high
+     - None yet. The read round robin must drop a pop whose channel's push
+       the write round robin picks in the same cycle, or the reverse, which
+       adds a gate to the grant path of the timing table.
+     - D7 and D8 checks of the top bench on the 1.1 RTL, and an illegal
+       variant of the checker's traffic run that grants a push and a pop
+       together, which must report D7, none yet
+     - open
+   * - R4-14
+     - a core reset can leak more than 16 blocks of a channel
+     - Channel 3 has 11 blocks pushed and not yet under the top. A push waits
+       only while 12 are pending, so a burst of four is granted and 15 are
+       pending. Before a word raises the top over them, the FIFO gets room
+       and four more freed blocks wait in the free buffer with their
+       ``progress`` durable. A core reset then leaks 19 blocks of the channel
+       besides those of the FIFO and the bump chunk, while "Reset of the core
+       domain alone" lists at most 16 (four waiting and 12 pushed).
+     - low
+     - None yet. A push should wait until its whole burst fits under 12
+       pending, or the specification should list 15 pushed and 19 in all.
+     - none yet, because the bench checks that no block has two owners and
+       does not count leaked blocks
+     - open
+   * - R4-15
+     - the fast prediction rests on two different shares of lines written
+       again
+     - The prediction of 7,300 MB/s takes half the lines as written again
+       before their records drain for the 3 cycles a record that D2 adds, but
+       counts a flush of about 255 dirty entries a slice. Such a line is
+       written through by its drain and then found clean by the flush
+       ("First-write rate" of "Kelvin-SCE interface"), so with half of them
+       the sweep has about 128 dirty entries a slice, and release 1.0.1
+       measured a third. The figure follows from neither share, although
+       either one would raise it.
+     - low
+     - None yet. The derivation should take one share for both terms and
+       say which.
+     - top bench ``+test=writes`` (``FIGURE first_write_mbps``) on the 1.1
+       RTL
+     - open
