@@ -247,7 +247,7 @@ east end next to the DRAM port (see "Floorplan" under "Walker budgets").
    * - progress marks
      - two per slice
      - record count, entry writes granted and blocks pushed when the mark
-       was set
+       was set, and whether the mark has passed
    * - beat register
      - one per slice
      - the next beat of the one burst that the group offers, a record or a
@@ -271,8 +271,9 @@ east end next to the DRAM port (see "Floorplan" under "Walker budgets").
        the output registers
    * - header state
      - one per slice
-     - bookkeeping values, the values last made durable, and whether a
-       header word is in flight and whether it lowers the stack top
+     - bookkeeping values, the ``progress`` and stack top last made durable,
+       whether the slice's drain has finished, and whether a header word is
+       in flight and whether it lowers the stack top
 
 The single-transaction master ``kelvin_spine_axi`` becomes the issue stage
 below and a retire stage that registers every DRAM input before it decodes it.
@@ -313,6 +314,24 @@ two more registers. The A7 counts rise at the grant, which is earlier than
 A7 requires, and the write limit is registered twice, as at most 14 and at
 most 15 writes in flight. A write in the grant register selects the first, so
 a 17th write is never granted. Reads are checked the same way.
+
+A channel's push and pop are never eligible together. The pop's eligibility
+bit is forced low while the push's is set, one gate in front of the
+eligibility register, so the write and read round robins can't grant both in
+one cycle, and from the next cycle the grant register masks the other
+operation as above. Pushes take the stack first because a pop already waits
+for every pending push to be raised over.
+
+A group offers one burst at a time from its beat register and never changes
+an offer on its own. To take back a push offer, so that its blocks can be
+recycled or a closed record buffer can be sent, the group asks the east end,
+which answers in the cycle in which it sees the request. If the push has been
+granted, the grant stands and the request lapses. Otherwise the east end
+masks the source from that cycle on and sends a release. The group keeps the
+offered blocks and the beat register unchanged until one of the two answers
+arrives, about four cycles, so a grant always loads the beats that were
+offered, and a block of the offer goes to the refill register only after a
+release. The answer depends on no transaction in flight.
 
 A write is granted only when the AW queue has room for its address and the W
 queue for all of its beats, counting what the grant register will load. The
@@ -423,12 +442,29 @@ The progress follows the slice's two marks. The entry writes all carry ID 6
 and retire in grant order, so once the count of retired entry writes reaches a
 mark's count of granted ones, every entry write granted before the mark is
 durable, among them the write-through of every record that the mark counts.
-When a record is taken or a push is granted, the newer mark is set to the
-counts of that moment, or the older one if that is free. When the older mark's
-entry writes are durable, a header word may move ``progress`` to its record
-count, and the newer mark becomes the older. A record therefore waits at most
-for the write-through of the record taken after it, about 20 cycles more than
-a count for each record would cost, and the marks take 38 bits a slice.
+The mark's passed bit is then set, and it stays set until the mark is used or
+cleared. The counts are five bits wide, and a mark that waits for a header
+word can see more than 16 further entry writes retire, after which the bare
+comparison would read it as not passed again. When a record is taken or a
+push is granted, the newer mark is set to the counts of that moment, or the
+older one if that is free. When the older mark has passed, a header word may
+move ``progress`` to its record count, and the newer mark becomes the older.
+A record therefore waits at most for the write-through of the record taken
+after it, about 20 cycles more than a count for each record would cost, and
+the marks take 40 bits a slice.
+
+Marks belong to the drain of one log. Both marks of a slice are cleared when
+its commit header word is built, which is the word that changes
+``drain_log``. Commit step 1 has by then seen the drain finished, with the
+closed log's count durable in ``progress``, so the cleared marks counted no
+record that still needs them. The drain counts as finished from the
+response of the word that moves ``progress`` to the closed log's count until
+the flip. In that time every push of the channel counts as covered, those
+granted before it and those granted during it, because the durable
+``progress`` passes every record of that drain, and a push granted in that
+time sets no mark. A mark therefore always holds a record count of the drain
+in the bookkeeping, and a mark of one drain never moves the next drain's
+``progress``.
 
 A freed block leaves the free buffer in one of two ways:
 
@@ -437,7 +473,8 @@ A freed block leaves the free buffer in one of two ways:
   blocks of the buffer and above every push still pending. The burst is
   granted when the buffer holds four blocks or the drain's last record, or
   when its oldest block has waited 32 cycles. The entries are free at the
-  grant.
+  grant, and an offered burst leaves the buffer only by its grant or by a
+  release from the east end (see "Issue stage").
 * Otherwise the block waits until a durable header word has moved
   ``progress`` past its record, and then goes to the slice's refill register
   (a recycled block). A full buffer pushes its oldest block alone.
@@ -447,16 +484,19 @@ or above the stack top belongs to nobody. A header word raises the top over
 pushed blocks only when their pushes are durable, every block below them is
 under the top, and a mark that counts their pushes has passed, so the word
 itself moves ``progress`` past their records. The top and the progress then
-pass a block in one word, as in release 1.0. A push waits while 12 blocks of
-its channel are pushed and not yet under the top, and a burst is split where
-it would cross a 4 KB boundary (every 512 entries). A record with
+pass a block in one word, as in release 1.0. A push is granted only when the
+blocks of its channel that are pushed and not yet under the top, with its own
+burst added, number at most 12, and a burst is split where it would cross a
+4 KB boundary (every 512 entries). A record with
 ``no_block`` set only moves the progress.
 
 The refill takes a recycled block first, then the stack top, then the bump
 pointer, and it does not issue a pop while the channel's free buffer holds a
 block that waits for recycling. Pops stay single-beat reads with one in
-flight per channel. The popped block is offered only after the header word
-that lowers the top is durable, and the bump word is written before its
+flight per channel. The bookkeeping top is lowered only when the pop's data
+returns, never at its issue, and the channel's pushes wait from the pop's
+grant until the word that lowers it is durable. The popped block is offered
+only after that word is durable, and the bump word is written before its
 chunk's first block, both as in release 1.0.
 
 Over many epochs the blocks balance. Each first write takes a block from its
@@ -511,8 +551,9 @@ grants that the state does not show yet.
        reads an index below the top, where every push is durable, and a push
        goes at or above it. A pop also waits while a push of its channel is
        in flight or not yet under the top, and a push waits for a pop of its
-       channel as under D7, so that a pop and a push never meet on one index
-       and the stack never gets a gap. Record and header reads happen only
+       channel as under D7. The two are never eligible in one cycle, so they
+       can't be granted together before either grant shows. A pop and a push
+       then never meet on one index and the stack never gets a gap. Record and header reads happen only
        during a start, one at a time. The slice writes a line only after its
        fetch has returned, so a write never meets a read of its address. Two
        writes to one address share an ID.
@@ -540,20 +581,25 @@ grants that the state does not show yet.
        in the walker's own bookkeeping, and with one word in flight per slice
        no word can hold a lower ``progress`` than one before it. The commit's
        word changes ``drain_log`` and the count only after the drain has
-       finished (commit step 1).
+       finished (commit step 1), and the slice's marks are cleared when that
+       word is built, so the new drain's ``progress`` moves only to counts of
+       marks set in that drain.
    * - D7
      - A push goes at or above the bookkeeping top and above every push
        still pending. It waits from the grant of a pop of its channel until
        the header word that lowers the top for that pop is durable, so it
        lands above every top the word may hold and is issued after the word
        that lowered the top. A word raises the top only over pushes that are
-       durable, from the top of the durable word upwards.
+       durable, from the top of the durable word upwards. The top is lowered
+       in the bookkeeping only when a pop's data returns, after which no push
+       of the channel is granted until the lowering word is durable.
    * - D8
      - A word raises the top over a block only when a mark that counts the
        block's push has passed, and the word moves ``progress`` to that
-       mark's record count or beyond. No record drained under the word then
-       frees the block, and the write-through of its record is durable, so
-       no entry names it. A block under the top is in no entry and no FIFO,
+       mark's record count or beyond, or when the slice's drain has finished
+       and the durable ``progress`` already passes the block's record. No
+       record drained under the word then frees the block, and the
+       write-through of its record is durable, so no entry names it. A block under the top is in no entry and no FIFO,
        and every index that a word raises over holds a push issued after the
        top was last lowered below it (D7), so no other index below the new
        top holds the block.
@@ -561,14 +607,18 @@ grants that the state does not show yet.
      - The slice can name only blocks from its FIFO. The spine offers a
        recycled block after the ``progress`` word, a popped block after the
        lowering word and a bump block after the bump word, each durable. A
-       recycled block is never pushed.
+       recycled block is never pushed. A block in a push offer goes to the
+       refill register only after the east end's release, which it sends
+       only for an offer it has not granted, so a block is never both pushed
+       and in a FIFO.
    * - D10
      - The initialise runs as one control job at a time, as in release 1.0.
 
 The holds are on single transactions and end when a transaction already in
 flight retires, or when a record buffer that the hold itself has closed is
-sent. None needs the port to be empty, and none waits on a transaction that
-waits on it.
+sent. A record buffer behind a push offer waits at most for the east end's
+answer to a withdrawal, which no transaction holds. None needs the port to be
+empty, and none waits on a transaction that waits on it.
 
 Commit and drain
 ~~~~~~~~~~~~~~~~
@@ -584,6 +634,7 @@ overlaps them where no rule orders them:
    repeaters and the slices as before. Every record buffer then closes.
 3. ``cmt_flush`` goes to the slices, and each slice's commit header word is
    issued as soon as that slice has no other header word in flight. The
+   slice's marks are cleared when the word is built. The
    write-backs of the flush go out up to 16 at a time.
 4. The epoch word is issued under D5 above.
 5. The flip is unchanged.
@@ -614,10 +665,12 @@ recovery's conditions. The new buffers lose their contents:
 * drained records whose ``progress`` was not yet durable, which the recovery
   drains again, and whose blocks may lie pushed above the top, where they
   belong to nobody,
-* blocks in a free buffer that waited for recycling, whose ``progress`` was
-  durable, which are leaked, up to four for each channel,
+* blocks in a free buffer whose ``progress`` was durable, waiting for
+  recycling or in a push offer, which are leaked, up to four for each
+  channel,
 * pushed blocks whose ``progress`` was durable and that were not yet under
-  the top, which are leaked, up to 12 for each channel.
+  the top, which are leaked, up to 12 for each channel, because a push is
+  granted only when its whole burst fits under that count.
 
 The testbench's DRAM model must therefore land each beat of a write that the
 reset cuts off on its own, at random, so that a burst can leave some words new
@@ -648,8 +701,8 @@ then stalls at its merge stage as in release 1.0, and the host requests behind
 it wait in order. Each hold ends when a write in flight retires or the port
 takes a queued transaction, so the queue always moves again. The free port is
 held only while the channel's free buffer is full and its push waits, for a
-pop's lowering word (about 70 cycles at the loaded setting) or until fewer
-than 12 blocks are pending above the top.
+pop's lowering word (about 70 cycles at the loaded setting) or until its
+burst fits under 12 blocks pending above the top.
 
 A slice whose pool runs short gets recycled blocks as soon as its drain's
 progress words are durable, ahead of its stack and bump range.
