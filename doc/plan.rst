@@ -770,7 +770,12 @@ next ``drain_valid``) and of release 1.0's spine, with the two registers that
 the issue stage adds. It is the figure's largest term, so each cycle more or
 less moves the prediction by about 2%. The free buffer does not enter the
 loop. In the drain a block leaves it at a push's grant within about 65 cycles
-of its record, or is recycled, and a full buffer pushes at once.
+of its record, or is recycled, and a full buffer pushes at once. In the loaded
+drain about two push bursts are pending above the top before a word raises
+over them, so the limit of 12 pending blocks holds no push. Taking back a push
+offer costs about four cycles and delays only a recycled block or an append
+burst, and neither the marks' clearing at the commit nor the exclusion of a
+channel's push and pop adds a cycle to the loop.
 
 The slice's own parts (its drain loop with release 1.0's handshakes, 580
 cycles, and its sweep, 614 cycles without the port's limit) and the close, the epoch word and the flip (64
@@ -796,16 +801,41 @@ beat a cycle, and the appends come closest with 128 beats in 140 cycles.
 drain is again the limit. The port stays open for the whole drain of about
 255 records a slice (5,100 cycles at 20 each), longer than the host needs to
 fill the log, so every epoch holds its limit of 1,020 lines ("Reservation at
-the host port" of "Kelvin-SCE interface", 255 records a slice). We add 4
-cycles a record for the write-throughs behind appends on the slice channel,
-about 3 a record on average for the write-throughs that hold an open shadow
-and wait for their appends (D2), taking half the lines as written again
-before their records drain, and a sweep with about 255 dirty entries a slice
-(1,190 cycles with the commit's other steps). An epoch then takes about 8,080
-cycles for 1,020 lines, 7.9 cycles a line, and we predict
-``first_write_mbps`` of about 7,300 MB/s. This figure rests on the share of
-lines written again before their records drain, which is less certain than
-the loaded phase.
+the host port" of "Kelvin-SCE interface", 255 records a slice).
+
+We take a third of the lines as written again before their records drain,
+the share that release 1.0.1 measured in this phase, and use it for both
+terms that depend on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 10
+
+   * - part of an epoch
+     - cycles
+   * - 255 records a slice at 20 cycles each
+     - 5,100
+   * - write-throughs behind appends on the slice channel, 4 cycles a record
+     - 1,020
+   * - write-throughs of lines written again, which hold an open shadow and
+       wait for their slice's appends (D2), about 6 cycles each, 85 a slice
+     - 510
+   * - flush sweep: the lines written again are clean, so 170 write-backs a
+       slice at one request per four cycles on the slice channel, longer than
+       the sweep's pass over 256 sets at 2 cycles each (512)
+     - 680
+   * - close, epoch word and flip
+     - 34
+   * - total
+     - 7,344
+
+An epoch then takes 7.2 cycles for each of its 1,020 lines, and we predict
+``first_write_mbps`` of about 8,000 MB/s. The share moves the two terms in
+opposite directions. With no line written again the epoch takes 7,174 cycles
+(8,190 MB/s), and with half of them 7,431 (7,910 MB/s), because the sweep is
+then bounded by its pass over the sets. The 1.1 drain is faster than release
+1.0's, so its share may well be lower than a third, which raises the figure by
+at most 3%.
 
 **Hits.** The router, the repeaters and the slices are unchanged, and the
 walker is not on the path of a hit, so the hit rate (57,606 MB/s measured in
@@ -839,33 +869,39 @@ buffers must be built with them.
    * - free buffers, 4 x 4 x (block, ``no_block``)
      - 464
      - 1,160
-   * - free buffer control, 4 x (pointers, count, timer)
-     - 48
-     - 200
-   * - beat registers with their select, 4 x 57
+   * - free buffer control, 4 x (pointers, count, timer, offer and
+       withdrawal)
+     - 52
+     - 220
+   * - beat registers, 4 x 57, loaded through their select
      - 228
-     - 520
+     - 935
    * - progress marks, 4 x 2 x (record count, entry writes granted, blocks
-       pushed)
+       pushed, passed)
+     - 160
+     - 660
+   * - durable ``progress`` and stack top, and the drain-finished bit, 4 x 38
      - 152
-     - 620
+     - 625
    * - entry-write table, 16 x (slice, ``line[11:0]``, valid), 16
        comparators and the shared fetch compare
      - 256
      - 1,020
-   * - push counts, A7 and entry-write counts, header flags
+   * - push counts with the check that a burst fits under 12, A7 and
+       entry-write counts, header flags
      - 88
-     - 360
+     - 420
    * - response queues of IDs 4, 5 and 7 and of the pops
      - 115
      - 390
    * - AW queue (2 entries), AR register, W queue (4 entries)
      - 399
      - 1,000
-   * - issue stage: eligibility, two grant registers, masks, round robin
-       over 13 write and 6 read sources, one-hot AW, AR and W multiplexers
+   * - issue stage: eligibility with the push and pop exclusion, two grant
+       registers, masks, withdrawal answers, round robin over 13 write and 6
+       read sources, one-hot AW, AR and W multiplexers
      - \
-     - 1,000
+     - 1,050
    * - release 1.0's job registers (140 bits), job arbitration and issue
        multiplexers, and the control of ``kelvin_spine_axi`` (its output
        registers stay)
@@ -873,17 +909,24 @@ buffers must be built with them.
      - -1,600
    * - total added
      - \
-     - 6,050
+     - 7,260
 
-The spine would then hold about 43,350 cells, 96.3% of the limit and 1,650
-below it. The four slices share one fetch compare instead of having one
+The spine would then hold about 44,560 cells, 99.0% of the limit and about
+440 below it. The four slices share one fetch compare instead of having one
 each, and the W queue of four beats replaces a data queue of 16 (about 2,500
-cells). If the
-first synthesis of the 1.1 RTL gives more than 44,000, the free buffers go to
-three blocks (about 380 cells fewer, pushes in bursts of three, 0.7 more slots
-held in the drain), and then the record buffers to one record (about 690
-fewer). Appends then go as single beats, which takes the loaded epoch to about
-1,783 cycles and the prediction to about 4,140 MB/s.
+cells). Registers loaded through a multiplexer, such as the beat registers,
+the marks and the durable copies, are counted at 4.1 cells a bit, and only
+buffer entries written through their own clock gates at 2.5.
+
+The estimate is past our trigger of 44,000, so we expect the first synthesis
+of the 1.1 RTL to take the first fallback, and the depths of the free and
+record buffers are parameters of the RTL. Above 44,000 the free buffers go to
+three blocks (about 380 cells fewer, 44,180, pushes in bursts of three and
+0.7 more slots held in the drain, with no change to the loaded sum). If the
+synthesis is still above 44,000, the record buffers go to one record (about
+690 fewer, 43,490, 1,510 below the limit). Appends then go as single beats,
+which takes the loaded epoch to about 1,783 cycles and the prediction to about
+4,140 MB/s, still 15% above the goal.
 
 **Timing at 1.111 ns.** The paths that the walker adds are these:
 
@@ -904,14 +947,16 @@ fewer). Appends then go as single beats, which takes the loaded epoch to about
        needed.
    * - marks against the retired count
      - 8 comparisons of 5 bits
-     - the count is updated from the registered response, the result is
-       registered per mark
+     - the count is updated from the registered response, and the result is
+       registered per mark into its passed bit, which stays set
    * - grant
      - registered eligibility masked by the two grant registers, round robin
        over 13 write sources, the A7 count raised from the OR of the grant
        bits
-     - into the grant register and the counts. The masks and the choice of
-       the A7 threshold are two gates before the round robin.
+     - into the grant register and the counts. The masks, including a
+       source masked by its withdrawal, and the choice of the A7 threshold
+       are two gates before the round robin. The push and pop exclusion
+       sits in front of the eligibility register.
    * - load
      - one-hot multiplexers of 47 address and 64 data bits, selected by the
        grant register
@@ -954,7 +999,7 @@ the near and far cut, and for the far pair the stretch from the middle of
 ``u_slice1`` and ``u_slice3`` to the die's east edge, which is the east end.
 
 The slice groups (record and free buffers, marks and beat registers) hold
-about 3,880 cells, about 970 a slice. Each group gets a placement region of
+about 4,350 cells, about 1,090 a slice. Each group gets a placement region of
 its own in the top floorplan script, found by instance name: the near pair's
 in front of the east half of ``u_slice0`` and ``u_slice2``, beside their pins,
 and the far pair's in front of the west half of ``u_slice1`` and ``u_slice3``,
@@ -962,10 +1007,11 @@ east of the cut next to the far-pair repeaters and up to about 60 um west of
 their pins. The input registers of every slice stay at its pins, so the slice
 port budgets of "Slice port budgets" hold as they are. The east end takes the
 issue stage, the queues, the entry-write table, the push counts and the
-header state, about 3,770 cells, less the about 1,600 of release 1.0's job
-logic that they replace there. It grows by about 2,170 cells, about 320 um2 at
-the top's present 0.147 um2 a cell (5,472 um2 of top cells in release 1.0.1's
-sign-off run for 37,296 synthesized cells), a third of what the walker adds.
+header state with its durable copies, about 4,510 cells, less the about 1,600
+of release 1.0's job logic that they replace there. It grows by about 2,910
+cells, about 430 um2 at the top's present 0.147 um2 a cell (5,472 um2 of top
+cells in release 1.0.1's sign-off run for 37,296 synthesized cells), two
+fifths of what the walker adds.
 
 Each group sends east its beats and its single-beat data on one 64-bit path,
 with address and control, fewer wires than the 252 a slice for which the cut
