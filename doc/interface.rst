@@ -626,9 +626,9 @@ any more and they are never allocated again:
 * up to 15 blocks of each channel's current bump chunk,
 * a reverted shadow whose stack push had not completed,
 * with the walker of release 1.1, up to 16 blocks of each channel that a
-  drain had freed after their progress was durable: up to four waiting in
-  the spine to be recycled, and up to 12 pushed but not yet under the stack
-  top.
+  drain had freed after their progress was durable: up to four held in the
+  spine, waiting to be recycled or offered for a push, and up to 12 pushed
+  but not yet under the stack top.
 
 No block is ever owned twice, and no write of an aborted epoch becomes live.
 No register counts the leaked blocks. Firmware can find what is left of a
@@ -884,14 +884,17 @@ write-back, a write-through, a share of the header words and, while the
 slice's FIFO is full, a quarter of a push burst), and up to four when its
 block comes back through a pop. The port would carry 6,700 to 9,700 MB/s of
 that. The figures are set instead by the slice, which drains its records one
-at a time and sweeps all 256 sets at each commit, so the prediction stays
-below one eighth of the line rate:
+at a time and sweeps all 256 sets at each commit. Behind the loaded
+controller this keeps the prediction below one eighth of the line rate. With
+the fast controller the prediction takes a third of the lines as written
+again before their records drain, as release 1.0.1 measured, and moves by at
+most 3% for any share up to half:
 
 ========================== ============ ============ ============= ============
 DRAM answers               1.0          1.0.1        1.1           1.1 cycles
                            predicted    measured     predicted     a line
 ========================== ============ ============ ============= ============
-in the cycle after         1,750 MB/s   1,881 MB/s   7,300 MB/s    7.9
+in the cycle after         1,750 MB/s   1,881 MB/s   8,000 MB/s    7.2
 32 cycles after            230 MB/s     228 MB/s     4,470 MB/s    12.9
 ========================== ============ ============ ============= ============
 
