@@ -316,9 +316,9 @@ most 15 writes in flight. A write in the grant register selects the first, so
 a 17th write is never granted. Reads are checked the same way.
 
 A channel's push and pop are never eligible together. The pop's eligibility
-bit is forced low while the push's is set, one gate in front of the
-eligibility register, so the write and read round robins can't grant both in
-one cycle, and from the next cycle the grant register masks the other
+bit is loaded low whenever the push's bit is loaded high, one gate in front
+of the eligibility register, so the write and read round robins can't grant
+both in one cycle, and from the next cycle the grant register masks the other
 operation as above. Pushes take the stack first because a pop already waits
 for every pending push to be raised over.
 
@@ -327,11 +327,13 @@ an offer on its own. To take back a push offer, so that its blocks can be
 recycled or a closed record buffer can be sent, the group asks the east end,
 which answers in the cycle in which it sees the request. If the push has been
 granted, the grant stands and the request lapses. Otherwise the east end
-masks the source from that cycle on and sends a release. The group keeps the
-offered blocks and the beat register unchanged until one of the two answers
-arrives, about four cycles, so a grant always loads the beats that were
-offered, and a block of the offer goes to the refill register only after a
-release. The answer depends on no transaction in flight.
+masks the source from that cycle on and sends a release. The mask ends once
+the eligibility register has shown the source ineligible, so a later offer is
+never confused with the one taken back. The group keeps the offered blocks
+and the beat register unchanged until one of the two answers arrives, about
+four cycles later, so a grant always loads the beats that were offered, and a
+block of the offer goes to the refill register only after a release. The
+answer depends on no transaction in flight.
 
 A write is granted only when the AW queue has room for its address and the W
 queue for all of its beats, counting what the grant register will load. The
@@ -460,9 +462,9 @@ closed log's count durable in ``progress``, so the cleared marks counted no
 record that still needs them. The drain counts as finished from the
 response of the word that moves ``progress`` to the closed log's count until
 the flip. In that time every push of the channel counts as covered, those
-granted before it and those granted during it, because the durable
-``progress`` passes every record of that drain, and a push granted in that
-time sets no mark. A mark therefore always holds a record count of the drain
+granted before it and those granted during it, and every block in the free
+buffer may be recycled, because the durable ``progress`` passes every record
+of that drain. A push granted in that time sets no mark. A mark therefore always holds a record count of the drain
 in the bookkeeping, and a mark of one drain never moves the next drain's
 ``progress``.
 
