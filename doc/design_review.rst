@@ -486,7 +486,10 @@ observe. The plan was revised after this reading, which closed R4-2 to R4-6
 and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open. A
 second reading worked each fixed row's case and the revision's marks, buffers
 and grant registers through the revised plan by hand, again with nothing run,
-and it reopened R4-5 and found the faults in rows R4-11 to R4-15.
+and it reopened R4-5 and found the faults in rows R4-11 to R4-15. The plan
+was revised again after the second reading, which closed R4-11 to R4-15 in
+the plan and left R4-5 open with every part counted but the estimate past
+the plan's trigger.
 
 .. list-table::
    :header-rows: 1
@@ -617,10 +620,18 @@ and it reopened R4-5 and found the faults in rows R4-11 to R4-15.
        that the header state keeps (about 150 bits, 600 cells at 4.1 a bit)
        and prices the beat registers at 2.3 cells a bit, below the 2.5 of a
        clock-gated entry without its select, so the spine comes to about
-       44,300 cells, past the trigger.
+       44,300 cells, past the trigger. The second revision counts the
+       durable copies (625 cells), prices the beat registers, marks and
+       copies at 4.1 a bit as registers loaded through a multiplexer, and
+       adds the parts of its own fixes, so the spine comes to about 44,560
+       cells, 440 below the limit. The depths of the free and record
+       buffers become parameters of the RTL, and the fallbacks give about
+       44,180 and 43,490 cells, the second with a loaded prediction of
+       4,140 MB/s.
      - first synthesis of the 1.1 RTL against the spine's cell limit in its
        sign-off configuration, none yet
-     - open
+     - open, the count is complete but past the trigger of 44,000, so only
+       the first synthesis can say which fallback is taken
    * - R4-6
      - the far pair's buffers land at the east end
      - The slice floorplan puts the ``walk_*``, ``refill_*``, ``free_*`` and
@@ -725,14 +736,22 @@ and it reopened R4-5 and found the faults in rows R4-11 to R4-15.
        next commit's step 1 finds the drain finished while the slice still
        drains.
      - high
-     - None yet. A mark belongs to one ``drain_log``, so the plan must clear
-       or rebase the marks when the commit's word is built, and a raise over
-       blocks pushed after the drain has finished must not move
-       ``progress``.
+     - Both marks of a slice are cleared when its commit header word, the
+       one that changes ``drain_log``, is built. Step 1 has by then seen the
+       closed log's count durable in ``progress``, so no cleared mark counts
+       a record still waiting. From the response of that progress word until
+       the flip, a push sets no mark and every push of the channel counts as
+       covered, because the durable ``progress`` already passes all its
+       records, so a raise over it moves no ``progress``. Every mark then
+       holds a count of the drain in the bookkeeping, which keeps D6 as the
+       plan states it, and D8's condition holds through the durable
+       ``progress`` of the finished drain. Each mark also keeps a passed bit,
+       so a mark that waits past 16 further entry writes is not read as
+       unpassed again.
      - D6 check of the top bench on the 1.1 RTL in a run that pushes during
        the flush, and ``+test=reset_core`` with a reset after the next
        drain's first header word, none yet
-     - open
+     - fixed in plan
    * - R4-12
      - a block offered for a push can also be recycled
      - Slice 2's FIFO is full, so its group offers block B, whose
@@ -747,13 +766,19 @@ and it reopened R4-5 and found the faults in rows R4-11 to R4-15.
        instead, the grant would load whatever it holds next, such as a
        record, to a stack address.
      - high
-     - None yet. The busy bit stops a second grant of one source but not a
-       source that withdraws its offer, so the plan must keep an offered
-       burst, and its blocks out of the refill, until it is granted or the
-       east end has seen the offer withdrawn.
+     - A group never changes an offer on its own. To take back a push offer
+       it asks the east end, which answers in the cycle that it sees the
+       request. The grant stands if the push has been granted, and
+       otherwise the source is masked and a release is sent. The group keeps
+       the blocks and the beat register as offered until the answer, about
+       four cycles. The east end alone decides between grant and release,
+       so a block is pushed or goes to the refill, never both (D8, D9), and
+       a grant always loads the offered beats. The answer waits on no
+       transaction, so a record buffer behind a push offer still goes out
+       for D2 and D5.
      - ``+test=commit`` (one owner for every block) on the 1.1 RTL with the
        FIFO filling and emptying during a drain, none yet
-     - open
+     - fixed in plan
    * - R4-13
      - a push and a pop of one channel can be granted in one cycle
      - Stack 0's top is 10. The refill register passes its block into slice
@@ -768,13 +793,18 @@ and it reopened R4-5 and found the faults in rows R4-11 to R4-15.
        that raises the top over B also covers index 9, which holds P while
        an entry names it (D7, D8).
      - high
-     - None yet. The read round robin must drop a pop whose channel's push
-       the write round robin picks in the same cycle, or the reverse, which
-       adds a gate to the grant path of the timing table.
+     - A channel's push and pop are never eligible in the same cycle. The
+       pop's bit is loaded low whenever the push's bit is loaded high, one
+       gate in front of the eligibility register and none on the grant path,
+       so the two round robins can't grant both, and the grant registers'
+       masks take over from the next cycle. Pushes go first, as a pop
+       already waits for pending pushes. The plan also states that the
+       bookkeeping top is lowered only when a pop's data returns, which the
+       fix of R4-1 relies on.
      - D7 and D8 checks of the top bench on the 1.1 RTL, and an illegal
        variant of the checker's traffic run that grants a push and a pop
        together, which must report D7, none yet
-     - open
+     - fixed in plan
    * - R4-14
      - a core reset can leak more than 16 blocks of a channel
      - Channel 3 has 11 blocks pushed and not yet under the top. A push waits
@@ -785,11 +815,16 @@ and it reopened R4-5 and found the faults in rows R4-11 to R4-15.
        besides those of the FIFO and the bump chunk, while "Reset of the core
        domain alone" lists at most 16 (four waiting and 12 pushed).
      - low
-     - None yet. A push should wait until its whole burst fits under 12
-       pending, or the specification should list 15 pushed and 19 in all.
+     - A push is granted only when the channel's pushed blocks not yet under
+       the top, with its own burst added, number at most 12. The free buffer
+       holds at most four, offered or waiting, so a reset leaks at most 16
+       blocks of a channel, as "Reset of the core domain alone" lists. The
+       count rises at the grant and one source pushes a channel, so the
+       masks keep the registered check exact. In the loaded drain about two
+       bursts are pending, so the limit holds no push.
      - none yet, because the bench checks that no block has two owners and
        does not count leaked blocks
-     - open
+     - fixed in plan
    * - R4-15
      - the fast prediction rests on two different shares of lines written
        again
@@ -802,8 +837,14 @@ and it reopened R4-5 and found the faults in rows R4-11 to R4-15.
        measured a third. The figure follows from neither share, although
        either one would raise it.
      - low
-     - None yet. The derivation should take one share for both terms and
-       say which.
+     - The fast prediction takes a third of the lines as written again, the
+       share that release 1.0.1 measured, for both the D2 waits (510 cycles)
+       and the flush, which then has 170 write-backs a slice at one request
+       per four cycles (680). An epoch takes 7,344 cycles, 7.2 a line, and
+       the prediction is about 8,000 MB/s. The two terms move in opposite
+       directions, so no share up to half moves it by more than 3% (7,910
+       to 8,190 MB/s). The interface's "First-write rate" gives the same
+       figures.
      - top bench ``+test=writes`` (``FIGURE first_write_mbps``) on the 1.1
        RTL
-     - open
+     - fixed in plan
