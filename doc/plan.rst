@@ -486,11 +486,12 @@ or above the stack top belongs to nobody. A header word raises the top over
 pushed blocks only when their pushes are durable, every block below them is
 under the top, and a mark that counts their pushes has passed, so the word
 itself moves ``progress`` past their records. The top and the progress then
-pass a block in one word, as in release 1.0. A push is granted only when the
+pass a block in one word, as in release 1.0. After a finished drain the pushes
+count as covered without a mark, as above. A push is granted only when the
 blocks of its channel that are pushed and not yet under the top, with its own
 burst added, number at most 12, and a burst is split where it would cross a
-4 KB boundary (every 512 entries). A record with
-``no_block`` set only moves the progress.
+4 KB boundary (every 512 entries). A record with ``no_block`` set only moves
+the progress.
 
 The refill takes a recycled block first, then the stack top, then the bump
 pointer, and it does not issue a pop while the channel's free buffer holds a
