@@ -464,9 +464,9 @@ response of the word that moves ``progress`` to the closed log's count until
 the flip. In that time every push of the channel counts as covered, those
 granted before it and those granted during it, and every block in the free
 buffer may be recycled, because the durable ``progress`` passes every record
-of that drain. A push granted in that time sets no mark. A mark therefore always holds a record count of the drain
-in the bookkeeping, and a mark of one drain never moves the next drain's
-``progress``.
+of that drain. A push granted in that time sets no mark. A mark therefore
+always holds a record count of the drain in the bookkeeping, and a mark of one
+drain never moves the next drain's ``progress``.
 
 A freed block leaves the free buffer in one of two ways:
 
@@ -556,8 +556,8 @@ grants that the state does not show yet.
        in flight or not yet under the top, and a push waits for a pop of its
        channel as under D7. The two are never eligible in one cycle, so they
        can't be granted together before either grant shows. A pop and a push
-       then never meet on one index and the stack never gets a gap. Record and header reads happen only
-       during a start, one at a time. The slice writes a line only after its
+       then never meet on one index and the stack never gets a gap. Record
+       and header reads happen only during a start, one at a time. The slice writes a line only after its
        fetch has returned, so a write never meets a read of its address. Two
        writes to one address share an ID.
    * - D2
@@ -602,10 +602,10 @@ grants that the state does not show yet.
        mark's record count or beyond, or when the slice's drain has finished
        and the durable ``progress`` already passes the block's record. No
        record drained under the word then frees the block, and the
-       write-through of its record is durable, so no entry names it. A block under the top is in no entry and no FIFO,
-       and every index that a word raises over holds a push issued after the
-       top was last lowered below it (D7), so no other index below the new
-       top holds the block.
+       write-through of its record is durable, so no entry names it. A block
+       under the top is in no entry and no FIFO, and every index that a
+       word raises over holds a push issued after the top was last lowered
+       below it (D7), so no other index below the new top holds the block.
    * - D9
      - The slice can name only blocks from its FIFO. The spine offers a
        recycled block after the ``progress`` word, a popped block after the
@@ -637,8 +637,8 @@ overlaps them where no rule orders them:
    repeaters and the slices as before. Every record buffer then closes.
 3. ``cmt_flush`` goes to the slices, and each slice's commit header word is
    issued as soon as that slice has no other header word in flight. The
-   slice's marks are cleared when the word is built. The
-   write-backs of the flush go out up to 16 at a time.
+   slice's marks are cleared when the word is built. The write-backs of the
+   flush go out up to 16 at a time.
 4. The epoch word is issued under D5 above.
 5. The flip is unchanged.
 
