@@ -557,9 +557,10 @@ grants that the state does not show yet.
        channel as under D7. The two are never eligible in one cycle, so they
        can't be granted together before either grant shows. A pop and a push
        then never meet on one index and the stack never gets a gap. Record
-       and header reads happen only during a start, one at a time. The slice writes a line only after its
-       fetch has returned, so a write never meets a read of its address. Two
-       writes to one address share an ID.
+       and header reads happen only during a start, one at a time. The
+       slice writes a line only after its fetch has returned, so a write
+       never meets a read of its address. Two writes to one address share an
+       ID.
    * - D2
      - An entry write that holds an open shadow waits until its slice's
        record buffer is empty and no append burst of the slice is in flight,
