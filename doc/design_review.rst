@@ -647,7 +647,8 @@ the plan's trigger.
      - medium
      - Every slice group gets a placement region of its own, the far pair's
        in front of the west half of their slices next to the far-pair
-       repeaters, so the east end grows by about 2,170 cells. Burst beats
+       repeaters, so the east end grows by about 2,170 cells (2,910 with
+       the recount of the plan's second revision under R4-5). Burst beats
        leave a beat register at the group, every path from a group is a
        register, the wire and the east end's one-hot multiplexer, and the
        timing table counts the wire (up to about 180 um).
