@@ -466,3 +466,386 @@ testbench's DRAM model that must fail with the named rule.
        outside the model.
      - none (document)
      - fix in specification
+
+
+Release 1.1 walker plan
+-----------------------
+
+The walker with several DRAM transactions in flight ("Kelvin-SCE plan",
+sections "Table walker with several transactions in flight" and "Walker
+budgets") and the changes that it made to "Kelvin-SCE interface" were read
+against the requirements, the rules of "DRAM copy", "Kelvin-SCE models", the
+RTL of release 1.0.1 that the walker builds on and the top testbench. Each case
+below was worked by hand through rules D1 to D10 and the five recovery
+conditions, and the budgets were recomputed from the parts that the plan gives,
+with no simulation or model run. Write-throughs answered at issue, progress
+raised before the push and the commit's header words during the flush keep the
+rules as the plan tracks them, while the faults lie in the stack's pushes and
+pops, the issue stage, the free buffer, the budgets and what the bench can
+observe. The plan was revised after this reading, which closed R4-2 to R4-6
+and R4-8 in the plan. R4-9 and R4-10 are testbench items and stay open. A
+second reading worked each fixed row's case and the revision's marks, buffers
+and grant registers through the revised plan by hand, again with nothing run,
+and it reopened R4-5 and found the faults in rows R4-11 to R4-15. The plan
+was revised again after the second reading, which closed R4-11 to R4-15 in
+the plan and left R4-5 open with every part counted but the estimate past
+the plan's trigger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 30 7 28 12 8
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R4-1
+     - a push can take a popped block's place
+     - The durable top of stack 0 is 10 and index 9 holds block P. The refill
+       issues the pop of index 9. Before its data returns, a drained block B
+       is pushed at the bookkeeping top, still 10, because no word that lowers
+       the top is in flight yet. The data returns, the lowering word makes P
+       free to hand out, and line y's entry names P. Any later word that raises
+       the top over B's index 10 also covers index 9, which still holds P, so
+       P is on the stack while an entry names it (D7, D8). If the top is
+       lowered at the pop's issue instead, the push writes the index that the
+       pop is reading (D1).
+     - high
+     - A push waits from the issue of a pop of its channel until the header
+       word that lowers the top for that pop is durable, as a pop already
+       waits until the channel's pushes are raised over.
+     - D7 and D8 checks of the top bench on the 1.1 RTL, and an illegal
+       variant of the checker's traffic run that pushes during a pop, which
+       must report D7
+     - fixed in plan
+   * - R4-2
+     - registered eligibility lags a grant by one cycle
+     - The issue stage grants from eligibility that was registered from the
+       tables and counters of the cycle before. With 15 writes in flight an
+       entry write is granted in cycle t. The eligibility used in cycle t+1
+       was computed before that grant, so an append burst is granted as the
+       17th write (A7). In the same way a push in cycle t and a pop of the
+       same channel in cycle t+1 pass the exclusion of R4-1, and two header
+       words of one slice can both be in flight.
+     - high
+     - The round robin loads a grant register and sees the registered
+       eligibility masked by that register and the one before it, and a slice
+       group's source also by a busy bit until the group answers. A grant so
+       excludes at once the other stack operation of its channel and its
+       slice's next header word. The A7 counts rise at the grant, and a write
+       in the grant register selects a limit of 14 instead of 15 in flight.
+       The decode stays off the load path, which starts at the grant
+       register.
+     - A7 and D7 checks of the top bench on the 1.1 RTL with the 16 write
+       slots filled. None yet, because the checker's traffic run has no issue
+       stage.
+     - fixed in plan
+   * - R4-3
+     - the four-entry free buffer holds back the loaded drain
+     - Loaded phase, one slice. A record leaves the free buffer only after
+       its write-through is durable (about 32 cycles after it is taken), a
+       word has raised the progress past it (about 36 more, up to 36 longer
+       while the previous word is in flight), and its block has gone to the
+       refill register or has been pushed and raised over (about 70 more).
+       Records come every 18 cycles, so the fifth waits at ``free_*`` and the
+       drain takes 18 to 26 cycles a record when the blocks are recycled and
+       35 to 44 when they are pushed. They are pushed whenever the FIFO is
+       full, for example after the refill has topped it up from the bump
+       pointer during the host's writes, and the one refill register is not
+       free for a recycled block while a pop is in flight. The epoch then
+       takes up to 1,734 cycles (4,250 MB/s) with recycled blocks, and 2,022
+       to 2,310 cycles (3,650 down to 3,200 MB/s) with pushed ones, which
+       misses the goal of 3,600.
+     - high
+     - While the slice's FIFO is full, a freed block is pushed at once, in a
+       burst of up to four above the pending pushes, before its progress, and
+       its free-buffer entry is free at the push's grant, within about 65
+       cycles of its record. A header word raises the top over durable pushes
+       only together with the progress past their records. Only blocks
+       waiting for recycling wait for the progress word, a full buffer pushes
+       its oldest block, and the refill takes a waiting block before it pops.
+       The free buffer stays at four blocks and no longer holds the drain,
+       whose loop is about 20 cycles with the issue stage's two registers,
+       and the loaded sum counts the pushes' slots (10.4 of 16 in the
+       drain).
+     - top bench ``+test=writes`` (``FIGURE first_write_loaded_mbps``) on the
+       1.1 RTL. Its loaded phase measures two epochs, so a pool that the
+       refill does not keep up with over more epochs is not seen, and nothing
+       covers that yet.
+     - fixed in plan
+   * - R4-4
+     - a single-beat write's data has no place between grant and W beat
+     - The walker gives ``walk_req_ready`` when it issues an entry write, and
+       its input register then takes the slice's next request. The W
+       order queue keeps only the source and length of a write whose beats
+       are not all sent. With ``wready`` low while a four-beat record burst
+       holds the W registers, an entry write granted on AW has its data only
+       in an input register that now holds the next request, so its W beat
+       carries the wrong entry (A4, C3). A header word whose beat is formed
+       after its grant has the same fault.
+     - medium
+     - A write is granted only when the W queue of four beats has room for
+       all its beats. The cycle after the grant loads its address and first
+       beat from the source, which is released only then, so a single-beat
+       write keeps its data in its own register until its beat is queued. W
+       beats are queued in grant order, with or before their addresses, and
+       there is no data queue and no W order queue.
+     - A4 and C3 checks of the top bench on the 1.1 RTL in the runs with
+       ``wready`` stalls (``+test=misses``, ``+test=random``), none yet
+     - fixed in plan
+   * - R4-5
+     - the cell estimate leaves out parts that the plan needs
+     - The plan adds 6,540 cells to 37,296, which leaves 164 below its own
+       trigger of 44,000 and 1,164 below the limit of 45,000. Its table has
+       16 comparators for the entry-write table, while each of the four
+       slices' input registers can hold a fetch, so three more sets (about
+       900 cells) or a multiplexer in front of the one compare (more logic on
+       that path of the timing table) are needed. It has no data queue for
+       R4-4 (about 2,500 cells) and no growth of the free buffer for R4-3
+       (1,500 to 2,200). Any one of these passes 44,000, and the fallback to
+       record buffers of two saves about 1,100. The spine's first synthesis
+       came to 2.6 times its estimate.
+     - medium
+     - The plan gives up record buffers of four for two, shares one fetch
+       compare among the slices, keeps write data in its source and the free
+       buffer at four, and counts the marks, beat registers, push counts and
+       queues. The spine comes to about 43,350 cells, 1,650 below the limit
+       and 650 below the trigger, with buffer entries written through clock
+       gates. Free buffers of three and record buffers of one are the
+       fallbacks beyond 44,000 (about 1,070 cells). The revised table still
+       leaves out the durable copy of each slice's ``progress`` and stack top
+       that the header state keeps (about 150 bits, 600 cells at 4.1 a bit)
+       and prices the beat registers at 2.3 cells a bit, below the 2.5 of a
+       clock-gated entry without its select, so the spine comes to about
+       44,300 cells, past the trigger. The second revision counts the
+       durable copies (625 cells), prices the beat registers, marks and
+       copies at 4.1 a bit as registers loaded through a multiplexer, and
+       adds the parts of its own fixes, so the spine comes to about 44,560
+       cells, 440 below the limit. The depths of the free and record
+       buffers become parameters of the RTL, and the fallbacks give about
+       44,180 and 43,490 cells, the second with a loaded prediction of
+       4,140 MB/s.
+     - first synthesis of the 1.1 RTL against the spine's cell limit in its
+       sign-off configuration, none yet
+     - open, the count is complete but past the trigger of 44,000, so only
+       the first synthesis can say which fallback is taken
+   * - R4-6
+     - the far pair's buffers land at the east end
+     - The slice floorplan puts the ``walk_*``, ``refill_*``, ``free_*`` and
+       ``cmt_*`` pins on the east half of the spine edge, east of ``clk``,
+       and ``u_slice1`` and ``u_slice3`` stand at the east without a mirror
+       in x. Their walker pins therefore run from the middle of those slices
+       to the die's east edge, which is the dense east end of the 1.0.1
+       placement. Their record and free buffers, about 1,950 cells, go there
+       too, so the east end takes about 4,550 of the new cells rather than
+       2,600. The near pair's burst beats cross 100 um or more to the W next
+       register in the same cycle as the one-hot multiplexer, a wire that
+       the timing table does not count.
+     - medium
+     - Every slice group gets a placement region of its own, the far pair's
+       in front of the west half of their slices next to the far-pair
+       repeaters, so the east end grows by about 2,170 cells (2,910 with
+       the recount of the plan's second revision under R4-5). Burst beats
+       leave a beat register at the group, every path from a group is a
+       register, the wire and the east end's one-hot multiplexer, and the
+       timing table counts the wire (up to about 180 um).
+     - top global placement of the 1.1 RTL in CI with its placed picture, and
+       setup of the W data path in the top sign-off run, none yet
+     - fixed in plan
+   * - R4-7
+     - the free port's condition in the specification excluded buffered
+       appends
+     - "Walker, refill and drain handshakes" said that the spine takes a
+       ``free_*`` record only after it has issued to DRAM every earlier
+       request of the slice, and raises the progress once those writes are
+       durable. The plan's walker takes a record while the slice's last
+       append waits in the record buffer, and its fence counts entry writes
+       only, so a correct 1.1 walker broke both sentences.
+     - low
+     - The section now names an append taken into the record buffer as
+       handed over, and requires only the entry writes among the earlier
+       requests to be durable before the progress passes the record.
+     - none (document)
+     - fixed in specification
+   * - R4-8
+     - two terms of the loaded sum are short
+     - The sum counts 64 cycles for the write-throughs behind 32 appends, two
+       cycles an append. The walker of release 1.0 takes a slice's requests at
+       most every fourth cycle (a one-cycle ready, the input register and
+       three blanked cycles), and the plan keeps the input registers without
+       a new rate, so one slice's appends hold its channel for 128 cycles
+       while the host's writes arrive. The flush term of 250 cycles is below
+       the port's own bound of 128 x 34 / 16 = 272 cycles before the commit's
+       four header words take their slots. Together they add about 90 cycles,
+       6% of the loaded figure.
+     - low
+     - The walker keeps one request per four cycles on each slice channel.
+       The appends' term is now 140 cycles, the port's bound for bursts of
+       two, and the flush 281 with the commit's four words. With the drain
+       loop at 20 cycles, 2 of them for the issue stage's registers, the
+       epoch is 1,651 cycles and the prediction 4,470 MB/s.
+     - top bench ``+test=writes`` on the 1.1 RTL
+     - fixed in plan
+   * - R4-9
+     - the bench never lands part of a cut burst
+     - At a core reset the bench's DRAM model lands each write whose address
+       and data it holds in full and drops the others whole. An append or push
+       burst cut after two of its four beats therefore never leaves two new
+       words and two old ones, although "DRAM copy" lets each word of an
+       outstanding write land or not, and the plan's claim that every rule
+       holds for each word of a cut burst has no run behind it.
+     - low
+     - The DRAM model lands the beats of a write cut by a reset one by one
+       at random, and the message model with several transactions in flight
+       lets a burst's words land separately.
+     - none yet
+     - open, a testbench item (the plan states what the DRAM model must do)
+   * - R4-10
+     - the scoreboard rejects the plan's legal orders
+     - The top bench's scoreboard reports an error when a slice header word
+       moves the progress past a record whose block has not been pushed, and
+       when a header word's stack top differs from the count of pushes it has
+       seen. The 1.1 walker raises the progress before the push, recycles
+       blocks that are never pushed and writes progress words while a push
+       burst waits to be raised over, so every first-write run of a correct
+       1.1 walker would fail, and the rows above that name a bench run have
+       no cover until it changes.
+     - low
+     - The scoreboard follows the orders that "Ordering in DRAM" allows, with
+       a pushed block matched to a record whose progress is durable and a
+       stack top checked against the pushes that are durable.
+     - top bench runs on the 1.1 RTL, none yet
+     - open, a testbench item
+   * - R4-11
+     - a mark set before a commit moves the next drain's progress
+     - Slice 0's drain of log 1 ends with ``progress`` 32 durable while two
+       of its blocks still wait in the free buffer for recycling. The host
+       port closes, the refill register passes one block to the FIFO, which
+       is then full, and the other block is pushed during the flush. The
+       push's grant sets a mark with record count 32. Its entry writes
+       retire, but every header word except the commit's is held until the
+       epoch word's response. The commit's word (``drain_log`` 0,
+       ``progress`` 0, ``count0`` 32) and the epoch word land. After the flip
+       the drain of log 0 takes its first record, and the next header word
+       moves ``progress`` to the old mark's 32, which takes records 0 to 31
+       out of the recovery's drain while their entries in DRAM hold closed
+       shadows (D6). A core reset then leaves those shadows never made
+       canonical and their blocks never freed, and even without a reset the
+       next commit's step 1 finds the drain finished while the slice still
+       drains.
+     - high
+     - Both marks of a slice are cleared when its commit header word, the
+       one that changes ``drain_log``, is built. Step 1 has by then seen the
+       closed log's count durable in ``progress``, so no cleared mark counts
+       a record still waiting. From the response of that progress word until
+       the flip, a push sets no mark and every push of the channel counts as
+       covered, because the durable ``progress`` already passes all its
+       records, so a raise over it moves no ``progress``. Every mark then
+       holds a count of the drain in the bookkeeping, which keeps D6 as the
+       plan states it, and D8's condition holds through the durable
+       ``progress`` of the finished drain. Each mark also keeps a passed bit,
+       so a mark that waits past 16 further entry writes is not read as
+       unpassed again.
+     - D6 check of the top bench on the 1.1 RTL in a run that pushes during
+       the flush, and ``+test=reset_core`` with a reset after the next
+       drain's first header word, none yet
+     - fixed in plan
+   * - R4-12
+     - a block offered for a push can also be recycled
+     - Slice 2's FIFO is full, so its group offers block B, whose
+       ``progress`` is durable, as a push and holds it in the beat register.
+       A first write then takes a block from the FIFO, the refill register's
+       block moves in, and the group hands B to the empty refill register.
+       The east end sees the group's state two registers late, so the round
+       robin still finds the push eligible and grants it, and B is loaded
+       from the beat register and pushed. A later word raises the top over B
+       while B sits in the FIFO, and once a line's entry names B, a pop hands
+       it out again (D8, D9). Had the group cleared the beat register
+       instead, the grant would load whatever it holds next, such as a
+       record, to a stack address.
+     - high
+     - A group never changes an offer on its own. To take back a push offer
+       it asks the east end, which answers in the cycle that it sees the
+       request. The grant stands if the push has been granted, and
+       otherwise the source is masked and a release is sent. The group keeps
+       the blocks and the beat register as offered until the answer, about
+       four cycles. The east end alone decides between grant and release,
+       so a block is pushed or goes to the refill, never both (D8, D9), and
+       a grant always loads the offered beats. The answer waits on no
+       transaction, so a record buffer behind a push offer still goes out
+       for D2 and D5.
+     - ``+test=commit`` (one owner for every block) on the 1.1 RTL with the
+       FIFO filling and emptying during a drain, none yet
+     - fixed in plan
+   * - R4-13
+     - a push and a pop of one channel can be granted in one cycle
+     - Stack 0's top is 10. The refill register passes its block into slice
+       0's FIFO, which is then full, and the refill asks for a pop, while
+       the group now offers block B from the free buffer as a push, so no
+       block waits for recycling and no push is pending. Both sources are
+       eligible in the same cycle, and the write round robin grants the push
+       of B to index 10 while the read round robin grants the pop of index
+       9. The grant registers mask the other stack operation only from the
+       next cycle. The pop returns P, and its word lowers the top to 9 with
+       B's push pending above it. This is the case of R4-1, because a word
+       that raises the top over B also covers index 9, which holds P while
+       an entry names it (D7, D8).
+     - high
+     - A channel's push and pop are never eligible in the same cycle. The
+       pop's bit is loaded low whenever the push's bit is loaded high, one
+       gate in front of the eligibility register and none on the grant path,
+       so the two round robins can't grant both, and the grant registers'
+       masks take over from the next cycle. Pushes go first, as a pop
+       already waits for pending pushes. The plan also states that the
+       bookkeeping top is lowered only when a pop's data returns, which the
+       fix of R4-1 relies on.
+     - D7 and D8 checks of the top bench on the 1.1 RTL, and an illegal
+       variant of the checker's traffic run that grants a push and a pop
+       together, which must report D7, none yet
+     - fixed in plan
+   * - R4-14
+     - a core reset can leak more than 16 blocks of a channel
+     - Channel 3 has 11 blocks pushed and not yet under the top. A push waits
+       only while 12 are pending, so a burst of four is granted and 15 are
+       pending. Before a word raises the top over them, the FIFO gets room
+       and four more freed blocks wait in the free buffer with their
+       ``progress`` durable. A core reset then leaks 19 blocks of the channel
+       besides those of the FIFO and the bump chunk, while "Reset of the core
+       domain alone" lists at most 16 (four waiting and 12 pushed).
+     - low
+     - A push is granted only when the channel's pushed blocks not yet under
+       the top, with its own burst added, number at most 12. The free buffer
+       holds at most four, offered or waiting, so a reset leaks at most 16
+       blocks of a channel, as "Reset of the core domain alone" lists. The
+       count rises at the grant and one source pushes a channel, so the
+       masks keep the registered check exact. In the loaded drain about two
+       bursts are pending, so the limit holds no push.
+     - none yet, because the bench checks that no block has two owners and
+       does not count leaked blocks
+     - fixed in plan
+   * - R4-15
+     - the fast prediction rests on two different shares of lines written
+       again
+     - The prediction of 7,300 MB/s takes half the lines as written again
+       before their records drain for the 3 cycles a record that D2 adds, but
+       counts a flush of about 255 dirty entries a slice. Such a line is
+       written through by its drain and then found clean by the flush
+       ("First-write rate" of "Kelvin-SCE interface"), so with half of them
+       the sweep has about 128 dirty entries a slice, and release 1.0.1
+       measured a third. The figure follows from neither share, although
+       either one would raise it.
+     - low
+     - The fast prediction takes a third of the lines as written again, the
+       share that release 1.0.1 measured, for both the D2 waits (510 cycles)
+       and the flush, which then has 170 write-backs a slice at one request
+       per four cycles (680). An epoch takes 7,344 cycles, 7.2 a line, and
+       the prediction is about 8,000 MB/s. The two terms move in opposite
+       directions, so no share up to half moves it by more than 3% (7,910
+       to 8,190 MB/s). The interface's "First-write rate" gives the same
+       figures.
+     - top bench ``+test=writes`` (``FIGURE first_write_mbps``) on the 1.1
+       RTL
+     - fixed in plan
