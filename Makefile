@@ -11,6 +11,7 @@ all: slice-place top-place
 include flow/Makefile.inc
 include flow/handoff.mk
 include flow/dram_rules.mk
+include flow/dram_rules_traffic.mk
 
 # landing checks, as CI runs them
 ci:
