@@ -44,8 +44,10 @@ declare -A commands=(
     [slice_early]="signoff run signoff/kelvin_slice.toml --early build/slice/6_detail_place.odb -j 2 --out build/signoff/ci_slice_early"
     [top_synth]="make top-synth"
     [top_early]="signoff run signoff/kelvin_sce.toml --early build/top/synth/1_synth.v -j 2 --out build/signoff/ci_top_early"
+    [dram_rules_traffic]="make dram-rules-traffic DRAM_TRAFFIC_JOBS=2"
 )
-order=(top_bench slice_bench macro_pins model_selftest xcheck slice_place slice_floorplan slice_early top_synth top_early)
+order=(top_bench slice_bench macro_pins model_selftest xcheck slice_place slice_floorplan slice_early top_synth top_early
+    dram_rules_traffic)
 
 start=$SECONDS
 chain top_bench
@@ -53,6 +55,7 @@ chain slice_bench
 chain macro_pins model_selftest xcheck
 chain slice_place slice_floorplan slice_early
 chain top_synth top_early
+chain dram_rules_traffic
 wait
 
 passed=0

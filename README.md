@@ -130,7 +130,7 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks, side by side: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels |
+| `bash .ci/run` | the landing checks, side by side: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels, the DRAM rule checker on its own traffic |
 | `make bench` | both benches through the sign-off command |
 | `make mutants` | mutants of both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan flops, power grid and placement |
@@ -138,5 +138,6 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 | `make checks` | the project's own checks that need no layout |
 | `make signoff` | both levels to GDS, the sign-off command on each with `--record`, and the own checks |
 | `make flat-timing`, `make budget-columns` | flat timing of both levels' sign-off outputs, and the budgets' column of flat slack written from it |
+| `make dram-rules-traffic` | the DRAM rule checker alone, driven by a behavioural walker with up to 16 reads and 16 writes in flight and a controller that reorders its answers. The legal runs must report nothing, and each illegal variant must report its rule part first (in CI, about one minute with 2 jobs) |
 | `make dram-rules-negative` | each DRAM port rule check of the top bench seen to fail on a patched copy of the RTL or the DRAM model (outside CI, about 15 minutes) |
 | `make handoff` | the hand-off views in `build/handoff/` and their checks; `make handoff-negative` shows each check failing on a broken copy |
