@@ -22,7 +22,10 @@ judge() {
         if [ -n "$first" ]; then
             echo "FAIL legal $name: $first"
         elif grep -q '^DRAM RULES TRAFFIC PASS' "$log"; then
-            echo "PASS legal $name: $(grep -m1 '^DRAM RULES TRAFFIC' "$log" | sed 's/^DRAM RULES TRAFFIC PASS //')"
+            echo "PASS legal $name: $(grep -m1 '^DRAM RULES TRAFFIC' "$log" | sed 's/^DRAM RULES TRAFFIC PASS (\(.*\))/\1/'), $(
+                grep -m1 '^walker:' "$log" | sed 's/^walker: \([0-9]* commits\), \([0-9]* recoveries\).*/\1, \2/'), $(
+                grep -m1 '^port:' "$log" | sed 's/.*\(at most [0-9]* writes and [0-9]* reads outstanding\).*/\1/'), $(
+                grep -m1 '^controller:' "$log" | sed 's/.*, \([0-9]* read beats interleaved\).*/\1/')"
         else
             echo "FAIL legal $name: $(grep -m1 '^DRAM RULES TRAFFIC' "$log" || echo 'no verdict line')"
         fi
@@ -48,6 +51,8 @@ export -f judge
 export work
 
 [ -f $cases/legal.txt ] && [ -f $cases/variants.txt ] || { echo "FAIL dram-rules-traffic: case lists missing"; exit 1; }
+bad=$(awk '!/^#/ && NF && NF < 2' $cases/legal.txt; awk '!/^#/ && NF && NF < 3' $cases/variants.txt)
+[ -z "$bad" ] || { echo "FAIL dram-rules-traffic: unparsed case line: $bad"; exit 1; }
 start=$SECONDS
 mkdir -p $work/runs
 rm -f $work/runs/*.log
