@@ -8,7 +8,7 @@ cases=tests/cases/dram_rules_traffic
 work=build/dram_rules_traffic
 jobs=${DRAM_TRAFFIC_JOBS:-2}
 verilator=${VERILATOR:-verilator}
-sources="tb/top/kelvin_sce_tb_pkg.sv tb/top/kelvin_sce_tb_dram_rules.sv tb/dram_rules/dram_rules_controller.sv
+sources="tb/top/kelvin_sce_tb_pkg.sv tb/top/kelvin_sce_tb_dram.sv tb/top/kelvin_sce_tb_dram_rules.sv tb/dram_rules/dram_rules_controller.sv
     tb/dram_rules/dram_rules_walker.sv tb/dram_rules/dram_rules_tb.sv"
 
 # one run: legal NAME ARGS... or variant NAME RULE PATTERN
