@@ -12,10 +12,12 @@ DRAM_RULES_NAMES := $(shell awk '!/^\#/ && NF {print $$1}' tests/cases/dram_rule
 dram-rules-negative:
 	@mkdir -p $(DRAM_RULES_DIR)
 	@rm -f $(DRAM_RULES_DIR)/*.verdict
-	@$(MAKE) --no-print-directory -f flow/dram_rules.mk -k -j$(DRAM_RULES_JOBS) \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f flow/dram_rules.mk -k -j$(DRAM_RULES_JOBS) \
 	    $(DRAM_RULES_NAMES:%=$(DRAM_RULES_DIR)/%.verdict); \
 	passed=$$(cat $(DRAM_RULES_DIR)/*.verdict 2>/dev/null | grep -c '^PASS '); \
-	echo "dram-rules-negative: $$passed of $(words $(DRAM_RULES_NAMES)) patched runs failed with their rule"; \
+	echo "dram-rules-negative: $$passed of $(words $(DRAM_RULES_NAMES)) patched runs failed with their rule ($$(( $$(date +%s) - start )) s, $(DRAM_RULES_JOBS) jobs)"; \
+	grep -h '^FAIL ' $(DRAM_RULES_DIR)/*.verdict 2>/dev/null; \
 	[ $$passed -eq $(words $(DRAM_RULES_NAMES)) ]
 
 $(DRAM_RULES_DIR)/%.verdict: FORCE

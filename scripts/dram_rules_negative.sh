@@ -18,9 +18,9 @@ verdict() {
 line=$(awk -v n="$name" '$1 == n' "$cases")
 [ -n "$line" ] || verdict FAIL "no line in $cases"
 rule=$(echo "$line" | awk '{print $2}')
-# rule~word: the rule's error must also contain the word, to pin one part of the rule
-word=
-case $rule in *~*) word=${rule#*~}; rule=${rule%%~*} ;; esac
+# rule~word~word: the rule's error must also contain every word, to pin one part of the rule
+words=
+case $rule in *~*) words=${rule#*~}; rule=${rule%%~*} ;; esac
 plusargs=$(echo "$line" | awk '{for (i = 3; i <= NF; i++) printf "%s ", $i}')
 patch_file=tests/cases/dram_rules/$name.patch
 [ -f "$patch_file" ] || verdict FAIL "$patch_file missing"
@@ -52,6 +52,8 @@ status=$?
 first=$(grep -m1 '^ERROR' "$work/run.log" | cut -c1-160)
 grep -q '^BENCH PASS' "$work/run.log" && verdict FAIL "run $plusargs passed"
 [ $status -eq 124 ] && verdict FAIL "run $plusargs timed out"
-hit=$(grep "DRAM rule $rule:" "$work/run.log" | grep -m1 -F -e "$word" | cut -c1-200)
-[ -n "$hit" ] || verdict FAIL "run $plusargs failed without rule $rule${word:+ ($word)}, first: ${first:-no error line}"
+hit=$(grep "DRAM rule $rule:" "$work/run.log" |
+    awk -v words="$words" 'BEGIN { n = split(words, word, "~") }
+        { for (i = 1; i <= n; i++) if (index($0, word[i]) == 0) next; print substr($0, 1, 200); exit }')
+[ -n "$hit" ] || verdict FAIL "run $plusargs failed without rule $rule${words:+ ($words)}, first: ${first:-no error line}"
 verdict PASS "run $plusargs failed with $hit"
