@@ -491,10 +491,23 @@ header word, a drain that pushes only after its rewrite's response, and a
 commit that waits for the response of the last drain header word before it
 writes its own.
 
-The top testbench checks A1 to A7, C1, C3 and D1 to D10 in every run and names
-the rule in each error. It sees C2 only through C3, when a later read returns
-an older value, and it assumes C4 in the form that its DRAM model meets it:
-every write whose address and data were all sent lands at the reset.
+The top testbench checks A1 to A7, C1 to C4 and D1 to D10 in every run and
+names the rule in each error. It sees whether writes have landed only through
+the engine's reads. A read that returns a value that its word held before its
+last answered write is a C2 error. After a core reset the bench holds its DRAM
+model to a stricter form of C4, which the model meets. A write whose address
+and data were all sent must land at the reset, and any other write must never
+land. A read after the reset that finds the value from before such a landed
+write, or the value of a lost one, is a C4 error. Any other value that the
+word cannot hold is a C3 error. A lost write that is never read again goes
+unseen, and a controller that meets C4 by never landing a complete write would
+be reported.
+
+The counts of D2 and D5 are checked when the epoch word is issued, because
+only the commit's slice header words give the open log a count in DRAM. The
+count of each slice must equal the number of record indices written in its
+region since the epoch opened, and every entry write of the epoch that holds a
+shadow must rely on a record below that count.
 
 Start, reset and recovery
 -------------------------
