@@ -97,7 +97,6 @@
       "+test=writes",
       "+test=misses",
       "+test=commit",
-      "+test=commit_drain",
       "+test=full",
       "+test=reset_core",
       "+test=reset_csr",
