@@ -37,6 +37,20 @@ judge() {
     grep -q "^BREAK $name " "$log" || { echo "FAIL variant $name: never broke its rule"; return; }
     first=$(grep -m1 '^ERROR' "$log" | sed 's/^ERROR cycle [0-9]*: //')
     [ -n "$first" ] || { echo "FAIL variant $name: no error reported"; return; }
+    # RULE* takes the rule part among all errors, where another rule's check
+    # of the same handshake always comes first
+    if [[ $rule == *'*' ]]; then
+        rule=${rule%'*'}
+        local hit
+        hit=$(grep '^ERROR' "$log" | sed 's/^ERROR cycle [0-9]*: //' | grep "^DRAM rule $rule: " |
+              sed "s/^DRAM rule $rule: //" | grep -m1 -E -- "$pattern")
+        if [ -n "$hit" ]; then
+            echo "PASS variant $name: DRAM rule $rule: $(echo "$hit" | cut -c1-180) (first: $(echo "$first" | cut -c1-60))"
+        else
+            echo "FAIL variant $name: no error of rule $rule with its part, first: $(echo "$first" | cut -c1-200)"
+        fi
+        return
+    fi
     case $first in
         "DRAM rule $rule: "*)
             if echo "${first#DRAM rule $rule: }" | grep -Eq -- "$pattern"; then
