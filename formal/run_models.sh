@@ -6,8 +6,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=${MODEL_BUILD:-$root/build/models}
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-4}
+memory=${MODEL_MEMORY_GB:-20}
 
-for tool in rumur cc timeout; do
+for tool in rumur cc timeout /usr/bin/time; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL: $tool not found (install the rumur package)" >&2
     exit 1
@@ -21,7 +22,8 @@ selected=" $* "
 
 # run NAME MODEL EXPECT COVERS [CONST=VALUE ...]
 # EXPECT is "pass" or a pattern (grep -E) for the message that the run must fail with.
-# COVERS is "covers" when every cover statement must be hit.
+# COVERS is "covers" when every cover statement must be hit, or "covers-but=PATTERN" when every cover
+# that does not match PATTERN must be hit.
 run() {
   local name=$1 model=$2 expect=$3 covers=$4
   shift 4
@@ -55,9 +57,14 @@ run() {
     return
   fi
 
+  # the verifier grows its state set until it runs out of address space, which fails the run
   local start=$SECONDS
-  timeout "$limit" "$work/$name" > "$work/$name.log" 2>&1
+  ( ulimit -v $((memory * 1024 * 1024))
+    /usr/bin/time -f 'peak %M kB' -o "$work/$name.memory" timeout "$limit" "$work/$name" > "$work/$name.log" 2>&1 )
   local status=$? seconds=$((SECONDS - start))
+  local peak
+  peak=$(grep -Eo '[0-9]+ kB' "$work/$name.memory" 2>/dev/null | grep -Eo '[0-9]+')
+  peak=$(( ${peak:-0} / 1024 ))
   local explored states rules
   explored=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$work/$name.log" | tail -1)
   states=${explored%% states*}
@@ -66,6 +73,8 @@ run() {
 
   if [ "$status" -eq 124 ]; then
     result="FAIL (time limit of ${limit} s)"
+  elif grep -qiE 'out of memory|failed to allocate|cannot allocate' "$work/$name.log"; then
+    result="FAIL (memory limit of ${memory} GiB)"
   elif [ "$expect" = pass ]; then
     # the verifier counts a cover that is never hit as an error, and that is allowed only in plain runs
     if grep -q 'error trace for' "$work/$name.log" || ! grep -q 'State Space Explored' "$work/$name.log"; then
@@ -73,6 +82,9 @@ run() {
     elif [ "$covers" = covers ] && grep -q 'not hit' "$work/$name.log"; then
       result="FAIL (cover not hit)"
       grep 'not hit' "$work/$name.log" >&2
+    elif [[ $covers == covers-but=* ]] && grep 'not hit' "$work/$name.log" | grep -qv "${covers#covers-but=}"; then
+      result="FAIL (cover not hit)"
+      grep 'not hit' "$work/$name.log" | grep -v "${covers#covers-but=}" >&2
     elif [ "$(grep -Eo '[0-9]+ error\(s\) found' "$work/$name.log" | grep -Eo '^[0-9]+' || echo 0)" \
            -ne "$(grep -c 'not hit' "$work/$name.log")" ]; then
       result="FAIL ($(grep -m1 -E 'violated|failed' "$work/$name.log" | sed 's/^[[:space:]]*//'))"
@@ -91,7 +103,7 @@ run() {
     PASS*) ;;
     *) failed=1 ;;
   esac
-  summary+=("$(printf '%-18s %9s %10s %5s  %s' "$name" "${states:--}" "${rules:--}" "$seconds" "$result")")
+  summary+=("$(printf '%-18s %11s %12s %6s %2s %6s  %s' "$name" "${states:--}" "${rules:--}" "$seconds" "$count" "$peak" "$result")")
   echo "${summary[-1]}"
 }
 
@@ -109,8 +121,28 @@ run pipeline_spacing  kelvin_pipeline.m "merge stage sees a stale entry" plain I
 run pipeline_capture  kelvin_pipeline.m "merge stage sees a stale entry" plain CAPTURE_BYPASS=false
 run pipeline_pending  kelvin_pipeline.m "merge stage sees a stale entry" plain PENDING_BYPASS=false
 
+# several DRAM transactions in flight, two blocks
+run walker            kelvin_walker.m pass plain RESETS=0
+run walker_reset      kelvin_walker.m pass "covers-but=core reset during recovery"
+run walker_early      kelvin_walker.m pass plain EARLY_FLIP=true
+run walker_init       kelvin_walker.m pass plain OLD_HEADER=true
+
+# each ordering rule removed once, which must fail
+run walker_d1_reads   kelvin_walker.m "fetch returns a stale entry" plain D1_READS=false
+run walker_d1_writes  kelvin_walker.m "every block has exactly one owner unless leaked" plain D1_WRITES=false
+run walker_d2_entry   kelvin_walker.m "open shadow in DRAM has its record in the DRAM log" plain D2_ENTRY=false
+run walker_d2_record  kelvin_walker.m "open shadow in DRAM has its record in the DRAM log" plain D2_RECORD=false
+run walker_d3         kelvin_walker.m "recovery lost or resurrected data" plain D3=false EARLY_FLIP=true
+run walker_d4         kelvin_walker.m "recovery lost or resurrected data" plain D4=false EARLY_FLIP=true
+run walker_d5         kelvin_walker.m "core reset leaks a block that the specification does not list" plain D5=false
+run walker_d6         kelvin_walker.m "recovery" plain D6=false
+run walker_d7         kelvin_walker.m "free stack in DRAM holds a pushed block below its top" plain D7=false
+run walker_d8         kelvin_walker.m "no block is owned twice in the DRAM copy" plain D8=false
+run walker_d9         kelvin_walker.m "no block is owned twice in the DRAM copy" plain D9=false
+run walker_d10        kelvin_walker.m "no block is owned twice in the DRAM copy" plain D10=false OLD_HEADER=true
+
 echo
-printf '%-18s %9s %10s %5s  %s\n' run states rules "s" result
+printf '%-18s %11s %12s %6s %2s %6s  %s\n' run states rules "s" th MiB result
 printf '%s\n' "${summary[@]}"
 if [ "$failed" -ne 0 ]; then
   echo "MODEL CHECK FAILED"
