@@ -1,15 +1,18 @@
 Kelvin-SCE models
 =================
 
-We check the commit protocol and the slice pipeline with two Murphi models
-before the RTL is written. Both are explicit-state models for Rumur and sit in
+We check the commit protocol and the slice pipeline with three Murphi models
+before the RTL is written. All are explicit-state models for Rumur and sit in
 ``formal/``. They are run at the smallest size at which requests collide: two
 or three lines in one cache set, a few media blocks, and one core reset or two.
 The message model checks the engine's protocol between the slice, the table
 walker, the DRAM copy, the free pool, the commit sequencer and the drain across
-core resets. The pipeline model checks that the slice's cycle-by-cycle pipeline
-gives the same result as handling one request at a time, which is how the
-message model treats the slice.
+core resets, with the walker of release 1.0, which keeps one DRAM transaction
+in flight. The walker model checks the same protocol with a walker that keeps
+several transactions in flight and is held only to the ordering rules of the
+DRAM port, as release 1.1's walker will be. The pipeline model checks that the
+slice's cycle-by-cycle pipeline gives the same result as handling one request
+at a time, which is how both message models treat the slice.
 
 Message model
 -------------
@@ -73,6 +76,181 @@ host miss that fetches a line whose drain rewrite is pending, the host port
 closing with a write in the router, and a reset after a drain rewrite held only
 in the cache, after the epoch write landed, during the flush and during
 recovery.
+
+Walker model
+------------
+
+``formal/kelvin_walker.m`` is the message model with its table walker replaced
+by one that keeps several DRAM transactions in flight. The slice, the router,
+the free pool, the sequencer and the recovery are those of the message model,
+and so are its checks. What changes is that no job waits for a write response
+unless it needs the response's data or a rule makes it wait. The walker issues
+a transaction whenever rules D1 to D10 of "Kelvin-SCE interface", section
+"Ordering in DRAM", allow it, and each rule is evaluated as written, on the
+model's record of the transactions in flight and of the values that each DRAM
+word may hold. Any walker that keeps the rules is therefore covered, whatever
+order it picks among the transactions that they allow.
+
+The AXI port and the DRAM controller behave as follows:
+
+=========== ====================================================================
+item        model
+=========== ====================================================================
+port        two transactions in flight, reads and writes mixed, kept in issue
+            order
+IDs         the walker gives every write either of two write IDs
+writes      a write lands at any step while it is outstanding, after any
+            earlier write to the same word with the same ID
+responses   only for a write that has landed (C2), in issue order within an ID
+            and in any order across IDs (C1)
+reads       answered in any order, with the word's value at the answer
+core reset  a write that has not landed never lands (C4), and every
+            transaction is dropped
+=========== ====================================================================
+
+A word may hold its last durable value and the value of every outstanding
+write to it, as "Kelvin-SCE interface", section "DRAM copy", defines. The model
+keeps the durable value of a word only while a write to it is outstanding,
+because it equals the word's DRAM value otherwise.
+
+The jobs issue their transactions as follows:
+
+=========== ====================================================================
+job         transactions
+=========== ====================================================================
+walk queue  any queued request in any order, except that a fetch never passes
+            a queued write of its line and the writes of one entry leave in
+            queue order
+drain       the slice hands the record to the ``free_*`` port once its
+            write-through is queued. The push and the header word with the new
+            progress and stack top follow as the rules allow, and
+            ``free_ready`` comes with the header word's issue.
+refill      a pop offers its block with the read data and then issues the
+            header word that lowers the top. A bump block is offered once the
+            bump word is issued.
+commit      waits until the drain has issued its last header word, closes the
+            port, queues the flush, issues the slice header word once the
+            flush has left the walk queue, and issues the epoch word when D5
+            allows. The flip and the reopening of the port follow the epoch
+            word's response.
+recovery    one record at a time. The record and its entry are read in one
+            step, and the rewrite or revert and the push are issued without
+            waiting for responses. The recovery ends without waiting for its
+            writes.
+initialise  one atomic step, or with ``OLD_HEADER`` the epoch word, the slice
+            header word and the bump word as transactions over a header left
+            by an earlier initialise
+=========== ====================================================================
+
+The three orders that the interface names as those of release 1.0 alone are
+all relaxed: a popped block is offered before its header word is durable, a
+drain pushes and writes its header word without waiting for its rewrite, and a
+commit writes its header word while the last drain header word is
+outstanding. Rules D9, D6, D7 and D8 then hold the writes that depend on them.
+The free pool still handles one push or refill at a time, and the slice and
+router are unchanged.
+
+Every rule has a constant that drops its guard: ``D1_READS``, ``D1_WRITES``,
+``D2_ENTRY``, ``D2_RECORD`` and ``D3`` to ``D10``. D1 and D2 have one constant
+per sentence, because their two sentences guard different transactions. With
+``EARLY_FLIP`` the sequencer flips the epoch and reopens the host port when it
+issues the epoch word rather than at its response, so first writes of the new
+epoch and the drain meet an outstanding epoch word.
+
+Besides the checks of the message model, the model checks that a fetch
+returns the entry that the engine last wrote, and that every stack entry below
+the top in DRAM holds a block pushed since its index was last popped. The
+recovery's final check looks at the entries as they will be once its own
+writes have landed. New covers show two writes of the slice in flight
+together, writes that land and are answered out of issue order, a read
+answered while a write is outstanding, a first write that takes a popped block
+before its header word is durable or a bump block before its bump word is, a
+commit that starts while the last drain header word is outstanding, and core
+resets with a write in flight that has not landed and between two writes of
+which only one has landed.
+
+The model runs at two lines in one set, two blocks, logs of two records, a
+FIFO of one block, one media write, two transactions in flight and one reset.
+That is the smallest size at which two transactions of one slice collide on a
+word, a block or a record. The three blocks of the message model were tried
+first and did not finish (see "Running").
+
+Removing each rule
+~~~~~~~~~~~~~~~~~~
+
+Each rule was removed once. Without D1, D2's first sentence, D5, D6, D7, D8,
+D9 or D10 the model finds a counterexample, and those runs pass only when it
+still does. D2's second sentence is implied by the other rules in this model,
+and D3 and D4 are implied by the flip at the epoch word's response, so their
+runs remove them and must find nothing. With ``EARLY_FLIP`` the model finds a
+counterexample without D3 and without D4.
+
+============== ================================= ==================================================================
+rule           run                               first failure
+============== ================================= ==================================================================
+D1, reads      ``walker_d1_reads``               fetch returns a stale entry
+D1, writes     ``walker_d1_writes``              every block has exactly one owner unless leaked
+D2, entry      ``walker_d2_entry``               open shadow in DRAM has its record in the DRAM log
+D2, record     ``walker_d2_record``              none, implied
+D3 and D4      ``walker_d3_d4``                  none, implied by the flip at the epoch word's response
+D3             ``walker_d3`` (``EARLY_FLIP``)    recovery lost or resurrected data
+D4             ``walker_d4`` (``EARLY_FLIP``)    recovery lost or resurrected data
+D5             ``walker_d5``                     core reset leaks a block that the specification does not list
+D6             ``walker_d6``                     recovery left a shadow
+D7             ``walker_d7``                     free stack in DRAM holds a pushed block below its top
+D8             ``walker_d8``                     no block is owned twice in the DRAM copy
+D9             ``walker_d9``                     no block is owned twice in the DRAM copy
+D10            ``walker_d10`` (``OLD_HEADER``)   no block is owned twice in the DRAM copy
+============== ================================= ==================================================================
+
+The counterexamples are short:
+
+* D1, reads. The walker fetches a line while the write-back that evicted it
+  is still outstanding, and the fetch returns the entry without the
+  write-back's shadow. The slice would write that stale entry back later.
+* D1, writes. The drain's write-through of line 0 and the write-back after
+  line 0's next first write go out with different IDs, and the write-back
+  lands and is answered first. The write-through lands last, so DRAM keeps
+  the entry without the new shadow while the cache holds it clean, and the
+  next commit would commit the line without it. The model stops as soon as
+  the engine's copy of the entry falls back to the older write.
+* D2, entry. A write-back that holds an open shadow lands before the line's
+  append, so a reset there leaves a shadow that no recovery reverts.
+* D2, record. An append overwrites a record of two epochs before or of an
+  epoch cut off by a reset. That record's entry can hold a shadow of the
+  region's parity only through an entry write of the open epoch, which D2's
+  first sentence has held until the line's own append was durable, so the
+  rule's exception applies. A closed shadow was made canonical before the
+  commit (D6 and commit step 1), and a reverted one before the recovery's
+  push raised the top (D8).
+* D3 and D4. While the epoch word is outstanding the host port is closed, the
+  flush has left the walk queue and no drain runs, so no entry write is
+  issued. With ``EARLY_FLIP`` both are needed. Without D3, a commit with an
+  empty log issues its epoch word, a first write of the new epoch is written
+  back and lands before it, and a reset drops the epoch word. The recovery
+  then finds a shadow of the aborted epoch that reads as committed. Without
+  D4, the drain's rewrite of line 0 lands before the epoch word, and after the
+  reset the shadow of the uncommitted epoch is live.
+* D5. The epoch word is issued while the flush write-back of line 0 is
+  outstanding, and lands and is answered, and a reset drops the write-back.
+  The committed block of line 0 is then named by nothing in DRAM, and the
+  recovery would give the line no data.
+* D6. The header word that moves ``progress`` past line 0's record (a first
+  write to a never-written line, so nothing is pushed) lands before the drain's
+  write-through is issued, and a reset drops the write-through. The recovery
+  does not drain the record again and leaves line 0 with a closed shadow. For
+  a record that frees a block, D8 holds the same header word.
+* D7. During recovery, the header word that raises the top over a reverted
+  shadow lands before the push is issued, and the DRAM stack offers an entry
+  that holds no pushed block.
+* D8. During recovery, the header word that raises the top over a reverted
+  shadow lands before the revert, and the block is both on the stack and the
+  open shadow of its entry.
+* D9. A bump block offered when its bump word is issued becomes line 0's
+  shadow, and the write-back lands before the bump word, so the block is both
+  in the bump range and named by the entry.
+* D10. An initialise's bump word lands while the slice header word still
+  holds the old stack top, so the old stack's block is also in the bump range.
 
 Pipeline model
 --------------

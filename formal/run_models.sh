@@ -127,15 +127,18 @@ run walker_reset      kelvin_walker.m pass "covers-but=core reset during recover
 run walker_early      kelvin_walker.m pass plain EARLY_FLIP=true
 run walker_init       kelvin_walker.m pass plain OLD_HEADER=true
 
+# rules that the rest of the model implies, removed without a failure
+run walker_d2_record  kelvin_walker.m pass plain D2_RECORD=false
+run walker_d3_d4      kelvin_walker.m pass plain D3=false D4=false
+
 # each ordering rule removed once, which must fail
 run walker_d1_reads   kelvin_walker.m "fetch returns a stale entry" plain D1_READS=false
 run walker_d1_writes  kelvin_walker.m "every block has exactly one owner unless leaked" plain D1_WRITES=false
 run walker_d2_entry   kelvin_walker.m "open shadow in DRAM has its record in the DRAM log" plain D2_ENTRY=false
-run walker_d2_record  kelvin_walker.m "open shadow in DRAM has its record in the DRAM log" plain D2_RECORD=false
 run walker_d3         kelvin_walker.m "recovery lost or resurrected data" plain D3=false EARLY_FLIP=true
 run walker_d4         kelvin_walker.m "recovery lost or resurrected data" plain D4=false EARLY_FLIP=true
 run walker_d5         kelvin_walker.m "core reset leaks a block that the specification does not list" plain D5=false
-run walker_d6         kelvin_walker.m "recovery" plain D6=false
+run walker_d6         kelvin_walker.m "recovery left a shadow" plain D6=false
 run walker_d7         kelvin_walker.m "free stack in DRAM holds a pushed block below its top" plain D7=false
 run walker_d8         kelvin_walker.m "no block is owned twice in the DRAM copy" plain D8=false
 run walker_d9         kelvin_walker.m "no block is owned twice in the DRAM copy" plain D9=false
