@@ -100,7 +100,7 @@ port        two transactions in flight, reads and writes mixed, kept in issue
             order
 IDs         the walker gives every write either of two write IDs
 writes      a write lands at any step while it is outstanding, after any
-            earlier write to the same word with the same ID
+            earlier write to the same word with the same ID (see below)
 responses   only for a write that has landed (C2), in issue order within an ID
             and in any order across IDs (C1)
 reads       answered in any order, with the word's value at the answer
@@ -168,6 +168,16 @@ before its header word is durable or a bump block before its bump word is, a
 commit that starts while the last drain header word is outstanding, and core
 resets with a write in flight that has not landed and between two writes of
 which only one has landed.
+
+The rules rely on one property of the controller that "DRAM controller" does
+not state: two writes of one ID to one address take effect in issue order, so
+DRAM keeps the later value. AXI4 requires this of a subordinate, and D1's
+reason assumes it, but C1 gives only the order of the responses. With
+``SAME_ID_IN_ORDER = false`` such writes may land in either order, and run
+``walker_same_id`` finds the drain's write-through and the next write-back of
+line 0, both with one ID, landing in reverse, after which DRAM keeps the entry
+without the new shadow. C1 should state the order of same-ID writes to one
+address as a requirement.
 
 The model runs at two lines in one set, two blocks, logs of two records, a
 FIFO of one block, one media write, two transactions in flight and one reset.
@@ -308,14 +318,18 @@ Running
 -------
 
 ``formal/run_models.sh`` is the ``make model`` target and runs outside CI. It
-needs ``rumur`` and a C compiler and fails when either is missing. For each run
-it sets the model's constants, generates the verifier, compiles it with
-``cc -O2 -mcx16 -lpthread`` and runs it with a limit of 300 s. A run that hits
-the limit fails. The last six runs put back a known fault and pass only when
-the model still finds it, so we know the checks can fail. They use one thread,
-so that the first counterexample found is always the same, and the others use
-four. Run names given as arguments select runs. The verifiers and their logs go
-to ``build/models/``.
+needs ``rumur``, a C compiler and ``/usr/bin/time`` and fails when one is
+missing. For each run it sets the model's constants, generates the verifier,
+compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it with a limit of 300 s
+(``MODEL_TIME_LIMIT``) and of 20 GiB of address space (``MODEL_MEMORY_GB``).
+A run that hits either limit fails, and so does a run that ends without the
+verifier's summary. Runs that put back a known fault or remove a rule pass
+only when the model still finds the expected counterexample, so we know the
+checks can fail. They use one thread, so that the first counterexample found
+is always the same, and the others use ``MODEL_THREADS`` (four by default). A
+run may name covers that it does not need to hit, and every other cover must
+be hit. Run names given as arguments select runs. The verifiers, their logs
+and their peak memory go to ``build/models/``.
 
 Runs of ``formal/run_models.sh`` gave the figures below (times in seconds,
 with the verifier's own count of states and fired rules). The table is of the
@@ -353,8 +367,23 @@ blocks, two media writes outstanding, one reset) was run once for 290 s with
 four threads. It explored about 32.6 million states without a violation but
 did not finish, so it is not one of the runs above.
 
-The message model without a reset (``messages``) is what proves the liveness
-properties, because a reset always lets the engine reach an idle state and would
+Runs of the walker model on this machine gave the figures below, with the
+verifier's peak resident memory. Runs that remove a rule use one thread, and
+their counts are those explored up to the first counterexample.
+``walker_reset``, ``walker_early``, ``walker_init``, ``walker_d2_record`` and
+``walker_d3_d4`` take longer than 300 s on four threads and were run with
+``MODEL_TIME_LIMIT=3600``.
+
+==================== ============================================= ========== ========== ==== ======= ====== =====================================================
+run                  constants changed from the file               states     rules      time threads MiB    result
+==================== ============================================= ========== ========== ==== ======= ====== =====================================================
+RUNTABLE
+==================== ============================================= ========== ========== ==== ======= ====== =====================================================
+
+BLOCKS3
+
+The message model without a reset (``messages``) and the walker model without
+one (``walker``) are what prove the liveness properties, because a reset always lets the engine reach an idle state and would
 hide a deadlock. Once the last allowed reset has been used, the later states are
 again free of that help.
 
@@ -394,6 +423,16 @@ The models needed these choices, and each is a rule of the specification:
   stage. A write in stage 4 has not yet taken its block.
 * The FIFO head is read only from slots written in an earlier cycle, so the
   two-port memory never returns the old word of a slot being refilled.
+
+The walker model needed two more choices that the specification does not
+state:
+
+* A walker may take its queued requests in any order, but a fetch never
+  passes a queued write of its line, and the writes of one entry leave in
+  queue order. D1 orders only transactions in flight, and a walker that
+  reordered these would fetch a stale entry or leave an older value in DRAM.
+* Two writes of one ID to one address take effect in issue order (run
+  ``walker_same_id`` above).
 
 The leak list of "Kelvin-SCE interface", section "Reset of the core domain
 alone", names a block whose drain advanced the progress before its push
@@ -469,24 +508,32 @@ most two resets in a run.
 The walker of the message model keeps one DRAM transaction in flight, and a
 write lands in a step of its own before its response, so a reset can fall
 between the two. Of the conditions from which "Kelvin-SCE interface", section
-"Ordering in DRAM", derives its rules, the model checks two in every state:
-no block is owned twice in the DRAM copy (the fourth), and every open shadow
-in DRAM is named by a record of the DRAM log region of its parity (the first,
-with any record of the region in place of an append of the open epoch). The
-second and third, a closed shadow left undrained and an open shadow made live,
-are checked only where a recovery ends, as "recovery lost or resurrected
-data" and "recovery left a shadow", so they are seen only in runs that reset
-the engine after the fault. The fifth is outside the model, because the
-initialise is one atomic step with no reset inside it, so rule D10 is not
-checked either. The model runs the job order of the operation sections, not
-the RTL walker, and it does not check the rules as written for a walker with
-several transactions in flight. It never holds two writes that may land in
-either order, nor a read beside a write (D1), and it has no bursts, IDs or
-reordering by the controller (C1). The same holds for the model's walk queue:
-a fetch waits for a queued write-back of its line, which is rule D1 for one
-transaction at a time. A walker with several transactions in flight is
-checked against the rules only by the top testbench, whose checker is
-exercised by the negative runs of ``make dram-rules-negative``.
+"Ordering in DRAM", derives its rules, both message models check two in every
+state: no block is owned twice in the DRAM copy (the fourth), and every open
+shadow in DRAM is named by a record of the DRAM log region of its parity (the
+first, with any record of the region in place of an append of the open
+epoch). The second and third, a closed shadow left undrained and an open
+shadow made live, are checked only where a recovery ends, as "recovery lost
+or resurrected data" and "recovery left a shadow", so they are seen only in
+runs that reset the engine after the fault. In the message model the fifth is
+outside the model, because the initialise is one atomic step.
+
+The walker model checks the rules as written for a walker with several
+transactions in flight, at a size that leaves these out:
+
+* the other slices, so the epoch word waits for one slice header word, and
+  no two slices' words or appends meet,
+* more than two transactions in flight and more than two write IDs,
+* bursts, because every write is one word with its own response, and a
+  burst's words land in any order as separate writes do,
+* the record buffers, batched header words, fence counts and recycled blocks
+  of "Kelvin-SCE plan", section "Table walker with several transactions in
+  flight", so a drained block always goes through a push and a pop,
+* reads of the recovery and of the start that overlap a write, because they
+  are taken in one step and only when D1 allows them,
+* a reset during an initialise of a new device (with ``OLD_HEADER`` the old
+  header holds one block on the stack and is valid throughout), and
+* the items that the message model leaves out, with the media blocks cut to two.
 
 The pipeline model has one open epoch, because the sequencer flips the epoch
 only when the slice is empty. It leaves out the skid buffer at the spine edge

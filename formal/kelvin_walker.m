@@ -11,6 +11,7 @@ const
   RESETS : 1;
   EARLY_FLIP : false;
   OLD_HEADER : false;
+  SAME_ID_IN_ORDER : true;
   D1_READS : true;
   D1_WRITES : true;
   D2_ENTRY : true;
@@ -1594,8 +1595,9 @@ endruleset;
 ruleset s : slot_t do
   rule "DRAM write lands"
     s < outstanding & transaction[s].write & !transaction[s].landed
-    & !(exists t : slot_t do t < s & transaction[t].write & !transaction[t].landed
-          & transaction[t].id = transaction[s].id & same_word(transaction[t].word, transaction[s].word) end)
+    & !(SAME_ID_IN_ORDER
+        & exists t : slot_t do t < s & transaction[t].write & !transaction[t].landed
+            & transaction[t].id = transaction[s].id & same_word(transaction[t].word, transaction[s].word) end)
   ==>
   var w : word_t;
   begin

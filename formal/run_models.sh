@@ -143,6 +143,12 @@ run walker_d7         kelvin_walker.m "free stack in DRAM holds a pushed block b
 run walker_d8         kelvin_walker.m "no block is owned twice in the DRAM copy" plain D8=false
 run walker_d9         kelvin_walker.m "no block is owned twice in the DRAM copy" plain D9=false
 run walker_d10        kelvin_walker.m "no block is owned twice in the DRAM copy" plain D10=false OLD_HEADER=true
+run walker_same_id    kelvin_walker.m "every block has exactly one owner unless leaked" plain SAME_ID_IN_ORDER=false
+
+# larger attempts, only when named
+if [ "$selected" != "  " ]; then
+  run walker_blocks3  kelvin_walker.m pass plain BLOCKS=3 RESETS=0
+fi
 
 echo
 printf '%-18s %11s %12s %6s %2s %6s  %s\n' run states rules "s" th MiB result
