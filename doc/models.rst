@@ -88,8 +88,8 @@ unless it needs the response's data or a rule makes it wait. The walker issues
 a transaction whenever rules D1 to D10 of "Kelvin-SCE interface", section
 "Ordering in DRAM", allow it, and each rule is evaluated as written, on the
 model's record of the transactions in flight and of the values that each DRAM
-word may hold. Any walker that keeps the rules is therefore covered, whatever
-order it picks among the transactions that they allow.
+word may hold. Within the model's size and its jobs, every order that the
+rules allow is explored, not one walker's choice among them.
 
 The AXI port and the DRAM controller behave as follows:
 
@@ -182,8 +182,8 @@ address as a requirement.
 The model runs at two lines in one set, two blocks, logs of two records, a
 FIFO of one block, one media write, two transactions in flight and one reset.
 That is the smallest size at which two transactions of one slice collide on a
-word, a block or a record. The three blocks of the message model were tried
-first and did not finish (see "Running").
+word, a block or a record. Three blocks were tried first and did not finish
+(see "Running").
 
 Removing each rule
 ~~~~~~~~~~~~~~~~~~
@@ -261,6 +261,15 @@ The counterexamples are short:
   in the bump range and named by the entry.
 * D10. An initialise's bump word lands while the slice header word still
   holds the old stack top, so the old stack's block is also in the bump range.
+
+A removal drops the whole rule, so the counterexample shows one part of it.
+Some parts hold in the model by construction and were not removed on their
+own. D6's last sentence holds because every header word carries the spine's
+copy, whose ``progress`` only rises within one ``drain_log``, and D1 keeps two
+header words in flight on one ID. D7's first sentence holds because the free
+pool's jobs do not overlap, so a push never meets a header word of another
+job. D8's parts on a second index and on the bump range would need a block
+that already has two owners.
 
 Pipeline model
 --------------
@@ -374,11 +383,38 @@ their counts are those explored up to the first counterexample.
 ``walker_d3_d4`` take longer than 300 s on four threads and were run with
 ``MODEL_TIME_LIMIT=3600``.
 
-==================== ============================================= ========== ========== ==== ======= ====== =====================================================
-run                  constants changed from the file               states     rules      time threads MiB    result
-==================== ============================================= ========== ========== ==== ======= ====== =====================================================
-RUNTABLE
-==================== ============================================= ========== ========== ==== ======= ====== =====================================================
+====================== =========================================== ========== ========== ==== ======= ====== ==============================================================
+run                    constants changed from the file             states     rules      time threads MiB    result
+====================== =========================================== ========== ========== ==== ======= ====== ==============================================================
+``walker``             ``RESETS = 0``                              1,530,647  6,198,025  59   4       147    no error
+``walker_reset``       none (``RESETS = 1``)                       13,221,865 56,451,160 573  4       1,446  no error, every cover hit but a reset during recovery
+``walker_early``       ``EARLY_FLIP = true``                       16,779,171 71,033,282 704  4       1,678  no error
+``walker_init``        ``OLD_HEADER = true``                       12,893,182 54,995,154 543  4       1,444  no error
+``walker_d2_record``   ``D2_RECORD = false``                       13,221,865 56,451,160 556  4       1,446  no error
+``walker_d3_d4``       ``D3 = false``, ``D4 = false``              13,221,865 56,451,160 544  4       1,446  no error
+``walker_d1_reads``    ``D1_READS = false``                        80,161     349,430    14   1       9      fetch returns a stale entry
+``walker_d1_writes``   ``D1_WRITES = false``                       477,428    2,059,081  80   1       50     every block has exactly one owner unless leaked
+``walker_d2_entry``    ``D2_ENTRY = false``                        10,792     42,857     2    1       3      open shadow in DRAM has its record in the DRAM log
+``walker_d3``          ``D3 = false``, ``EARLY_FLIP = true``       229,559    992,463    39   1       25     recovery lost or resurrected data
+``walker_d4``          ``D4 = false``, ``EARLY_FLIP = true``       302,728    1,304,516  50   1       31     recovery lost or resurrected data
+``walker_d5``          ``D5 = false``                              110,185    476,138    18   1       13     core reset leaks a block that the specification does not list
+``walker_d6``          ``D6 = false``                              317,214    1,368,433  53   1       33     recovery left a shadow
+``walker_d7``          ``D7 = false``                              93,117     406,830    15   1       11     free stack in DRAM holds a pushed block below its top
+``walker_d8``          ``D8 = false``                              138,095    607,555    23   1       16     no block is owned twice in the DRAM copy
+``walker_d9``          ``D9 = false``                              14,382     59,531     3    1       3      no block is owned twice in the DRAM copy
+``walker_d10``         ``D10 = false``, ``OLD_HEADER = true``      20         26         0    1       2      no block is owned twice in the DRAM copy
+``walker_same_id``     ``SAME_ID_IN_ORDER = false``                554,686    2,396,850  87   1       57     every block has exactly one owner unless leaked
+====================== =========================================== ========== ========== ==== ======= ====== ==============================================================
+
+``walker_d2_record`` and ``walker_d3_d4`` explore exactly the states of
+``walker_reset``, so in this model the removed guards never hold a transaction
+back. ``walker_reset`` hits every cover but a core reset during recovery,
+which needs a second reset, and the script fails a run whose other covers are
+not hit (seen once with the same cover list on the model without a reset,
+which failed with six covers unhit). Through the script with the memory limit,
+``messages_pop`` now finds its counterexample after 252,577 states and 930,867
+rules in 33 s (the router of review case T-4 lengthened its search), and
+``pipeline_capture`` gives the figures of the table above.
 
 BLOCKS3
 
