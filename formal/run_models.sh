@@ -23,7 +23,7 @@ selected=" $* "
 # run NAME MODEL EXPECT COVERS [CONST=VALUE ...]
 # EXPECT is "pass" or a pattern (grep -E) for the message that the run must fail with.
 # COVERS is "covers" when every cover statement must be hit, or "covers-but=PATTERN" when every cover
-# that does not match PATTERN must be hit.
+# that does not match PATTERN must be hit. "covers-safety" is "covers" with the liveness properties left out.
 run() {
   local name=$1 model=$2 expect=$3 covers=$4
   shift 4
@@ -41,6 +41,10 @@ run() {
     fi
     sed -E -i "s/^( *$const :) [^;]*;/\1 $value;/" "$source"
   done
+  if [ "$covers" = covers-safety ]; then
+    sed -i '/^liveness /,/;$/d' "$source"
+    covers=covers
+  fi
 
   # one thread for the known counterexamples, so the first one found is always the same
   local count=$threads
@@ -148,6 +152,9 @@ run walker_same_id    kelvin_walker.m "every block has exactly one owner unless 
 # larger attempts, only when named
 if [ "$selected" != "  " ]; then
   run walker_blocks3  kelvin_walker.m pass plain BLOCKS=3 RESETS=0
+  run walker_blocks3_reset kelvin_walker.m pass plain BLOCKS=3
+  run walker_resets   kelvin_walker.m pass covers RESETS=2
+  run walker_resets_safety kelvin_walker.m pass covers-safety RESETS=2
 fi
 
 echo
