@@ -182,8 +182,8 @@ address as a requirement.
 The model runs at two lines in one set, two blocks, logs of two records, a
 FIFO of one block, one media write, two transactions in flight and one reset.
 That is the smallest size at which two transactions of one slice collide on a
-word, a block or a record. Three blocks were tried first and did not finish
-(see "Running").
+word, a block or a record. With three blocks the model finishes without a
+reset but not with one (see "Running").
 
 Removing each rule
 ~~~~~~~~~~~~~~~~~~
@@ -409,18 +409,35 @@ run                    constants changed from the file             states     ru
 ``walker_d2_record`` and ``walker_d3_d4`` explore exactly the states of
 ``walker_reset``, so in this model the removed guards never hold a transaction
 back. ``walker_reset`` hits every cover but a core reset during recovery,
-which needs a second reset, and the script fails a run whose other covers are
+which needs a second reset (see ``walker_resets_safety`` below), and the script fails a run whose other covers are
 not hit (seen once with the same cover list on the model without a reset,
-which failed with six covers unhit). Through the script with the memory limit,
+which failed with six covers unhit). The memory limit was seen to fail a run
+once: ``walker_reset``'s configuration on one thread with
+``MODEL_MEMORY_GB=1`` ran out of memory after about 10.6 million states and
+1,739 s. Through the script with the memory limit,
 ``messages_pop`` now finds its counterexample after 252,577 states and 930,867
 rules in 33 s (the router of review case T-4 lengthened its search), and
 ``pipeline_capture`` gives the figures of the table above.
 
-BLOCKS3
+Four runs are larger and run only when named. ``walker_blocks3``
+(``BLOCKS = 3``, ``RESETS = 0``) passed with 26,356,499 states and 112,651,323
+rules in 2,811 s with two threads and a peak of 2,887 MiB
+(``MODEL_TIME_LIMIT=3600``). With one reset, three blocks did not finish.
+``walker_blocks3_reset`` had explored about 34.2 million states by 3,693 s on
+two threads, the last progress line read, and hit its limit of 4,200 s with a
+peak of 3,838 MiB. Its log was overwritten by a second start of the run, so
+the count at the limit is not recorded. ``walker_resets`` (``RESETS = 2``)
+explored about 34.8 million states in about 2,020 s on three threads, with
+every cover hit and no error, but the liveness check that follows had proved
+only about 1.9 million of its 28.8 million constraints when we stopped it at
+2,497 s (peak 3,445 MiB), so it did not complete. ``walker_resets_safety`` is
+the same run with the liveness properties left out. It passed with 34,793,232
+states and 158,147,714 rules in 2,016 s on three threads with a peak of 3,014
+MiB and every cover hit, the core reset during recovery included.
 
 The message model without a reset (``messages``) and the walker model without
-one (``walker``) are what prove the liveness properties, because a reset always lets the engine reach an idle state and would
-hide a deadlock. Once the last allowed reset has been used, the later states are
+one (``walker``) are what prove the liveness properties, because a reset
+always lets the engine reach an idle state and would hide a deadlock. Once the last allowed reset has been used, the later states are
 again free of that help.
 
 Decisions

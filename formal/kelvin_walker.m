@@ -1535,6 +1535,7 @@ ruleset b : block_t do
 endruleset;
 
 
+-- epoch flip
 procedure flip();
 begin
   epoch := 1 - epoch;
