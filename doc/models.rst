@@ -408,16 +408,16 @@ run                    constants changed from the file             states     ru
 
 ``walker_d2_record`` and ``walker_d3_d4`` explore exactly the states of
 ``walker_reset``, so in this model the removed guards never hold a transaction
-back. ``walker_reset`` hits every cover but a core reset during recovery,
-which needs a second reset (see ``walker_resets_safety`` below), and the script fails a run whose other covers are
-not hit (seen once with the same cover list on the model without a reset,
-which failed with six covers unhit). The memory limit was seen to fail a run
-once: ``walker_reset``'s configuration on one thread with
-``MODEL_MEMORY_GB=1`` ran out of memory after about 10.6 million states and
-1,739 s. Through the script with the memory limit,
-``messages_pop`` now finds its counterexample after 252,577 states and 930,867
-rules in 33 s (the router of review case T-4 lengthened its search), and
-``pipeline_capture`` gives the figures of the table above.
+back. ``walker_reset`` hits every cover but a core reset during recovery, which
+needs a second reset (see ``walker_resets_safety`` below), and the script fails
+a run whose other covers are not hit (seen once with the same cover list on the
+model without a reset, which failed with six covers unhit). The memory limit
+was seen to fail a run once: ``walker_reset``'s configuration on one thread
+with ``MODEL_MEMORY_GB=1`` ran out of memory after about 10.6 million states
+and 1,739 s. Through the script with the memory limit, ``messages_pop`` now
+finds its counterexample after 252,577 states and 930,867 rules in 33 s (the
+table's figure predates the router of review case T-4), and ``pipeline_capture``
+gives the figures of the table above.
 
 Four runs are larger and run only when named. ``walker_blocks3``
 (``BLOCKS = 3``, ``RESETS = 0``) passed with 26,356,499 states and 112,651,323
