@@ -1,15 +1,18 @@
 Kelvin-SCE models
 =================
 
-We check the commit protocol and the slice pipeline with two Murphi models
-before the RTL is written. Both are explicit-state models for Rumur and sit in
+We check the commit protocol and the slice pipeline with three Murphi models
+before the RTL is written. All are explicit-state models for Rumur and sit in
 ``formal/``. They are run at the smallest size at which requests collide: two
 or three lines in one cache set, a few media blocks, and one core reset or two.
 The message model checks the engine's protocol between the slice, the table
 walker, the DRAM copy, the free pool, the commit sequencer and the drain across
-core resets. The pipeline model checks that the slice's cycle-by-cycle pipeline
-gives the same result as handling one request at a time, which is how the
-message model treats the slice.
+core resets, with the walker of release 1.0, which keeps one DRAM transaction
+in flight. The walker model checks the same protocol with a walker that keeps
+several transactions in flight and is held only to the ordering rules of the
+DRAM port, as release 1.1's walker will be. The pipeline model checks that the
+slice's cycle-by-cycle pipeline gives the same result as handling one request
+at a time, which is how both message models treat the slice.
 
 Message model
 -------------
@@ -74,6 +77,200 @@ closing with a write in the router, and a reset after a drain rewrite held only
 in the cache, after the epoch write landed, during the flush and during
 recovery.
 
+Walker model
+------------
+
+``formal/kelvin_walker.m`` is the message model with its table walker replaced
+by one that keeps several DRAM transactions in flight. The slice, the router,
+the free pool, the sequencer and the recovery are those of the message model,
+and so are its checks. What changes is that no job waits for a write response
+unless it needs the response's data or a rule makes it wait. The walker issues
+a transaction whenever rules D1 to D10 of "Kelvin-SCE interface", section
+"Ordering in DRAM", allow it, and each rule is evaluated as written, on the
+model's record of the transactions in flight and of the values that each DRAM
+word may hold. Within the model's size and its jobs, every order that the
+rules allow is explored, not one walker's choice among them.
+
+The AXI port and the DRAM controller behave as follows:
+
+=========== ====================================================================
+item        model
+=========== ====================================================================
+port        two transactions in flight, reads and writes mixed, kept in issue
+            order
+IDs         the walker gives every write either of two write IDs
+writes      a write lands at any step while it is outstanding, after any
+            earlier write to the same word with the same ID (see below)
+responses   only for a write that has landed (C2), in issue order within an ID
+            and in any order across IDs (C1)
+reads       answered in any order, with the word's value at the answer
+core reset  a write that has not landed never lands (C4), and every
+            transaction is dropped
+=========== ====================================================================
+
+A word may hold its last durable value and the value of every outstanding
+write to it, as "Kelvin-SCE interface", section "DRAM copy", defines. The model
+keeps the durable value of a word only while a write to it is outstanding,
+because it equals the word's DRAM value otherwise.
+
+The jobs issue their transactions as follows:
+
+=========== ====================================================================
+job         transactions
+=========== ====================================================================
+walk queue  any queued request in any order, except that a fetch never passes
+            a queued write of its line and the writes of one entry leave in
+            queue order
+drain       the slice hands the record to the ``free_*`` port once its
+            write-through is queued. The push and the header word with the new
+            progress and stack top follow as the rules allow, and
+            ``free_ready`` comes with the header word's issue.
+refill      a pop offers its block with the read data and then issues the
+            header word that lowers the top. A bump block is offered once the
+            bump word is issued.
+commit      waits until the drain has issued its last header word, closes the
+            port, queues the flush, issues the slice header word once the
+            flush has left the walk queue, and issues the epoch word when D5
+            allows. The flip and the reopening of the port follow the epoch
+            word's response.
+recovery    one record at a time. The record and its entry are read in one
+            step, and the rewrite or revert and the push are issued without
+            waiting for responses. The recovery ends without waiting for its
+            writes.
+initialise  one atomic step, or with ``OLD_HEADER`` the epoch word, the slice
+            header word and the bump word as transactions over a header left
+            by an earlier initialise
+=========== ====================================================================
+
+The three orders that the interface names as those of release 1.0 alone are
+all relaxed: a popped block is offered before its header word is durable, a
+drain pushes and writes its header word without waiting for its rewrite, and a
+commit writes its header word while the last drain header word is
+outstanding. Rules D9, D6, D7 and D8 then hold the writes that depend on them.
+The free pool still handles one push or refill at a time, and the slice and
+router are unchanged.
+
+Every rule has a constant that drops its guard: ``D1_READS``, ``D1_WRITES``,
+``D2_ENTRY``, ``D2_RECORD`` and ``D3`` to ``D10``. D1 and D2 have one constant
+per sentence, because their two sentences guard different transactions. With
+``EARLY_FLIP`` the sequencer flips the epoch and reopens the host port when it
+issues the epoch word rather than at its response, so first writes of the new
+epoch and the drain meet an outstanding epoch word.
+
+Besides the checks of the message model, the model checks that a fetch
+returns the entry that the engine last wrote, and that every stack entry below
+the top in DRAM holds a block pushed since its index was last popped. The
+recovery's final check looks at the entries as they will be once its own
+writes have landed. New covers show two writes of the slice in flight
+together, writes that land and are answered out of issue order, a read
+answered while a write is outstanding, a first write that takes a popped block
+before its header word is durable or a bump block before its bump word is, a
+commit that starts while the last drain header word is outstanding, and core
+resets with a write in flight that has not landed and between two writes of
+which only one has landed.
+
+The rules rely on one property of the controller that "DRAM controller" does
+not state: two writes of one ID to one address take effect in issue order, so
+DRAM keeps the later value. AXI4 requires this of a subordinate, and D1's
+reason assumes it, but C1 gives only the order of the responses. With
+``SAME_ID_IN_ORDER = false`` such writes may land in either order, and run
+``walker_same_id`` finds the drain's write-through and the next write-back of
+line 0, both with one ID, landing in reverse, after which DRAM keeps the entry
+without the new shadow. C1 should state the order of same-ID writes to one
+address as a requirement.
+
+The model runs at two lines in one set, two blocks, logs of two records, a
+FIFO of one block, one media write, two transactions in flight and one reset.
+That is the smallest size at which two transactions of one slice collide on a
+word, a block or a record. With three blocks the model finishes without a
+reset but not with one (see "Running").
+
+Removing each rule
+~~~~~~~~~~~~~~~~~~
+
+Each rule was removed once. Without D1, D2's first sentence, D5, D6, D7, D8,
+D9 or D10 the model finds a counterexample, and those runs pass only when it
+still does. D2's second sentence is implied by the other rules in this model,
+and D3 and D4 are implied by the flip at the epoch word's response, so their
+runs remove them and must find nothing. With ``EARLY_FLIP`` the model finds a
+counterexample without D3 and without D4.
+
+============== ================================= ==================================================================
+rule           run                               first failure
+============== ================================= ==================================================================
+D1, reads      ``walker_d1_reads``               fetch returns a stale entry
+D1, writes     ``walker_d1_writes``              every block has exactly one owner unless leaked
+D2, entry      ``walker_d2_entry``               open shadow in DRAM has its record in the DRAM log
+D2, record     ``walker_d2_record``              none, implied
+D3 and D4      ``walker_d3_d4``                  none, implied by the flip at the epoch word's response
+D3             ``walker_d3`` (``EARLY_FLIP``)    recovery lost or resurrected data
+D4             ``walker_d4`` (``EARLY_FLIP``)    recovery lost or resurrected data
+D5             ``walker_d5``                     core reset leaks a block that the specification does not list
+D6             ``walker_d6``                     recovery left a shadow
+D7             ``walker_d7``                     free stack in DRAM holds a pushed block below its top
+D8             ``walker_d8``                     no block is owned twice in the DRAM copy
+D9             ``walker_d9``                     no block is owned twice in the DRAM copy
+D10            ``walker_d10`` (``OLD_HEADER``)   no block is owned twice in the DRAM copy
+============== ================================= ==================================================================
+
+The counterexamples are short:
+
+* D1, reads. The walker fetches a line while the write-back that evicted it
+  is still outstanding, and the fetch returns the entry without the
+  write-back's shadow. The slice would write that stale entry back later.
+* D1, writes. The drain's write-through of line 0 and the write-back after
+  line 0's next first write go out with different IDs, and the write-back
+  lands and is answered first. The write-through lands last, so DRAM keeps
+  the entry without the new shadow while the cache holds it clean, and the
+  next commit would commit the line without it. The model stops as soon as
+  the engine's copy of the entry falls back to the older write.
+* D2, entry. A write-back that holds an open shadow lands before the line's
+  append, so a reset there leaves a shadow that no recovery reverts.
+* D2, record. An append overwrites a record of two epochs before or of an
+  epoch cut off by a reset. That record's entry can hold a shadow of the
+  region's parity only through an entry write of the open epoch, which D2's
+  first sentence has held until the line's own append was durable, so the
+  rule's exception applies. A closed shadow was made canonical before the
+  commit (D6 and commit step 1), and a reverted one before the recovery's
+  push raised the top (D8).
+* D3 and D4. While the epoch word is outstanding the host port is closed, the
+  flush has left the walk queue and no drain runs, so no entry write is
+  issued. With ``EARLY_FLIP`` both are needed. Without D3, a commit with an
+  empty log issues its epoch word, a first write of the new epoch is written
+  back and lands before it, and a reset drops the epoch word. The recovery
+  then finds a shadow of the aborted epoch that reads as committed. Without
+  D4, the drain's rewrite of line 0 lands before the epoch word, and after the
+  reset the shadow of the uncommitted epoch is live.
+* D5. The epoch word is issued while the flush write-back of line 0 is
+  outstanding, and lands and is answered, and a reset drops the write-back.
+  The committed block of line 0 is then named by nothing in DRAM, and the
+  recovery would give the line no data.
+* D6. The header word that moves ``progress`` past line 0's record (a first
+  write to a never-written line, so nothing is pushed) lands before the drain's
+  write-through is issued, and a reset drops the write-through. The recovery
+  does not drain the record again and leaves line 0 with a closed shadow. For
+  a record that frees a block, D8 holds the same header word.
+* D7. During recovery, the header word that raises the top over a reverted
+  shadow lands before the push is issued, and the DRAM stack offers an entry
+  that holds no pushed block.
+* D8. During recovery, the header word that raises the top over a reverted
+  shadow lands before the revert, and the block is both on the stack and the
+  open shadow of its entry.
+* D9. A bump block offered when its bump word is issued becomes line 0's
+  shadow, and the write-back lands before the bump word, so the block is both
+  in the bump range and named by the entry.
+* D10. An initialise's bump word lands while the slice header word still
+  holds the old stack top, so the old stack's block is also in the bump range.
+
+A removal drops the whole rule, so the counterexample shows one part of it.
+Some parts hold in the model by construction and were not removed on their
+own. D6's last sentence holds because every header word carries the spine's
+copy, whose ``progress`` only rises within one ``drain_log``, and D1 keeps two
+header words in flight on one ID. D7's first sentence holds because the free
+pool's jobs do not overlap, so a push never meets a header word of another
+job. D8's parts on a second index and on the bump range would need a block
+that already has two owners.
+
 Pipeline model
 --------------
 
@@ -130,14 +327,18 @@ Running
 -------
 
 ``formal/run_models.sh`` is the ``make model`` target and runs outside CI. It
-needs ``rumur`` and a C compiler and fails when either is missing. For each run
-it sets the model's constants, generates the verifier, compiles it with
-``cc -O2 -mcx16 -lpthread`` and runs it with a limit of 300 s. A run that hits
-the limit fails. The last six runs put back a known fault and pass only when
-the model still finds it, so we know the checks can fail. They use one thread,
-so that the first counterexample found is always the same, and the others use
-four. Run names given as arguments select runs. The verifiers and their logs go
-to ``build/models/``.
+needs ``rumur``, a C compiler and ``/usr/bin/time`` and fails when one is
+missing. For each run it sets the model's constants, generates the verifier,
+compiles it with ``cc -O2 -mcx16 -lpthread`` and runs it with a limit of 300 s
+(``MODEL_TIME_LIMIT``) and of 20 GiB of address space (``MODEL_MEMORY_GB``).
+A run that hits either limit fails, and so does a run that ends without the
+verifier's summary. Runs that put back a known fault or remove a rule pass
+only when the model still finds the expected counterexample, so we know the
+checks can fail. They use one thread, so that the first counterexample found
+is always the same, and the others use ``MODEL_THREADS`` (four by default). A
+run may name covers that it does not need to hit, and every other cover must
+be hit. Run names given as arguments select runs. The verifiers, their logs
+and their peak memory go to ``build/models/``.
 
 Runs of ``formal/run_models.sh`` gave the figures below (times in seconds,
 with the verifier's own count of states and fired rules). The table is of the
@@ -175,9 +376,68 @@ blocks, two media writes outstanding, one reset) was run once for 290 s with
 four threads. It explored about 32.6 million states without a violation but
 did not finish, so it is not one of the runs above.
 
-The message model without a reset (``messages``) is what proves the liveness
-properties, because a reset always lets the engine reach an idle state and would
-hide a deadlock. Once the last allowed reset has been used, the later states are
+Runs of the walker model on this machine gave the figures below, with the
+verifier's peak resident memory. Runs that remove a rule use one thread, and
+their counts are those explored up to the first counterexample.
+``walker_reset``, ``walker_early``, ``walker_init``, ``walker_d2_record`` and
+``walker_d3_d4`` take longer than 300 s on four threads and were run with
+``MODEL_TIME_LIMIT=3600``.
+
+====================== =========================================== ========== ========== ==== ======= ====== ==============================================================
+run                    constants changed from the file             states     rules      time threads MiB    result
+====================== =========================================== ========== ========== ==== ======= ====== ==============================================================
+``walker``             ``RESETS = 0``                              1,530,647  6,198,025  59   4       147    no error
+``walker_reset``       none (``RESETS = 1``)                       13,221,865 56,451,160 573  4       1,446  no error, every cover hit but a reset during recovery
+``walker_early``       ``EARLY_FLIP = true``                       16,779,171 71,033,282 704  4       1,678  no error
+``walker_init``        ``OLD_HEADER = true``                       12,893,182 54,995,154 543  4       1,444  no error
+``walker_d2_record``   ``D2_RECORD = false``                       13,221,865 56,451,160 556  4       1,446  no error
+``walker_d3_d4``       ``D3 = false``, ``D4 = false``              13,221,865 56,451,160 544  4       1,446  no error
+``walker_d1_reads``    ``D1_READS = false``                        80,161     349,430    14   1       9      fetch returns a stale entry
+``walker_d1_writes``   ``D1_WRITES = false``                       477,428    2,059,081  80   1       50     every block has exactly one owner unless leaked
+``walker_d2_entry``    ``D2_ENTRY = false``                        10,792     42,857     2    1       3      open shadow in DRAM has its record in the DRAM log
+``walker_d3``          ``D3 = false``, ``EARLY_FLIP = true``       229,559    992,463    39   1       25     recovery lost or resurrected data
+``walker_d4``          ``D4 = false``, ``EARLY_FLIP = true``       302,728    1,304,516  50   1       31     recovery lost or resurrected data
+``walker_d5``          ``D5 = false``                              110,185    476,138    18   1       13     core reset leaks a block that the specification does not list
+``walker_d6``          ``D6 = false``                              317,214    1,368,433  53   1       33     recovery left a shadow
+``walker_d7``          ``D7 = false``                              93,117     406,830    15   1       11     free stack in DRAM holds a pushed block below its top
+``walker_d8``          ``D8 = false``                              138,095    607,555    23   1       16     no block is owned twice in the DRAM copy
+``walker_d9``          ``D9 = false``                              14,382     59,531     3    1       3      no block is owned twice in the DRAM copy
+``walker_d10``         ``D10 = false``, ``OLD_HEADER = true``      20         26         0    1       2      no block is owned twice in the DRAM copy
+``walker_same_id``     ``SAME_ID_IN_ORDER = false``                554,686    2,396,850  87   1       57     every block has exactly one owner unless leaked
+====================== =========================================== ========== ========== ==== ======= ====== ==============================================================
+
+``walker_d2_record`` and ``walker_d3_d4`` explore exactly the states of
+``walker_reset``, so in this model the removed guards never hold a transaction
+back. ``walker_reset`` hits every cover but a core reset during recovery, which
+needs a second reset (see ``walker_resets_safety`` below), and the script fails
+a run whose other covers are not hit (seen once with the same cover list on the
+model without a reset, which failed with six covers unhit). The memory limit
+was seen to fail a run once: ``walker_reset``'s configuration on one thread
+with ``MODEL_MEMORY_GB=1`` ran out of memory after about 10.6 million states
+and 1,739 s. Through the script with the memory limit, ``messages_pop`` now
+finds its counterexample after 252,577 states and 930,867 rules in 33 s (the
+table's figure predates the router of review case T-4), and ``pipeline_capture``
+gives the figures of the table above.
+
+Four runs are larger and run only when named. ``walker_blocks3``
+(``BLOCKS = 3``, ``RESETS = 0``) passed with 26,356,499 states and 112,651,323
+rules in 2,811 s with two threads and a peak of 2,887 MiB
+(``MODEL_TIME_LIMIT=3600``). With one reset, three blocks did not finish.
+``walker_blocks3_reset`` had explored about 34.2 million states by 3,693 s on
+two threads, the last progress line read, and hit its limit of 4,200 s with a
+peak of 3,838 MiB. Its log was overwritten by a second start of the run, so
+the count at the limit is not recorded. ``walker_resets`` (``RESETS = 2``)
+explored about 34.8 million states in about 2,020 s on three threads, with
+every cover hit and no error, but the liveness check that follows had proved
+only about 1.9 million of its 28.8 million constraints when we stopped it at
+2,497 s (peak 3,445 MiB), so it did not complete. ``walker_resets_safety`` is
+the same run with the liveness properties left out. It passed with 34,793,232
+states and 158,147,714 rules in 2,016 s on three threads with a peak of 3,014
+MiB and every cover hit, the core reset during recovery included.
+
+The message model without a reset (``messages``) and the walker model without
+one (``walker``) are what prove the liveness properties, because a reset
+always lets the engine reach an idle state and would hide a deadlock. Once the last allowed reset has been used, the later states are
 again free of that help.
 
 Decisions
@@ -216,6 +476,16 @@ The models needed these choices, and each is a rule of the specification:
   stage. A write in stage 4 has not yet taken its block.
 * The FIFO head is read only from slots written in an earlier cycle, so the
   two-port memory never returns the old word of a slot being refilled.
+
+The walker model needed two more choices that the specification does not
+state:
+
+* A walker may take its queued requests in any order, but a fetch never
+  passes a queued write of its line, and the writes of one entry leave in
+  queue order. D1 orders only transactions in flight, and a walker that
+  reordered these would fetch a stale entry or leave an older value in DRAM.
+* Two writes of one ID to one address take effect in issue order (run
+  ``walker_same_id`` above).
 
 The leak list of "Kelvin-SCE interface", section "Reset of the core domain
 alone", names a block whose drain advanced the progress before its push
@@ -291,24 +561,32 @@ most two resets in a run.
 The walker of the message model keeps one DRAM transaction in flight, and a
 write lands in a step of its own before its response, so a reset can fall
 between the two. Of the conditions from which "Kelvin-SCE interface", section
-"Ordering in DRAM", derives its rules, the model checks two in every state:
-no block is owned twice in the DRAM copy (the fourth), and every open shadow
-in DRAM is named by a record of the DRAM log region of its parity (the first,
-with any record of the region in place of an append of the open epoch). The
-second and third, a closed shadow left undrained and an open shadow made live,
-are checked only where a recovery ends, as "recovery lost or resurrected
-data" and "recovery left a shadow", so they are seen only in runs that reset
-the engine after the fault. The fifth is outside the model, because the
-initialise is one atomic step with no reset inside it, so rule D10 is not
-checked either. The model runs the job order of the operation sections, not
-the RTL walker, and it does not check the rules as written for a walker with
-several transactions in flight. It never holds two writes that may land in
-either order, nor a read beside a write (D1), and it has no bursts, IDs or
-reordering by the controller (C1). The same holds for the model's walk queue:
-a fetch waits for a queued write-back of its line, which is rule D1 for one
-transaction at a time. A walker with several transactions in flight is
-checked against the rules only by the top testbench, whose checker is
-exercised by the negative runs of ``make dram-rules-negative``.
+"Ordering in DRAM", derives its rules, both message models check two in every
+state: no block is owned twice in the DRAM copy (the fourth), and every open
+shadow in DRAM is named by a record of the DRAM log region of its parity (the
+first, with any record of the region in place of an append of the open
+epoch). The second and third, a closed shadow left undrained and an open
+shadow made live, are checked only where a recovery ends, as "recovery lost
+or resurrected data" and "recovery left a shadow", so they are seen only in
+runs that reset the engine after the fault. In the message model the fifth is
+outside the model, because the initialise is one atomic step.
+
+The walker model checks the rules as written for a walker with several
+transactions in flight, at a size that leaves these out:
+
+* the other slices, so the epoch word waits for one slice header word, and
+  no two slices' words or appends meet,
+* more than two transactions in flight and more than two write IDs,
+* bursts, because every write is one word with its own response, and a
+  burst's words land in any order as separate writes do,
+* the record buffers, batched header words, fence counts and recycled blocks
+  of "Kelvin-SCE plan", section "Table walker with several transactions in
+  flight", so a drained block always goes through a push and a pop,
+* reads of the recovery and of the start that overlap a write, because they
+  are taken in one step and only when D1 allows them,
+* a reset during an initialise of a new device (with ``OLD_HEADER`` the old
+  header holds one block on the stack and is valid throughout), and
+* the items that the message model leaves out, with the media blocks cut to two.
 
 The pipeline model has one open epoch, because the sequencer flips the epoch
 only when the slice is empty. It leaves out the skid buffer at the spine edge
