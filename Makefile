@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all ci checks bench mutants model pins xcheck model-check
+.PHONY: all ci checks bench mutants model pins xcheck model-check bench-methods
 
 all: slice-place top-place
 
@@ -17,7 +17,7 @@ ci:
 	bash scripts/ci.sh
 
 # own checks that need no layout
-checks: pins xcheck model-check
+checks: pins xcheck model-check bench-methods
 
 pins:
 	python3 scripts/check_macro_pins.py
@@ -27,6 +27,12 @@ xcheck:
 
 model-check:
 	python3 -m model.selftest
+
+# no class method of the top bench writes a pin of the design or a peer's input,
+# and each patched copy in tests/cases/bench_methods is caught
+bench-methods:
+	python3 scripts/check_bench_methods.py
+	python3 scripts/check_bench_methods.py --negative tests/cases/bench_methods
 
 # benches and mutants through the sign-off command, one output folder each
 bench:

@@ -39,18 +39,19 @@ declare -A commands=(
     [macro_pins]="python3 scripts/check_macro_pins.py"
     [model_selftest]="python3 -m model.selftest"
     [xcheck]="bash scripts/xcheck.sh"
+    [bench_methods]="make bench-methods"
     [slice_place]="make slice-place"
     [slice_floorplan]="make slice-check"
     [slice_early]="signoff run signoff/kelvin_slice.toml --early build/slice/6_detail_place.odb -j 2 --out build/signoff/ci_slice_early"
     [top_synth]="make top-synth"
     [top_early]="signoff run signoff/kelvin_sce.toml --early build/top/synth/1_synth.v -j 2 --out build/signoff/ci_top_early"
 )
-order=(top_bench slice_bench macro_pins model_selftest xcheck slice_place slice_floorplan slice_early top_synth top_early)
+order=(top_bench slice_bench macro_pins model_selftest xcheck bench_methods slice_place slice_floorplan slice_early top_synth top_early)
 
 start=$SECONDS
 chain top_bench
 chain slice_bench
-chain macro_pins model_selftest xcheck
+chain macro_pins model_selftest xcheck bench_methods
 chain slice_place slice_floorplan slice_early
 chain top_synth top_early
 wait
