@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all ci checks bench mutants model pins xcheck model-check bench-methods
+.PHONY: all ci checks bench mutants model pins xcheck model-check bench-methods scoreboard-orders
 
 all: slice-place top-place
 
@@ -33,6 +33,11 @@ model-check:
 bench-methods:
 	python3 scripts/check_bench_methods.py
 	python3 scripts/check_bench_methods.py --negative tests/cases/bench_methods
+
+# the top bench's scoreboard against the port's writes replayed in other orders
+# that the DRAM rules allow, and against broken replays; outside CI
+scoreboard-orders:
+	bash scripts/scoreboard_orders.sh
 
 # benches and mutants through the sign-off command, one output folder each
 bench:

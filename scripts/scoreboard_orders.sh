@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Top bench scoreboard against the port's writes replayed in other orders that the DRAM rules allow
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+cases=tests/cases/scoreboard_orders
+work=build/scoreboard_orders
+jobs=${SCOREBOARD_ORDERS_JOBS:-3}
+verilator=${VERILATOR:-verilator}
+
+# patched copy of the bench
+rm -rf "$work"
+mkdir -p "$work/tb"
+cp -r rtl sim "$work"/
+cp -r tb/top tb/slice "$work/tb/"
+if ! patch -p1 --batch --silent -d "$work" < "$cases/replay.patch" > "$work/patch.log" 2>&1; then
+    echo "FAIL replay.patch does not apply (see $work/patch.log)"
+    exit 1
+fi
+files=$(python3 -c "import json; d = json.load(open('designs/kelvin_sce.json')); print(' '.join(d['files'] + d['bench']['files']))") || exit 1
+if ! (
+    cd "$work" &&
+    "$verilator" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+        -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+        --top-module kelvin_sce_tb --Mdir obj -o bench -j 1 --build-jobs "$jobs" \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+        sim/macros/*.v tb/slice/ICGx1_ASAP7_75t_R.v $files
+) > "$work/build.log" 2>&1; then
+    echo "FAIL build of the patched bench (see $work/build.log)"
+    exit 1
+fi
+
+# one run: name, index, plusargs of the case, plusargs of the bench run
+run() {
+    timeout 900 "$work/obj/bench" $4 $3 +max_errors=1000000 +period_ns=1.111 > "$work/$1.$2.log" 2>&1
+    echo $? >> "$work/$1.$2.log"
+}
+
+mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('designs/kelvin_sce.json'))['bench']['plusargs']))")
+passed=0
+total=0
+while read -r name plusargs; do
+    expect=$(echo "$plusargs" | sed -E 's/^(\+[^ ]+ *)+//')
+    plusargs=${plusargs%"$expect"}
+    total=$((total + 1))
+    rm -f "$work/$name".*.log
+    if [ "$expect" = "-" ]; then
+        for i in "${!runs[@]}"; do
+            run "$name" "$i" "$plusargs" "${runs[$i]}" &
+            (( (i + 1) % jobs == 0 )) && wait
+        done
+        wait
+        missed=0
+        for i in "${!runs[@]}"; do
+            grep -q '^BENCH PASS' "$work/$name.$i.log" || { missed=1; echo "FAIL $name: ${runs[$i]} did not pass, $(grep -m1 -E '^(ERROR|BENCH)' "$work/$name.$i.log" | cut -c1-200)"; }
+        done
+        if [ $missed -eq 0 ]; then
+            passed=$((passed + 1))
+            echo "PASS $name: ${#runs[@]} of ${#runs[@]} runs pass; $(cat "$work/$name".*.log | awk '/^replay: / {n = $2; $1 = $2 = ""; s[$0] += n} END {for (k in s) printf "%d%s,", s[k], k}')"
+        fi
+    else
+        run "$name" 0 "$plusargs" "+test=commit"
+        hit=$(grep '^ERROR' "$work/$name.0.log" | grep -v 'DRAM rule' | grep -m1 -F -e "$expect" | cut -c1-200)
+        if [ -n "$hit" ] && ! grep -q '^BENCH PASS' "$work/$name.0.log"; then
+            passed=$((passed + 1))
+            echo "PASS $name: $hit"
+        else
+            echo "FAIL $name: no scoreboard error with '$expect', first: $(grep -m1 -E '^(ERROR|BENCH)' "$work/$name.0.log" | cut -c1-200)"
+        fi
+    fi
+done < <(awk '!/^#/ && NF' "$cases/cases.txt")
+echo "scoreboard-orders: $passed of $total cases as expected"
+[ "$passed" -eq "$total" ]
