@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all ci checks bench mutants model pins xcheck model-check
+.PHONY: all ci checks bench mutants model pins xcheck model-check bench-methods scoreboard-orders
 
 all: slice-place top-place
 
@@ -18,7 +18,7 @@ ci:
 	bash scripts/ci.sh
 
 # own checks that need no layout
-checks: pins xcheck model-check
+checks: pins xcheck model-check bench-methods
 
 pins:
 	python3 scripts/check_macro_pins.py
@@ -28,6 +28,17 @@ xcheck:
 
 model-check:
 	python3 -m model.selftest
+
+# no class method of the top bench writes a pin of the design or a peer's input,
+# and each patched copy in tests/cases/bench_methods is caught
+bench-methods:
+	python3 scripts/check_bench_methods.py
+	python3 scripts/check_bench_methods.py --negative tests/cases/bench_methods
+
+# the top bench's scoreboard against the port's writes replayed in other orders
+# that the DRAM rules allow, and against broken replays; outside CI
+scoreboard-orders:
+	bash scripts/scoreboard_orders.sh
 
 # benches and mutants through the sign-off command, one output folder each
 bench:
