@@ -466,6 +466,23 @@ testbench's DRAM model that must fail with the named rule.
        outside the model.
      - none (document)
      - fix in specification
+   * - R3-13
+     - C1 does not order same-ID writes to one address
+     - C1 gave only the order of the write responses of one ID. The drain's
+       write-through of a line and the next write-back of that line go out on
+       one ID, the write-back lands first and the write-through after it, so
+       DRAM keeps the entry without the new shadow while the cache holds it
+       clean, and a block ends with two owners. Found by the walker model of
+       "Kelvin-SCE models" with ``SAME_ID_IN_ORDER = false``.
+     - high
+     - C1 now requires that two writes of one ID to one address take effect
+       in the order of their write addresses, as AXI4 does. "Ordering in
+       DRAM" adds that a walker that reorders the requests it has taken keeps
+       a fetch behind a taken write of its entry and issues the writes of one
+       entry in the order taken.
+     - model run ``walker_same_id`` (must fail), ``walker_reset`` (passes
+       with the order)
+     - fix in specification
 
 
 Release 1.1 walker plan

@@ -292,7 +292,9 @@ The engine requires of the DRAM controller:
    * - C1
      - Write responses of one ID come in the order of their write addresses,
        and the read data of one ID in the order of its read addresses, as
-       AXI4 requires. Reads and writes are not ordered against each other,
+       AXI4 requires. Two writes of one ID to one address take effect in the
+       order of their write addresses, so DRAM keeps the later value. Reads
+       and writes are not ordered against each other,
        even with the same ID value, and responses of different IDs may come
        in any order. The data beats of reads with different IDs may be
        interleaved. A read returns exactly ``len + 1`` beats with ``rlast``
@@ -491,6 +493,11 @@ address handshake counts as outstanding at that handshake.
      - The bump words make the header pass the header check. One that landed
        before an old slice word was replaced would offer the old stack's
        blocks again from ``BLOCK_START_c`` (design review R3-2).
+
+The rules order transactions once they are issued. A walker that takes
+requests into a queue and issues them out of order must also keep a fetch
+behind a write of the same entry that it has taken but not issued, and issue
+the writes of one entry in the order in which it took them.
 
 The rules relate only the transactions named in them, so everything else may
 be in flight together: appends of different slices, fetches of different
