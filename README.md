@@ -141,3 +141,24 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 | `make dram-rules-traffic` | the DRAM rule checker alone, driven by a behavioural walker with up to 16 reads and 16 writes in flight and a controller that reorders its answers. The legal runs must report nothing, and each illegal variant must report its rule part first (in CI, about one minute with 2 jobs) |
 | `make dram-rules-negative` | each DRAM port rule check of the top bench seen to fail on a patched copy of the RTL or the DRAM model (outside CI, about 15 minutes) |
 | `make handoff` | the hand-off views in `build/handoff/` and their checks; `make handoff-negative` shows each check failing on a broken copy |
+| `make run-identity` | the checksum of every stage's inputs and outputs of both levels, with the CPU model and the OpenROAD thread count, in `build/run_identity.txt` (`make signoff` writes it after the flow) |
+| `make bench-methods` | the check that no class method of the top bench writes a pin of the design or a peer's input, and its two failing copies |
+| `make scoreboard-orders` | the top bench's scoreboard fed the DRAM port's writes in other orders that the rules allow, and in broken ones (outside CI) |
+
+## Rebuilding on another machine
+
+The flow repeats exactly on one machine at a fixed thread count, but a
+rebuild on another CPU model may route the top differently (record 019 found
+one detailed-route pass more). `make signoff` therefore writes
+`build/run_identity.txt`: the checksum of each stage's input stamp and
+output database of both levels, with the CPU model, the core count and the
+OpenROAD thread count. `make handoff` checks the databases and views that it
+hands over against it and quotes it in its manifest. To find where two builds
+part, compare their files:
+
+    python3 scripts/run_identity compare A/run_identity.txt B/run_identity.txt
+
+It names, for each level, the first stage whose output differs on equal
+inputs (the stage itself parted) or whose inputs differ (a file, a setting or
+an earlier output changed).
+
