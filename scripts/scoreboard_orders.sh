@@ -9,6 +9,11 @@ work=build/scoreboard_orders
 jobs=${SCOREBOARD_ORDERS_JOBS:-3}
 verilator=${VERILATOR:-verilator}
 
+# every reorder that the legal replay must make at least once over its runs
+reorders=("record batches written last first" "records written twice" "push batches written last first"
+    "pushes written first with another block" "header words left out" "header word batches written as their last word"
+    "drains finished by the commit's header word")
+
 # patched copy of the bench
 rm -rf "$work"
 mkdir -p "$work/tb"
@@ -18,6 +23,14 @@ if ! patch -p1 --batch --silent -d "$work" < "$cases/replay.patch" > "$work/patc
     echo "FAIL replay.patch does not apply (see $work/patch.log)"
     exit 1
 fi
+
+# the replay's class methods, like the bench's own, write no pin of the design or a peer's input
+cp -r designs "$work"/
+if ! python3 scripts/check_bench_methods.py --root "$work" > "$work/methods.log" 2>&1; then
+    echo "FAIL class methods of the patched bench ($(grep -m1 '^FAIL' "$work/methods.log" | cut -c1-200))"
+    exit 1
+fi
+
 files=$(python3 -c "import json; d = json.load(open('designs/kelvin_sce.json')); print(' '.join(d['files'] + d['bench']['files']))") || exit 1
 if ! (
     cd "$work" &&
@@ -55,9 +68,13 @@ while read -r name plusargs; do
         for i in "${!runs[@]}"; do
             grep -q '^BENCH PASS' "$work/$name.$i.log" || { missed=1; echo "FAIL $name: ${runs[$i]} did not pass, $(grep -m1 -E '^(ERROR|BENCH)' "$work/$name.$i.log" | cut -c1-200)"; }
         done
+        for what in "${reorders[@]}"; do
+            grep -h '^replay: ' "$work/$name".*.log | sed -E 's/^replay: [0-9]+ //' | grep -q -x -F -e "$what" ||
+                { missed=1; echo "FAIL $name: no run made the reorder '$what'"; }
+        done
         if [ $missed -eq 0 ]; then
             passed=$((passed + 1))
-            echo "PASS $name: ${#runs[@]} of ${#runs[@]} runs pass; $(cat "$work/$name".*.log | awk '/^replay: / {n = $2; $1 = $2 = ""; s[$0] += n} END {for (k in s) printf "%d%s,", s[k], k}')"
+            echo "PASS $name: ${#runs[@]} of ${#runs[@]} runs pass; $(cat "$work/$name".*.log | awk '/^replay: / {n = $2; sub(/^replay: [0-9]+ /, ""); s[$0] += n} END {for (k in s) printf "%s%d %s", (d++ ? ", " : ""), s[k], k}')"
         fi
     else
         run "$name" 0 "$plusargs" "+test=commit"
@@ -70,5 +87,5 @@ while read -r name plusargs; do
         fi
     fi
 done < <(awk '!/^#/ && NF' "$cases/cases.txt")
-echo "scoreboard-orders: $passed of $total cases as expected"
+echo "scoreboard-orders: $passed of $total cases as expected in $SECONDS s"
 [ "$passed" -eq "$total" ]
