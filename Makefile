@@ -36,7 +36,7 @@ bench-methods:
 	python3 scripts/check_bench_methods.py --negative tests/cases/bench_methods
 
 # the top bench's scoreboard against the port's writes replayed in other orders
-# that the DRAM rules allow, and against broken replays; outside CI
+# that the DRAM rules allow, and against broken replays
 scoreboard-orders:
 	bash scripts/scoreboard_orders.sh
 

@@ -24,7 +24,7 @@ step() {
 
 # The steps run side by side on the 15 cores. The slice's placement takes
 # 8 threads for about four minutes (flow/scripts/kit.tcl pins every OpenROAD
-# session to 8), the benches' mutant runs 4 and 3 jobs.
+# session to 8), the benches' mutant runs 4 and 3 jobs, the scoreboard orders 3.
 # A chain stops at its first failed step, and the steps after it count as failed.
 chain() {
     (
@@ -41,6 +41,7 @@ declare -A commands=(
     [model_selftest]="python3 -m model.selftest"
     [xcheck]="bash scripts/xcheck.sh"
     [bench_methods]="make bench-methods"
+    [scoreboard_orders]="make scoreboard-orders SCOREBOARD_ORDERS_JOBS=3"
     [slice_place]="make slice-place"
     [slice_floorplan]="make slice-check"
     [slice_early]="signoff run signoff/kelvin_slice.toml --early build/slice/6_detail_place.odb -j 2 --out build/signoff/ci_slice_early"
@@ -48,13 +49,13 @@ declare -A commands=(
     [top_early]="signoff run signoff/kelvin_sce.toml --early build/top/synth/1_synth.v -j 2 --out build/signoff/ci_top_early"
     [dram_rules_traffic]="make dram-rules-traffic DRAM_TRAFFIC_JOBS=2"
 )
-order=(top_bench slice_bench macro_pins model_selftest xcheck bench_methods slice_place slice_floorplan slice_early
+order=(top_bench slice_bench macro_pins model_selftest xcheck bench_methods scoreboard_orders slice_place slice_floorplan slice_early
     top_synth top_early dram_rules_traffic)
 
 start=$SECONDS
 chain top_bench
 chain slice_bench
-chain macro_pins model_selftest xcheck bench_methods
+chain macro_pins model_selftest xcheck bench_methods scoreboard_orders
 chain slice_place slice_floorplan slice_early
 chain top_synth top_early
 chain dram_rules_traffic
