@@ -1,0 +1,128 @@
+020: plan, model and bench for a walker with several DRAM transactions in flight
+=================================================================================
+
+Release 1.0.1's table walker keeps one DRAM transaction in flight, so behind a
+loaded controller first writes run at 228 MB/s (record 019), against the
+specification's goal of at least 3,600 MB/s for
+``bench_first_write_loaded_mbps``, one sixteenth of the line rate. The goal
+stands in ``signoff/pending`` with that figure. This record covers what must
+come before the RTL of release 1.1: the plan of the new walker with its
+budgets and review, a Murphi model with several transactions in flight, the
+top bench that release 1.1 will be held to, and the run identity of
+``make signoff``. No RTL and no layout changed.
+
+Plan and budgets
+----------------
+
+"Kelvin-SCE plan", section "Table walker with several transactions in
+flight", and "Kelvin-SCE interface" describe the walker. It keeps up to 16
+writes and 16 reads in flight, uses ID 4 for log records, 5 for stack entries,
+6 for remap entry writes and 7 for the header (fetches keep 0 to 3), writes
+log records and stack entries in bursts, batches header words, recycles freed
+blocks to the refill, and keeps D1 to D10 through an entry-write table,
+progress marks and per-slice holds. The slice does not change.
+
+The plan was read twice by readers who had no part in it, and revised
+after the first two readings. "Design review", subsection "Release 1.1 walker
+plan", holds the fifteen rows R4-1 to R4-15, six of them high:
+
+========= ================================================================= =============================
+reading   rows                                                              outcome
+========= ================================================================= =============================
+first     R4-1 to R4-10 (push into a popped block's place, issue stage one  R4-1 and R4-7 fixed at once,
+          cycle stale, free buffer holding the loaded drain below the       the rest in the first
+          goal, write data without a place, cells, floorplan, loaded sum,   revision; R4-9 and R4-10 went
+          the bench's DRAM model and scoreboard)                            to the bench
+second    R4-11 to R4-15 (a progress mark surviving the commit, a push      fixed in the second revision;
+          offer recycled under a stale grant, a push and a pop granted in   R4-5 reopened
+          one cycle, the reset leak above 16, the fast prediction)
+========= ================================================================= =============================
+
+The budgets, each derived in "Walker budgets" (predictions, since the RTL
+does not exist):
+
+=============================== ================= =================================================
+item                            1.0.1             release 1.1 plan
+=============================== ================= =================================================
+``first_write_loaded_mbps``     228 MB/s          about 4,470 MB/s (1,651 cycles an epoch of 128
+                                                  lines), 24% above the goal
+``first_write_mbps``            1,881 MB/s        about 8,000 MB/s
+hit rate, hit latency           57,606 MB/s, 8    unchanged
+spine cells (limit 45,000)      37,296            about 44,560; 44,180 with free buffers of three
+=============================== ================= =================================================
+
+The aim of 7,200 MB/s at the loaded setting is not met. The slice's serial
+drain and its flush sweep over all 256 sets cap any walker at about
+5,900 MB/s in the loaded phase, and the plan names a sweep that skips clean
+sets as the slice change for a later release. R4-5 stays open: the cell
+estimate is past the plan's own trigger of 44,000, so the first synthesis of
+the 1.1 RTL decides whether a fallback is taken.
+
+Message model
+-------------
+
+``formal/kelvin_walker.m`` replaces the message model's walker with one that
+issues any transaction whenever D1 to D10 allow it, on a port of two
+transactions and two write IDs. A write lands at any step while outstanding,
+or never at a reset, and is answered per ID in issue order. "Kelvin-SCE
+models" has the run table. The main runs (``formal/run_models.sh`` on this
+machine, with ``MODEL_TIME_LIMIT`` above 300 s where needed):
+
+===================== ============ ===== ======= ======================================
+run                   states       s     threads result
+===================== ============ ===== ======= ======================================
+``walker``            1,530,647    59    4       pass, liveness included
+``walker_reset``      13,221,865   573   4       pass, every cover but a reset during
+                                                 recovery
+``walker_early``      16,779,171   704   4       pass (epoch flips at the word's issue)
+``walker_init``       12,893,182   543   4       pass (initialise over an old header)
+``walker_blocks3``    26,356,499   2,811 2       pass (three blocks, no reset)
+===================== ============ ===== ======= ======================================
+
+Each rule removed once: D1 (reads and writes apart), D2's entry sentence, D3
+and D4 (with the epoch flipped at the word's issue), D5, D6, D7, D8, D9 and
+D10 (over an old header) each give a counterexample. D2's record sentence,
+and D3 and D4 at the normal flip, find nothing at this size. The models page
+says why each is implied there. Not completed: three blocks with a reset
+(``walker_blocks3_reset``, about 34 million states at its 4,200 s limit) and
+two resets with liveness (``walker_resets``, stopped at 2,497 s in the
+liveness pass; the safety part passed as ``walker_resets_safety``, 34.8
+million states).
+
+The model found one fault in the rules: C1 gave only the response order of
+one ID, while the rules need two writes of one ID to one address to take
+effect in issue order (run ``walker_same_id``). C1 now states it, and review
+row R3-13 records it.
+
+Run identity
+------------
+
+``make signoff`` now writes ``build/run_identity.txt`` after the flow, with
+the checksum of every stage's input stamp and output of both levels, the CPU
+model, the core count and the OpenROAD thread count
+(``scripts/run_identity``). ``scripts/run_identity compare`` names the first
+stage at which two builds part, and fails on a missing file or an unparsed
+line. ``make handoff`` checks its databases and copied views against the file
+and quotes it in the manifest.
+
+On the build folder of record 019, ``make run-identity`` wrote 72 checksums
+at 2486814 (written after the build, on the machine that made it):
+
+========================== ==========================================
+item                       value
+========================== ==========================================
+CPU                        AMD EPYC (family 25, model 1, stepping 1,
+                           microcode 0x1000065), 15 cores
+OpenROAD threads           8 (``flow/scripts/kit.tcl``)
+slice ``final.odb``        ``0291a3ce8d24ae93...``
+slice ``final.gds``        ``2d8cab20db6c5ea4...``
+top ``final.odb``          ``915431026cf33890...``
+top ``final.gds``          ``82a3681689e37953...``
+========================== ==========================================
+
+``make handoff`` in that folder then passed its 24 checks in 148 s, and all
+35 view checksums equal those of record 019's manifest. The compare named
+``kelvin_sce`` stage ``detail_route`` on a copy with one changed database
+checksum, the inputs of ``kelvin_slice`` stage ``cts`` on a copy with a
+changed stamp, and failed on an appended unparsed line. The manifest failed on
+a copy of the file with one changed view checksum and on a missing file.
