@@ -23,7 +23,7 @@ if ! (
     cd "$work" &&
     "$verilator" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-        --top-module kelvin_sce_tb --Mdir obj -o bench -j 1 --build-jobs "$jobs" \
+        --top-module kelvin_sce_tb --Mdir obj -o bench -j "$jobs" --build-jobs "$jobs" \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
         sim/macros/*.v tb/slice/ICGx1_ASAP7_75t_R.v $files
 ) > "$work/build.log" 2>&1; then
