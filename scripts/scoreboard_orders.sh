@@ -9,10 +9,13 @@ work=build/scoreboard_orders
 jobs=${SCOREBOARD_ORDERS_JOBS:-3}
 verilator=${VERILATOR:-verilator}
 
-# every reorder that the legal replay must make at least once over its runs
-reorders=("record batches written last first" "records written twice" "push batches written last first"
-    "pushes written first with another block" "header words left out" "header word batches written as their last word"
-    "drains finished by the commit's header word")
+# every reorder that each legal case must make at least once over its runs
+declare -A reorders=(
+    [legal]="record batches written last first|records written twice|push batches written last first|pushes written first with another block|header words left out|header word batches written as their last word|drains finished by the commit's header word"
+    [progress_first]="drain steps with the progress first"
+    [recycle]="blocks recycled"
+    [flush_late]="epoch words after held flush writes"
+)
 
 # patched copy of the bench
 rm -rf "$work"
@@ -68,7 +71,9 @@ while read -r name plusargs; do
         for i in "${!runs[@]}"; do
             grep -q '^BENCH PASS' "$work/$name.$i.log" || { missed=1; echo "FAIL $name: ${runs[$i]} did not pass, $(grep -m1 -E '^(ERROR|BENCH)' "$work/$name.$i.log" | cut -c1-200)"; }
         done
-        for what in "${reorders[@]}"; do
+        [ -n "${reorders[$name]:-}" ] || { missed=1; echo "FAIL $name: no reorder listed for this legal case"; }
+        IFS='|' read -r -a wanted <<< "${reorders[$name]:-}"
+        for what in "${wanted[@]}"; do
             grep -h '^replay: ' "$work/$name".*.log | sed -E 's/^replay: [0-9]+ //' | grep -q -x -F -e "$what" ||
                 { missed=1; echo "FAIL $name: no run made the reorder '$what'"; }
         done
