@@ -534,9 +534,10 @@ the plan's trigger.
      - A push waits from the issue of a pop of its channel until the header
        word that lowers the top for that pop is durable, as a pop already
        waits until the channel's pushes are raised over.
-     - D7 and D8 checks of the top bench on the 1.1 RTL, and an illegal
-       variant of the checker's traffic run that pushes during a pop, which
-       must report D7
+     - D7 and D8 checks of the top bench on the 1.1 RTL. The checker's
+       traffic run has the variant ``d7_popped`` (a raise over an index whose
+       push came before the word that popped it), and no variant yet pushes
+       during a pop.
      - fixed in plan
    * - R4-2
      - registered eligibility lags a grant by one cycle
@@ -718,8 +719,10 @@ the plan's trigger.
      - The DRAM model lands the beats of a write cut by a reset one by one
        at random, and the message model with several transactions in flight
        lets a burst's words land separately.
-     - none yet
-     - open, a testbench item (the plan states what the DRAM model must do)
+     - the DRAM model's draw at every core reset in ``+test=reset_core``,
+       ``+test=commit`` and ``+test=random``, and the negative test
+       ``reset_landing_late`` (C4)
+     - fixed in testbench
    * - R4-10
      - the scoreboard rejects the plan's legal orders
      - The top bench's scoreboard reports an error when a slice header word
@@ -734,8 +737,10 @@ the plan's trigger.
      - The scoreboard follows the orders that "Ordering in DRAM" allows, with
        a pushed block matched to a record whose progress is durable and a
        stack top checked against the pushes that are durable.
-     - top bench runs on the 1.1 RTL, none yet
-     - open, a testbench item
+     - ``make scoreboard-orders`` (legal cases ``progress_first``,
+       ``recycle`` and ``flush_late``, broken case ``recycle_stacked``), and
+       the top bench runs on the 1.1 RTL
+     - fixed in testbench
    * - R4-11
      - a mark set before a commit moves the next drain's progress
      - Slice 0's drain of log 1 ends with ``progress`` 32 durable while two
@@ -819,9 +824,8 @@ the plan's trigger.
        already waits for pending pushes. The plan also states that the
        bookkeeping top is lowered only when a pop's data returns, which the
        fix of R4-1 relies on.
-     - D7 and D8 checks of the top bench on the 1.1 RTL, and an illegal
-       variant of the checker's traffic run that grants a push and a pop
-       together, which must report D7, none yet
+     - D7 and D8 checks of the top bench on the 1.1 RTL. No variant of the
+       checker's traffic run grants a push and a pop together yet.
      - fixed in plan
    * - R4-14
      - a core reset can leak more than 16 blocks of a channel
@@ -840,8 +844,9 @@ the plan's trigger.
        count rises at the grant and one source pushes a channel, so the
        masks keep the registered check exact. In the loaded drain about two
        bursts are pending, so the limit holds no push.
-     - none yet, because the bench checks that no block has two owners and
-       does not count leaked blocks
+     - the scoreboard's count of freed blocks lost at a core reset, an error
+       above 16 a channel, in the reset runs on the 1.1 RTL (never seen
+       failing, since release 1.0.1 loses none)
      - fixed in plan
    * - R4-15
      - the fast prediction rests on two different shares of lines written

@@ -525,14 +525,16 @@ while the flush runs.
 The top testbench checks A1 to A7, C1 to C4 and D1 to D10 in every run and
 names the rule in each error. It sees whether writes have landed only through
 the engine's reads. A read that returns a value that its word held before its
-last answered write is a C2 error. After a core reset the bench holds its DRAM
-model to a stricter form of C4, which the model meets. A write whose address
-and data were all sent must land at the reset, and any other write must never
-land. A read after the reset that finds the value from before such a landed
-write, or the value of a lost one, is a C4 error. Any other value that the
-word cannot hold is a C3 error. A lost write that is never read again goes
-unseen, and a controller that meets C4 by never landing a complete write would
-be reported.
+last answered write is a C2 error. At a core reset the bench's DRAM model
+lands each beat of every write without a response on a seeded random draw, one
+draw a beat, and never lands a beat that it did not receive. Each word that
+such a beat reaches may then hold its old value or any value sent to it, and
+the first read after the reset settles which. A later read that returns a
+value that the first read ruled out, or a cut write's value over a later
+durable write, is a C4 error. Any other value that the word cannot hold is a
+C3 error. A lost write that is never read again goes unseen, and a write that
+lands late but before the first read of its word cannot be told from one that
+landed before ``rst_n`` rose.
 
 The counts of D2 and D5 are checked when the epoch word is issued, because
 only the commit's slice header words give the open log a count in DRAM. The
