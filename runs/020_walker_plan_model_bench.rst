@@ -126,3 +126,67 @@ top ``final.gds``          ``82a3681689e37953...``
 checksum, the inputs of ``kelvin_slice`` stage ``cts`` on a copy with a
 changed stamp, and failed on an appended unparsed line. The manifest failed on
 a copy of the file with one changed view checksum and on a missing file.
+
+Top bench for release 1.1
+-------------------------
+
+The bench was extended so that it can hold a walker with several
+transactions in flight to the rules, and it passes on the unchanged 1.0.1
+RTL.
+
+======================================= ==================================================================
+change                                  result
+======================================= ==================================================================
+rule checker                            A1's burst type, size, length and alignment apart; C2 (a read of
+                                        a value from before the last answered write) and C4 (a cut write
+                                        that lands late); the counts of D2 and D5 at the epoch word; D6's
+                                        higher progress and lower count apart
+DRAM model                              a write response and a read beat each cycle with any number
+                                        outstanding; at a core reset each beat of a write without a
+                                        response lands on a seeded draw (review row R4-9), and the
+                                        checker and scoreboard take either value until a read settles it
+scoreboard                              pushes at any index at or above the top, raises and lowerings
+                                        over several entries, pops anywhere below the top, records
+                                        written again; the 1.1 walker's progress before the push,
+                                        recycled blocks, pushes waiting through a commit and up to 16
+                                        freed blocks lost a channel at a reset (R4-10, R4-14)
+``commit`` run                          each ``CTRL.COMMIT`` also written while the previous drain runs
+                                        on a slow DRAM: 3 of 3 requests met a running drain, the longest
+                                        waited 19,393 cycles, one round with a core reset while it waits
+``make bench-methods``                  no class method writes a pin of the design or a peer's input: 13
+                                        methods in 3 classes against 72 signals; two patched copies fail
+``make scoreboard-orders``              the scoreboard fed the port's writes in other legal orders passes
+                                        12 of 12 runs in each of 4 legal cases, and each of 5 broken
+                                        replays fails with its error: 9 of 9 in 171 s with 3 jobs
+``make dram-rules-traffic``             the checker alone against a behavioural walker with 16 reads and
+                                        16 writes in flight: 11 of 11 legal runs quiet, 67 of 67 illegal
+                                        variants report their rule part, 66 s with 2 jobs
+``make dram-rules-negative``            47 patched copies: 46 fail with their rule (1,416 s, 3 jobs, at
+                                        2500aeb), ``drain_wait_removed`` is a listed miss (below)
+======================================= ==================================================================
+
+The sign-off command's bench check at 8ec2c3b (``--only
+lock,design,bench,mutants,coverage -j 4``, ``build/signoff/score2_bench``)
+passed 12 of 12 runs, with mutants 30 of 30 and 19 of 20 (survivor 95 as
+before) and coverage 99.63% of lines and 98.60% of branches, both as before.
+The figures did not move: 57,606 MB/s, 8 cycles, ``first_write_mbps`` 1,881,
+``first_write_loaded_mbps`` 228 and 318 cycles of ``host_req_ready`` low,
+because the 1.0.1 walker never has a second response waiting. The bench
+check noted 45 s of runs against its guide of 40 s.
+
+Commit step 1's wait for the previous drain is exercised by the ``commit``
+run, but removing it alone (``drain_wait_removed``) still passes every run on
+1.0.1: a slice is idle only once its drain has ended, and the 1.0 walker
+gives the last ``free_ready`` only after the record's header word has its
+response, so step 2 already waits. The patch stays in as a listed miss.
+Removing both waits (``commit_during_drain``) fails with D6. With the 1.1
+walker, which takes a drained record at once, step 1 is the only wait, and the
+same run checks it.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of d00455c with an empty home folder printed
+"ci: 13 passed, 0 failed in 506 s". The new steps took 1 s (class-method
+check), 180 s (scoreboard orders, 3 jobs) and 72 s (checker traffic, 2 jobs),
+beside the top bench with its mutants and coverage, the longest at 506 s.

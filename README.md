@@ -20,6 +20,23 @@ the table of flow runs and a record of each run that decided something.
 
 ## Status
 
+**This revision (record 020) changes no RTL and no layout.** It prepares
+release 1.1, whose table walker is to keep several DRAM transactions in
+flight: the walker's plan with its budgets and two readings by reviewers
+("Kelvin-SCE plan", section "Table walker with several transactions in
+flight"; "Design review", rows R4-1 to R4-15), a Murphi model of such a
+walker run to completion ("Kelvin-SCE models"), the top bench that release
+1.1 will be held to, and a run identity for every `make signoff`. The plan
+predicts about 4,470 MB/s of first writes behind the loaded controller and
+about 8,000 MB/s with a DRAM that answers at once, with the spine at about
+44,560 of its 45,000 cells.
+
+Since release 1.0.1 the specification holds a goal of at least 3,600 MB/s for
+`bench_first_write_loaded_mbps`. Release 1.0.1 gives 228 MB/s, so the top's
+goals check now reports that item open (`signoff run signoff/kelvin_sce.toml
+--only lock,design,bench,goals` at 2b8db4a: SIGNOFF PARTIAL, open: goals), and
+it stands in `signoff/pending`. Every other figure below is release 1.0.1's.
+
 **Both levels are signed off, as release 1.0.1.** One `make signoff` in a
 clean clone with an empty build folder rebuilt both levels in 2 hours 51
 minutes, and `make handoff` in the same folder passed (record 019):
@@ -65,14 +82,25 @@ Open:
   identical. Mutant 91 clears the sweep's history in idle cycles, which always
   come before the next flush, and 98 differs only for a set whose way 0 is
   invalid while a higher way is valid, which fills in way order never leave.
-- the DRAM rule checks have run only against the 1.0 walker, which keeps one
-  transaction in flight. Their burst, reordering and interleaving paths ran
-  only in a harness that is not kept, so false errors against a correct
-  multi-transaction walker are not ruled out. After an AXI error response the
-  1.0 engine goes on and only sets `STATUS.AXI_ERROR` (review row R3-11).
-- the top bench's class methods must not write a pin of the design or a peer,
-  because Verilator does not evaluate continuous assignments again after such
-  a write. A comment says so, and nothing checks it.
+- the release 1.1 walker exists only as a plan, so every 1.1 figure is a
+  prediction. Its cell estimate is past the plan's own trigger of 44,000
+  (row R4-5), and the aim of 7,200 MB/s at the loaded setting needs a slice
+  change, a flush sweep that skips clean sets. After an AXI error response
+  the engine goes on and only sets `STATUS.AXI_ERROR` (row R3-11), in 1.1 as
+  in 1.0.
+- removing commit step 1's wait alone (`drain_wait_removed`) passes every
+  bench run on 1.0.1, because the slice's idle already waits for its drain's
+  last header word. It stays in `make dram-rules-negative` as a listed miss
+  (46 of 47), and removing both waits fails with D6.
+- the bench's checks have run against the 1.0 walker and a behavioural
+  walker (`make dram-rules-traffic`), not against 1.1 RTL. The 1.0.1 RTL cuts
+  at most one word a reset, so partly landed bursts come only from the
+  traffic run, and a late landing before the first read of its word cannot
+  be seen. No traffic variant pushes during a pop or grants a push and a pop
+  together (rows R4-1, R4-13), and nothing covers the issue stage of row R4-2
+  yet. Of the leaked blocks at a core reset only the freed ones are counted.
+- the walker model did not complete with three blocks and a reset, nor with
+  two resets and its liveness properties (the safety part passed).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -106,7 +134,9 @@ that of the runs with `--record` (`runs/signoff.csv`, whose bench figures
 were renewed with `--only lock,design,bench --record` once the DRAM rule
 checks were in). `.ci/run` on a clean clone of 5bf658f gave "ci: 10 passed, 0
 failed in 591 s" beside the two release runs, with the longest step, the top
-bench with its mutants and coverage, at 591 s (record 018).
+bench with its mutants and coverage, at 591 s (record 018). With the checks of
+record 020, a clean clone of d00455c gave "ci: 13 passed, 0 failed in 506
+s", the top bench step again the longest.
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
 failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
@@ -130,20 +160,20 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks, side by side: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels, the DRAM rule checker on its own traffic |
+| `bash .ci/run` | the landing checks, side by side: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels, the DRAM rule checker on its own traffic, the class-method check and the scoreboard's reorders |
 | `make bench` | both benches through the sign-off command |
 | `make mutants` | mutants of both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan flops, power grid and placement |
-| `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
+| `make model` | the Murphi models, the message model, the walker model with several DRAM transactions in flight and the pipeline model (needs the Debian package rumur; outside CI, several runs need `MODEL_TIME_LIMIT` above 300 s) |
 | `make checks` | the project's own checks that need no layout |
 | `make signoff` | both levels to GDS, the sign-off command on each with `--record`, and the own checks |
 | `make flat-timing`, `make budget-columns` | flat timing of both levels' sign-off outputs, and the budgets' column of flat slack written from it |
 | `make dram-rules-traffic` | the DRAM rule checker alone, driven by a behavioural walker with up to 16 reads and 16 writes in flight and a controller that reorders its answers. The legal runs must report nothing, and each illegal variant must report its rule part first (in CI, about one minute with 2 jobs) |
-| `make dram-rules-negative` | each DRAM port rule check of the top bench seen to fail on a patched copy of the RTL or the DRAM model (outside CI, about 15 minutes) |
+| `make dram-rules-negative` | each DRAM port rule check of the top bench seen to fail on a patched copy of the RTL or the DRAM model (outside CI, about 24 minutes with 3 jobs; 46 of 47 with the listed miss `drain_wait_removed`) |
 | `make handoff` | the hand-off views in `build/handoff/` and their checks; `make handoff-negative` shows each check failing on a broken copy |
 | `make run-identity` | the checksum of every stage's inputs and outputs of both levels, with the CPU model and the OpenROAD thread count, in `build/run_identity.txt` (`make signoff` writes it after the flow) |
 | `make bench-methods` | the check that no class method of the top bench writes a pin of the design or a peer's input, and its two failing copies |
-| `make scoreboard-orders` | the top bench's scoreboard fed the DRAM port's writes in other orders that the rules allow, and in broken ones (outside CI) |
+| `make scoreboard-orders` | the top bench's scoreboard fed the DRAM port's writes in other orders that the rules allow, and in broken ones (in CI, about three minutes with 3 jobs) |
 
 ## Rebuilding on another machine
 
