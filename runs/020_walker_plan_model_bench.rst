@@ -22,8 +22,8 @@ log records and stack entries in bursts, batches header words, recycles freed
 blocks to the refill, and keeps D1 to D10 through an entry-write table,
 progress marks and per-slice holds. The slice does not change.
 
-The plan was read twice by readers who had no part in it, and revised
-after the first two readings. "Design review", subsection "Release 1.1 walker
+The plan was read twice, independently of its writing, and revised after
+each reading. "Design review", subsection "Release 1.1 walker
 plan", holds the fifteen rows R4-1 to R4-15, six of them high:
 
 ========= ================================================================= =============================

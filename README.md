@@ -22,7 +22,7 @@ the table of flow runs and a record of each run that decided something.
 
 **This revision (record 020) changes no RTL and no layout.** It prepares
 release 1.1, whose table walker is to keep several DRAM transactions in
-flight: the walker's plan with its budgets and two readings by reviewers
+flight: the walker's plan with its budgets and two independent readings
 ("Kelvin-SCE plan", section "Table walker with several transactions in
 flight"; "Design review", rows R4-1 to R4-15), a Murphi model of such a
 walker run to completion ("Kelvin-SCE models"), the top bench that release
