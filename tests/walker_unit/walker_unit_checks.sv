@@ -205,6 +205,14 @@ module walker_unit_checks
     int unsigned max_writes = 0;
     int writes_open_end = 0;
 
+    // slice header words and pushed blocks by issue cycle, for the r4_11 case
+    logic [63:0] word_value [4][$];
+    longint unsigned word_aw [4][$];
+    longint unsigned word_b [4][$];
+    int unsigned word_number [4][$];
+    longint unsigned push_log_aw [4][$];
+    logic [27:0] push_log_block [4][$];
+
     initial begin
         for (int c = 0; c < 4; c++) begin
             durable_top[c] = '0;
@@ -306,6 +314,8 @@ module walker_unit_checks
         pushed_count[channel]++;
         owner[block] = OWN_PUSHED;
         owner_channel[block] = channel;
+        push_log_aw[channel].push_back(wr_aw[number]);
+        push_log_block[channel].push_back(block);
         push_aw[key].push_back(wr_aw[number]);
         push_b[key].push_back(NEVER);
         push_number[key].push_back(number);
@@ -328,6 +338,10 @@ module walker_unit_checks
         top = value[55:28];
         issued = wr_aw[number];
         low = wr_durable_top[number] < issued_top[slice] ? wr_durable_top[number] : issued_top[slice];
+        word_value[slice].push_back(value);
+        word_aw[slice].push_back(issued);
+        word_b[slice].push_back(NEVER);
+        word_number[slice].push_back(number);
 
         foreach (win_list[slice][j]) begin
             int unsigned n;
@@ -527,6 +541,11 @@ module walker_unit_checks
                 end
                 if (word >= 1 && word <= 4) begin
                     durable_top[word - 1] = value[55:28];
+                    for (int k = word_number[word - 1].size() - 1; k >= 0; k--)
+                        if (word_number[word - 1][k] == number) begin
+                            word_b[word - 1][k] = cycle;
+                            break;
+                        end
                     if (header_seen[word - 1] && header_number[word - 1] == number)
                         header_b[word - 1] = cycle;
                     foreach (win_list[word - 1][j]) begin

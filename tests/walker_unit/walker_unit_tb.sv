@@ -439,6 +439,7 @@ module walker_unit_tb
     int settle = 0;
     int slice_job = 0;
     longint unsigned flip_cycle = 0;
+    longint unsigned flush_cycle = 0;
     longint unsigned state_cycle = 0;
 
     initial begin
@@ -515,6 +516,7 @@ module walker_unit_tb
                 SQ_CLOSE: begin
                     if (settle == 0 && slice_idle == 4'hF) begin
                         flush_pulse <= 1'b1;
+                        flush_cycle = cycle;
                         slice_job = 0;
                         issue(CTL_COMMIT_SLICE, 0, {55'd0, log_count[0]});
                         settle = 4;
@@ -844,6 +846,229 @@ module walker_unit_tb
         wait_cycles(500);
     endtask
 
+    // R4-11: the drains of slices 0 and 3 end with the FIFO taking every
+    // block, so that the last records' blocks wait for recycling, and the
+    // FIFO is full from 0 to 2 cycles after the response of the word that
+    // moves progress to the log's count. One waiting block then goes to the
+    // refill register and the others are pushed after the drain has
+    // finished, while the port closes and the flush runs. In every fourth
+    // round the FIFO fills before that response instead, so that a push
+    // sets a mark late in the drain. The next round's drain shows whether a
+    // mark of the finished drain moves its progress (D6 of the DRAM rules).
+    localparam int R4_11_ROUNDS = 24;
+    localparam int R4_11_RECORDS = 32;
+    // With no AW stall a granted write reaches the port within two cycles,
+    // so a push whose address comes more than three cycles after the
+    // response was granted after the walker could see the drain finished.
+    localparam int R4_11_MARGIN = 3;
+
+    int unsigned r4_11_window_pushes = 0;
+    int unsigned r4_11_pushes_after_flush = 0;
+    int unsigned r4_11_pushes_after_commit_word = 0;
+    int unsigned r4_11_pushes_before_finish = 0;
+    int unsigned r4_11_next_drain_words = 0;
+    longint unsigned r4_11_first_window_push = 0;
+    int r4_11_word_from [4];
+    longint unsigned r4_11_drop [4];
+
+    function automatic int unsigned closed_records(input int c);
+        case (c)
+            0: return g_slice[0].u_slice.closed_count;
+            1: return g_slice[1].u_slice.closed_count;
+            2: return g_slice[2].u_slice.closed_count;
+            default: return g_slice[3].u_slice.closed_count;
+        endcase
+    endfunction
+
+    function automatic int unsigned drained_records(input int c);
+        case (c)
+            0: return g_slice[0].u_slice.drain_position;
+            1: return g_slice[1].u_slice.drain_position;
+            2: return g_slice[2].u_slice.drain_position;
+            default: return g_slice[3].u_slice.drain_position;
+        endcase
+    endfunction
+
+    // first header word of slice c from position from on that holds log parity and progress count
+    function automatic int final_word(input int c, input int from, input logic parity, input int unsigned count);
+        for (int j = from; j < u_checks.word_value[c].size(); j++)
+            if (u_checks.word_value[c][j][27] == parity && int'(u_checks.word_value[c][j][26:18]) == int'(count))
+                return j;
+        return -1;
+    endfunction
+
+    task automatic r4_11_end(input int c, input int offset);
+        logic parity;
+        int unsigned count;
+        int found;
+        int waited;
+        parity = !epoch[0];
+        count = closed_records(c);
+
+        // The drain's last three records wait for the host's writes, and the
+        // FIFO then takes every block, so that theirs wait for recycling.
+        waited = 0;
+        while (draining[c] && drained_records(c) + 3 < count && waited < 20000) begin
+            @(negedge clk);
+            waited++;
+        end
+        free_hold[c] = 1'b1;
+        waited = 0;
+        while (log_count[c] < 9'(R4_11_RECORDS) && waited < 20000) begin
+            @(negedge clk);
+            waited++;
+        end
+        fifo_full[c] = 1'b0;
+        fifo_take[c] = 1'b1;
+        free_hold[c] = 1'b0;
+
+        found = -1;
+        waited = 0;
+        while (found < 0 && waited < 20000) begin
+            found = final_word(c, r4_11_word_from[c], parity, count);
+            if (found < 0) begin
+                @(negedge clk);
+                waited++;
+            end
+        end
+        if (found < 0)
+            kelvin_sce_tb.error($sformatf("r4_11: no header word of slice %0d moves progress to %0d on log %0d", c, count, parity));
+        // a negative offset counts from the word's issue, any other from its response
+        if (offset < 0) begin
+            while (cycle < u_checks.word_aw[c][found] + longint'(-offset))
+                @(negedge clk);
+        end else begin
+            waited = 0;
+            while (u_checks.word_b[c][found] == 64'hFFFF_FFFF_FFFF_FFFF && waited < 20000) begin
+                @(negedge clk);
+                waited++;
+            end
+            wait_cycles(offset);
+        end
+        fifo_take[c] = 1'b0;
+        fifo_full[c] = 1'b1;
+        r4_11_drop[c] = cycle;
+    endtask
+
+    // Pushes of channel c in the round whose flip has just happened
+    function automatic void r4_11_judge(input int round, input int c, input int offset, input logic parity,
+                                        input int unsigned count, input longint unsigned flush, input longint unsigned flip);
+        int found;
+        int commit_word;
+        longint unsigned finished;
+        int unsigned early;
+        int unsigned window;
+        int unsigned flushing;
+        int unsigned late;
+        int unsigned words;
+        longint unsigned first;
+        found = final_word(c, r4_11_word_from[c], parity, count);
+        if (found < 0 || u_checks.word_b[c][found] == 64'hFFFF_FFFF_FFFF_FFFF) begin
+            kelvin_sce_tb.error($sformatf("r4_11 round %0d: slice %0d flipped with no answered word moving progress to %0d", round, c, count));
+            return;
+        end
+        finished = u_checks.word_b[c][found];
+        commit_word = -1;
+        for (int j = found + 1; j < u_checks.word_value[c].size() && commit_word < 0; j++)
+            if (u_checks.word_value[c][j][27] != parity)
+                commit_word = j;
+        if (commit_word < 0) begin
+            kelvin_sce_tb.error($sformatf("r4_11 round %0d: slice %0d flipped with no commit header word", round, c));
+            return;
+        end
+
+        // header words of this drain before it finished, which follow the last round's flush
+        words = 0;
+        for (int j = r4_11_word_from[c]; j < found; j++)
+            if (u_checks.word_value[c][j][27] == parity && u_checks.word_value[c][j][26:18] != 0)
+                words++;
+        if (round > 0)
+            r4_11_next_drain_words += words;
+
+        early = 0;
+        window = 0;
+        flushing = 0;
+        late = 0;
+        first = 0;
+        foreach (u_checks.push_log_aw[c][k]) begin
+            longint unsigned issued;
+            issued = u_checks.push_log_aw[c][k];
+            if (issued >= r4_11_drop[c] && issued <= finished)
+                early++;
+            if (issued > finished + R4_11_MARGIN && issued < flip) begin
+                window++;
+                if (first == 0)
+                    first = issued;
+                if (issued > flush)
+                    flushing++;
+                if (issued > u_checks.word_aw[c][commit_word])
+                    late++;
+            end
+        end
+        r4_11_pushes_before_finish += early;
+        r4_11_window_pushes += window;
+        r4_11_pushes_after_flush += flushing;
+        r4_11_pushes_after_commit_word += late;
+        if (first != 0 && r4_11_first_window_push == 0)
+            r4_11_first_window_push = first;
+        $display("NOTE r4_11 round %0d slice %0d offset %0d: progress %0d word issued %0d answered %0d, FIFO full from %0d, flush %0d, commit word %0d, flip %0d; pushes %0d before the finish, %0d after it (first %0d, %0d after the flush started, %0d after the commit word); %0d header words earlier in the drain",
+                 round, c, offset, count, u_checks.word_aw[c][found], finished, r4_11_drop[c], flush,
+                 u_checks.word_aw[c][commit_word], flip, early, window, first, flushing, late, words);
+        r4_11_word_from[c] = commit_word + 1;
+    endfunction
+
+    task automatic scenario_r4_11();
+        int offset [4];
+        logic parity;
+        int unsigned count [4];
+        logic [3:0] ended;
+        for (int c = 0; c < 4; c += 3)
+            slice_settings(c, 0, 100, 40, 40, 8);
+        // two epochs give every line a block, so that each record frees one
+        epoch_of_writes(4'b1001, R4_11_RECORDS, 60);
+        wait_drained();
+        epoch_of_writes(4'b1001, R4_11_RECORDS, 60);
+        for (int c = 0; c < 4; c++)
+            r4_11_word_from[c] = u_checks.word_value[c].size();
+        for (int round = 0; round < R4_11_ROUNDS; round++) begin
+            parity = !epoch[0];
+            for (int c = 0; c < 4; c += 3) begin
+                count[c] = closed_records(c);
+                offset[c] = (round + c) % 4 == 3 ? -(24 + round / 2) : (round + c) % 4;
+                host_percent[c] = 60;
+            end
+            ended = '0;
+            fork
+                begin
+                    r4_11_end(0, offset[0]);
+                    ended[0] = 1'b1;
+                end
+                begin
+                    r4_11_end(3, offset[3]);
+                    ended[3] = 1'b1;
+                end
+            join_none
+            wait_records(4'b1001, R4_11_RECORDS, 20000);
+            all_host(0);
+            commit();
+            while (ended != 4'b1001)
+                @(negedge clk);
+            for (int c = 0; c < 4; c += 3)
+                r4_11_judge(round, c, offset[c], parity, count[c], flush_cycle, flip_cycle);
+            fifo_full = '0;
+            fifo_take = '0;
+            free_hold = '0;
+        end
+        // the drain after the last flush
+        parity = !epoch[0];
+        wait_drained();
+        for (int c = 0; c < 4; c += 3)
+            for (int j = r4_11_word_from[c]; j < u_checks.word_value[c].size(); j++)
+                if (u_checks.word_value[c][j][27] == parity && u_checks.word_value[c][j][26:18] != 0)
+                    r4_11_next_drain_words++;
+        wait_cycles(200);
+    endtask
+
     // D1 at every slot of the entry-write table. Round r holds r entry
     // writes in flight, then has one slice write a line's entry and fetch
     // it, and the other three fetch lines with the same line[11:0] while
@@ -1039,6 +1264,11 @@ module walker_unit_tb
                 write_extra = 200;
                 stall_percent = 0;
             end
+            "r4_11": begin
+                latency_min = 30;
+                latency_max = 40;
+                stall_percent = 0;
+            end
             default: begin
             end
         endcase
@@ -1062,6 +1292,7 @@ module walker_unit_tb
             "r4_13": scenario_r4_13();
             "r4_2": scenario_r4_2();
             "d1_slots": scenario_d1_slots();
+            "r4_11": scenario_r4_11();
             default: kelvin_sce_tb.error($sformatf("unknown test %s", test));
         endcase
 
@@ -1070,6 +1301,12 @@ module walker_unit_tb
         $display("COVER d1_slots_rounds %0d", cover_slot_rounds);
         $display("COVER d1_other_fetches_answered %0d", cover_other_fetches);
         $display("COVER d1_other_fetches_before_response %0d", cover_other_early);
+        $display("COVER r4_11_pushes_after_finish %0d", r4_11_window_pushes);
+        $display("COVER r4_11_pushes_after_flush_start %0d", r4_11_pushes_after_flush);
+        $display("COVER r4_11_pushes_after_commit_word %0d", r4_11_pushes_after_commit_word);
+        $display("COVER r4_11_pushes_before_finish %0d", r4_11_pushes_before_finish);
+        $display("COVER r4_11_next_drain_words %0d", r4_11_next_drain_words);
+        $display("COVER r4_11_first_push_after_finish_cycle %0d", r4_11_first_window_push);
         require("commits", commits);
         case (test)
             "r4_1": begin
@@ -1093,6 +1330,14 @@ module walker_unit_tb
                 require("r4_2_record_write_16th", u_checks.cover_issued_16th[1]);
                 require("r4_2_stack_write_16th", u_checks.cover_issued_16th[2]);
                 require("r4_2_header_write_16th", u_checks.cover_issued_16th[3]);
+            end
+            "r4_11": begin
+                require("pushes", u_checks.cover_pushes);
+                require("recycled_blocks", u_checks.cover_recycled);
+                require("r4_11_pushes_after_finish", r4_11_window_pushes);
+                require("r4_11_pushes_after_flush_start", r4_11_pushes_after_flush);
+                require("r4_11_pushes_before_finish", r4_11_pushes_before_finish);
+                require("r4_11_next_drain_words", r4_11_next_drain_words);
             end
             "d1_slots": begin
                 require("d1_slots_rounds_16", cover_slot_rounds == 16);
