@@ -783,8 +783,15 @@ the plan's trigger.
        ``progress`` of the finished drain. Each mark also keeps a passed bit,
        so a mark that waits past 16 further entry writes is not read as
        unpassed again.
-     - D6 check of the top bench in every run at 6178069, all passing. No run was
-       shown to push during the flush.
+     - D6 check of the top bench in every run at 6178069, all passing. Unit
+       testbench, case ``r4_11``: the drains of slices 0 and 3 end with blocks
+       waiting for recycling and the FIFO filling as the last progress word
+       becomes durable, so 12 blocks are pushed after the drain has finished
+       (4 of them after ``cmt_flush``), and every next drain passes D6, on
+       the RTL of dd0a77a. With the marks kept across the commit word
+       (negative ``marks_kept_at_commit``) the first word of the next drain
+       moves its progress to the old count and fails D6. No push came after
+       the slice's commit word was built.
      - fixed in RTL
    * - R4-12
      - a block offered for a push can also be recycled

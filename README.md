@@ -43,8 +43,10 @@ showed, and the third had not finished when this revision was written
   empty.
 - Mutants 29 of 30 and 19 of 20 (run `mut_1`; bars 26 and 14; release 1.0.1
   had 30 and 19).
-- Walker unit bench (`make walker-unit`): 9 of 14 cases pass, and 5 are
-  listed misses. `make walker-unit-negative`: 24 of 24 patched walkers caught.
+- Walker unit bench (`make walker-unit`): 10 of 15 cases pass, and 5 are
+  listed misses. `make walker-unit-negative`: 24 of 24 patched walkers caught
+  in its last full run. The 25th, `marks_kept_at_commit` (review row R4-11),
+  was run on its own and is caught by case `r4_11`.
 - DRAM rule negatives (`make dram-rules-negative`): 46 of 47 fail with their
   rule, with `drain_wait_removed` the listed miss.
 - Layout: the top's floorplan gives each walker slice group a placement
