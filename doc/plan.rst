@@ -1096,6 +1096,18 @@ those rules, so they were not repeated.
      - A slice's word is issued whenever a passed mark moves ``progress``,
        a raise is possible or a lowered top waits, with one word in flight,
        which batches about two records a word in the loaded drain.
+   * - marks after a finished drain
+     - A push granted after the drain has finished still sets a mark, with
+       the closed log's record count, instead of setting none. The commit
+       header word clears both marks and the taken-record count, so no such
+       mark reaches the next drain. A push granted after the commit word
+       and before the flip sets a mark with a count of zero, since no
+       record of the next drain is taken before the flip, and that mark can
+       move ``progress`` past no record. Only one write source is granted
+       in a cycle, so a push is never granted in the cycle in which the
+       commit word is built. The walker unit bench's case ``r4_11`` pushes
+       after the finish and after ``cmt_flush``, but not after the commit
+       word.
    * - commit
      - The sequencer hands the four commit header words to the walker as
        control jobs right after ``cmt_flush``. From the first of them until
