@@ -791,7 +791,9 @@ the plan's trigger.
        the RTL of dd0a77a. With the marks kept across the commit word
        (negative ``marks_kept_at_commit``) the first word of the next drain
        moves its progress to the old count and fails D6. No push came after
-       the slice's commit word was built.
+       the slice's commit word was built. The RTL sets a mark for a push
+       after the finish, which the commit word clears ("Kelvin-SCE plan",
+       subsection "Walker as built", row "marks after a finished drain").
      - fixed in RTL
    * - R4-12
      - a block offered for a push can also be recycled
