@@ -61,6 +61,13 @@ proc inst_places {} {
     return $places
 }
 
+# A cell swapped for its twin of another threshold voltage keeps its size
+# and pins, so its wires and its neighbours' stay as routed.
+proc footprint {place} {
+    set master [[ord::get_db] findMaster [lindex $place 0]]
+    return [list [$master getWidth] [$master getHeight] {*}[lrange $place 1 end]]
+}
+
 extract_corners eco_before $::env(KELVIN_IN)
 report_worst_slack -max
 set before [hold_by_corner before]
@@ -77,6 +84,15 @@ global_route -start_incremental
 # mended them. The repair therefore keeps a margin below the limits.
 set electrical_margin 15
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
+# The 1.1 top read +6.7 ps of setup on global-route parasitics and -34.9 ps
+# once routed and extracted, on long buses from the router to the
+# repeaters and in the walker, so the top repairs setup here as well. On that
+# database this took 88 resizes (73 of them to a faster threshold voltage)
+# and no buffer. The slice keeps 45 ps after its route and is left as routed.
+if {$level eq "top"} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+}
 # A hold miss under the functional margin is mended; shift paths keep their
 # small margin of the stages before.
 if {$before < $func_margin} {
@@ -116,7 +132,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # Every signal net loses its wires and is routed again along the guides,
 # which global route has updated for the touched nets. A partial reroute
 # (KELVIN_ECO_REROUTE=partial) keeps the wires of every net but those whose
-# pins changed, whose cells moved or changed master, and those of the cells
+# pins changed, whose cells moved or changed size, and those of the cells
 # within 2 um of them. It is no faster here: the router's first three passes
 # sweep the whole die either way (the top took 60 minutes and ended with its
 # 2 earlier markers), and on the slice it stopped twice with DRT-1231 on the
@@ -132,7 +148,8 @@ if {[info exists ::env(KELVIN_ECO_REROUTE)] && $::env(KELVIN_ECO_REROUTE) eq "pa
     set boxes {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $places_before $name] && [dict get $places_before $name] eq [dict get $places_after $name]} continue
+        if {[dict exists $places_before $name]
+            && [footprint [dict get $places_before $name]] eq [footprint [dict get $places_after $name]]} continue
         set box [$inst getBBox]
         lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
@@ -162,11 +179,32 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells added, [llength $moved] new, resized or moved, [dict size $touched] nets routed again"
 
-set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
-set_routing_layers -signal M2-$top_layer
-detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1 {*}[route_pass_options $level]
-global_connect
-write_db $::env(KELVIN_OUT)
+# The slice routes in this session, as in release 1.0.1. The top routes in
+# child sessions (route_eco.tcl): its router stopped with DRT-1231 five
+# minutes into the first pass, on the scan enable of a flop whose wires the
+# ECO had kept, and a router called again in the session that it stopped
+# in went on from the markers of the lost pass (20,887 after one pass).
+if {$level eq "top"} {
+    set preroute $report_dir/eco_preroute.odb
+    write_db $preroute
+    for {set session 1} {1} {incr session} {
+        set failed [catch {exec env KELVIN_LEVEL=$level KELVIN_IN=$preroute KELVIN_OUT=$::env(KELVIN_OUT) \
+            openroad -no_splash -threads 8 -exit flow/scripts/route_eco.tcl >@stdout 2>@stderr} message options]
+        if {!$failed} break
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $session == 4} {
+            error "eco: routing session $session failed: $message"
+        }
+        puts "eco: routing session $session stopped with DRT-1231, starting another"
+    }
+    file delete $preroute
+} else {
+    set top_layer M6
+    set_routing_layers -signal M2-$top_layer
+    detailed_route -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1 {*}[route_pass_options $level]
+    global_connect
+    write_db $::env(KELVIN_OUT)
+}
 
 extract_corners eco_after $::env(KELVIN_OUT)
 report_worst_slack -max
