@@ -136,7 +136,8 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # within 2 um of them. It is no faster here: the router's first three passes
 # sweep the whole die either way (the top took 60 minutes and ended with its
 # 2 earlier markers), and on the slice it stopped twice with DRT-1231 on the
-# scan inputs of two untouched flops, after 34 and 37 minutes.
+# scan inputs of two untouched flops, after 34 and 37 minutes. The 1.1 top
+# stopped so in each of three sessions, so neither level uses it now.
 set touched [dict create]
 if {[info exists ::env(KELVIN_ECO_REROUTE)] && $::env(KELVIN_ECO_REROUTE) eq "partial"} {
     set pins_after [net_pins]
