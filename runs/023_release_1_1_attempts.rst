@@ -19,8 +19,9 @@ attempt   commit    reached                                    ended by
 2         6d61b17   slice signed off; top global route         stopped after 2 hours 5 minutes: the top's
                                                                global route could not clear its overflow
                                                                (record 022)
-3         a05c47e   slice signed off; top detailed route       still running when this record was
-                                                               written (see below)
+3         a05c47e   slice signed off; top detailed route       cut short after its top's detailed route
+4         dd0a77a,  slice signed off; top ECO                  running when this record was written
+          7e5a6af                                              (see below)
 ========= ========= ========================================== ==========================================
 
 While attempt 1 ran, a reading of the top configuration found that it still
@@ -72,16 +73,19 @@ leave the cores to attempt 3, which repeats it from the same inputs.
 Attempt 3 placed, built the tree and routed the top globally from the same
 inputs, and its detailed route repeats the separate folder's: 40,243
 violations after the first pass and 12,836 after the second (record 019:
-22,863 and 5,806). It then converged over the 16 passes that the top allows:
+22,863 and 5,806). It then converged over the passes that the top allows
+(iterations 0 to 16, 17 counts in the log):
 
 .. code-block:: text
 
    record 019: 22863, 5806, 5149, 283, 23, 1, 1, 0
-   attempt 3:  40243, 12836, 11331, 1894, 710, 479, 251, 179, 130, 102, 33, 7, 5, 5, 2, 2
+   attempt 3:  40243, 12836, 11331, 1894, 710, 479, 251, 179, 130, 102, 33, 7, 5, 5, 2, 2, 1
 
-The top's ECO stage, which reroutes the nets that it touches with the same
-pass limit, was next; it and the later stages had not run when this record
-was written.
+One marker was left, an M3 spacing between ``u_router/_11530_`` and VDD at
+(3.67, 217.6) um, beside the die's west edge. The top's ECO stage was next;
+it and the later stages had not run when this run was stopped. Record 024
+gives what that ECO stage met when it was run on this database, and attempt
+4 below.
 
 Two checks ran on attempt 3's top before detailed routing, on its
 global-route database:
@@ -96,11 +100,32 @@ global-route database:
   ``write_verilog``) with the slice's sign-off netlist: "SCAN SHIFT PASS: 9
   chains, 33581 registers" (31,507 in release 1.0.1).
 
+Attempt 4
+---------
+
+Attempt 4 started at 14:25 at dd0a77a (RTL and flow as a05c47e). Its slice
+came out as before: the final database's checksum is record 019's
+(``0291a3ce8d24ae93...``), and its sign-off run gave SIGNOFF PASS with 27
+checks. The top's stages gave the same databases as attempt 3 up to its
+detailed route (``10_detail_route.odb`` byte-identical, with the same 17
+violation counts), which ended at 17:39.
+
+By then the top's ECO stage had been run on attempt 3's routed database in
+a separate folder, and it had failed (record 024). The make was stopped as
+its ECO stage began, the clone was fast-forwarded to 7e5a6af, whose ECO
+repairs setup at the top and routes every signal net again in a child
+session, and ``make signoff`` was started again in the same folder at 17:49.
+The content stamps kept every stage before the ECOs. The slice's ECO ran
+again because its script's text had changed (its commands for the slice had
+not), and gave the same database (``a9529112fa9a1f74...``), so nothing
+after it ran again. The slice's sign-off run, which ``make signoff`` always
+repeats, ran beside the top's ECO.
+
 Not run or not finished
 -----------------------
 
-- The top's ECO, threshold-voltage ECO, fill and GDS of attempt 3, its
-  sign-off run, the own checks on it (scan shift, flat
+- The top's ECO of attempt 4 (running when this record was written), its
+  threshold-voltage ECO, fill and GDS, its sign-off run, the own checks on it (scan shift, flat
   timing, clock report, SLVT share, IR sum), ``make handoff`` and the top's
   ``--release`` run. So the 1.0.1 against 1.1 table of the release, the
   flat timing per port group beside record 019's, the slices' clock means

@@ -43,7 +43,9 @@ run level stage reached                             WNS    TNS  hold  overflow D
 31  top   global route, stopped (overflow 393)      -      -    -     393      -     -              6d61b17 022_top_layout_walker_groups
 32  top   global route with 0.15 held back          +6.7   0    +0.1  0        -     -              a05c47e 022_top_layout_walker_groups
 33  slice release 1.1 attempt 3, signed off         +45.4  0    +3.8  0        0     10,621         a05c47e 023_release_1_1_attempts
-34  top   release 1.1 attempt 3, 16 route passes    -      -    -     0        2     -              a05c47e 023_release_1_1_attempts
+34  top   release 1.1 attempt 3, 17 route passes    -      -    -     0        1     -              a05c47e 023_release_1_1_attempts
+35  top   ECO of attempt 3, stopped with DRT-1231   -34.9  -345 +3.9  -        -     -              a05c47e 024_top_eco_setup_and_restart
+36  top   ECO with setup repair, two sessions lost  +12.8  0    +3.9  -        3,105 -              b518f35 024_top_eco_setup_and_restart
 === ===== ========================================= ====== ==== ===== ======== ===== ============== ======= =======================
 
 Rows 6, 10, 11, 14, 16, 18, 20, 22 and 24 take their slack from the sign-off run (setup at SS, hold
@@ -51,5 +53,8 @@ at FF), rows 4, 5, 9, 12 and 21 from global-route parasitics, and rows 13, 15, 1
 flow's own extraction (rows 15, 17, 19, 23 and 25: setup at SS, hold at FF from the ECO stages). Rows 26
 to 30 take their slack from placement parasitics and rows 31 and 32 from global-route parasitics, on
 the machine of record 021 for rows 26 to 30. Row 33 takes its slack from the sign-off run, and row 34
-gives the violations after the last pass of detailed routing. Area is the stage report's
+gives the violations after the last pass of detailed routing. Rows 35 and 36 take their slack from
+the ECO stage's own extraction before its repair (row 35) and after it, with the changed nets
+estimated from placement (row 36), and row 36 gives the violations after the last pass that
+finished. Area is the stage report's
 design area, which at the top holds the four slices.

@@ -24,11 +24,12 @@ the table of flow runs and a record of each run that decided something.
 writes and 16 reads in flight on the DRAM port ("Kelvin-SCE plan", section
 "Table walker with several transactions in flight", subsection "Walker as
 built"). The slice is release 1.0.1's: its final database in the 1.1 build
-has the checksum of record 019's (record 023). Three release runs (one
+has the checksum of record 019's (record 023). Four release runs (one
 `make signoff` each from an empty build folder) were started at ec7d939,
-6d61b17 and a05c47e. The first two were stopped for faults that they
-showed, and the third had not finished when this revision was written
-(record 023). What stands at this revision:
+6d61b17, a05c47e and dd0a77a. The first two were stopped for faults that
+they showed, the third was cut short after its detailed route, and the fourth had
+not finished when this revision was written (records 023 and 024). What
+stands at this revision:
 
 - RTL: the walker with free buffers of three blocks and record buffers of
   one record, the plan's two fallbacks, at 43,999 synthesized cells against
@@ -58,14 +59,22 @@ showed, and the third had not finished when this revision was written
 
 Open:
 
-- the release of 1.1: the top's layout of the 1.1 RTL has not reached its
-  ECO yet. With 0.15 of each layer held back the top routes globally with
-  no overflow, and its detailed route went from 40,243 violations after the
-  first pass to 2 after the sixteenth and last (release 1.0.1: 22,863 to 0
-  in eight passes, record 023). The ECO stage, which reroutes with the same
-  pass limit, had not run. The slice of the third release run printed SIGNOFF PASS
-  with 27 checks and every figure of release 1.0.1, and 29 checks with
-  `--release`. The top's figures in the table below are release 1.0.1's.
+- the release of 1.1. A fourth release run started at dd0a77a on an empty
+  build folder. Its slice gave SIGNOFF PASS with 27 checks and every figure
+  of release 1.0.1, and its top routed in detail exactly as the third run's
+  (40,243 violations after the first pass, 1 after the last, an M3 spacing
+  marker at the die's west edge). The top's ECO stage, run beforehand on the
+  third run's routed database, had shown two faults (record 024): the routed
+  top read -34.9 ps of setup on the stage's extraction, and the partial
+  reroute stopped with DRT-1231 on untouched flops. The ECO now repairs
+  setup at the top (+12.8 ps after 88 resizes) and routes every signal net
+  again in a child session, which also reroutes the nets around markers
+  left. The fourth run was stopped as its old ECO began and resumed at
+  7e5a6af from the same folder; the content stamps kept every earlier
+  stage, and the slice's ECO, run again for its changed script, gave the
+  same database. The top's ECO, sign-off, own checks, `make handoff` and
+  the `--release` runs had not finished when this revision was written, so
+  the top's figures in the table below are release 1.0.1's.
 - survivor 24 of the mutant draw over all modules inverts a slice bit of
   the entry-write table's slot 7, which no top bench run reaches. The walker
   unit bench's case `d1_slots` catches it, but the sign-off command's mutant
@@ -94,7 +103,10 @@ Open:
   columns, where the global router needed 0.15 of each layer held back
   instead of 0.25 (record 022).
 - the bench counts only the freed blocks among those leaked at a core reset,
-  and no run pushes during a flush (row R4-11). The walker model did not
+  and no run of the top bench pushes during a flush (row R4-11). The walker
+  unit bench's case `r4_11` does, after the drain's finish and after
+  `cmt_flush`, but never after the slice's commit word, where the walker
+  sets a mark of count zero ("Walker as built"). The walker model did not
   complete with three blocks and a reset, nor with two resets and its
   liveness properties (the safety part passed).
 
