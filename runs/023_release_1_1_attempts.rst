@@ -121,6 +121,80 @@ not), and gave the same database (``a9529112fa9a1f74...``), so nothing
 after it ran again. The slice's sign-off run, which ``make signoff`` always
 repeats, ran beside the top's ECO.
 
+================================================ ============ ==========
+step (attempt 4)                                 time         ended
+================================================ ============ ==========
+slice synthesis to views, top synthesis beside   55 min       15:20:56
+top floorplan to global route                    22 min       15:42:52
+top detailed route (17 counts, 1 marker left)    6,990 s      17:39:22
+stopped, clone moved to 7e5a6af, resumed         10 min       17:49:01
+slice ECO again (same database)                  1,332 s      17:49:01
+top ECO (setup repair, full reroute to 0)        5,559 s      19:20:21
+top SLVT ECO, finish, GDS                        233 s        19:24:13
+slice sign-off run (``-j 3``), beside the top    21 min       about 18:10
+top sign-off run (``-j 12``)                     1,280 s      19:47
+================================================ ============ ==========
+
+The slice's ECO was run again by ``make build/slice/11_eco.odb`` in the same
+folder, beside the top's detailed route, before ``make signoff`` resumed.
+The top's detailed route and ECO shared the machine with the ECO runs of
+record 024 and a CI run for part of their time.
+
+The top's ECO resized 88 cells and added 14 for slew, and routed all 56,538
+signal nets again along the guides in one child session. Its router ended
+with no violation after 17 counts:
+
+.. code-block:: text
+
+   39634, 13026, 11549, 2025, 678, 272, 183, 135, 113, 113, 87, 51, 29, 5, 3, 3, 0
+
+Setup on the stage's own extraction was +1.63 ps after it (hold +27.3 ps at
+SS, +3.8 ps at FF, no pin over the slew limit), and the threshold-voltage
+ECO swapped 19 cells of the walker to SLVT for +9.08 ps.
+
+Sign-off of attempt 4
+---------------------
+
+``kelvin_slice`` (``build/signoff/slice_full``, ``--record``): SIGNOFF PASS,
+27 checks, every figure of record 019 (``runs/signoff.csv`` unchanged).
+
+``kelvin_sce`` (``build/signoff/top_full``, ``--record``, at 7e5a6af):
+SIGNOFF PASS, 28 checks. Against release 1.0.1 (record 019):
+
+========================== ======================= =======================
+figure                     release 1.0.1           release 1.1
+========================== ======================= =======================
+setup, SS                  +9.0 ps                 +9.1 ps
+hold, FF                   +3.8 ps                 +7.2 ps
+worst setup path           ``rst_n`` to            ``u_router/head[0]`` to
+                           ``dram_wvalid``         repeater 3's ``req_data[81]``
+power (TT, workload)       249.2 mW                251.8 mW
+synthesized cells (top)    37,296                  47,507
+cell area (top)            5,472.4 um2             7,280.4 um2
+wire length                463,627 um              549,911 um
+die area                   101,710 um2             101,710 um2
+IR drop VDD, VSS           1.22%, 1.11%            1.22%, 1.12%
+clock slew, port skew      25.1 ps, 8.9 ps         25.9 ps, 11.8 ps
+routing, DRC, LVS          clean                   clean
+mutants                    30/30, 19/20            29/30, 19/20
+coverage (lines, branches) 99.6%, 98.6%            99.7%, 98.7%
+host line rate, hit        57,606 MB/s, 8 cycles   57,606 MB/s, 8 cycles
+first writes, loaded       1,881 MB/s, 228 MB/s    7,542 MB/s, 3,813 MB/s
+read wait, one pool short  318 cycles              277 cycles
+========================== ======================= =======================
+
+The die did not grow. The worst hold at FF runs from a record-index
+register of the walker's group 0 into the scan input of its free buffer,
+and the worst setup at SS is the router-to-repeater bus of record 024. The
+timing, power and IR figures use typical-only SRAM views (with a 10% derate
+in timing), so they are estimates.
+
+Own checks inside ``make signoff``: scan shift through the 8 slice chains
+(6,395 registers) and the 9 top chains (33,581) passed, and flat timing
+passed in mode func at SS and FF and in mode shift at SS. The rest of the
+own checks, ``make handoff`` and the ``--release`` runs were running when
+this record was written.
+
 Not run or not finished
 -----------------------
 
