@@ -365,22 +365,22 @@ Request port
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   340       300.4    512.4       435        655.9
-u_slice0   inputs  min   -25       39.9     84.0        25         38.0
-u_slice0   outputs max   300       127.5    778.3       235        797.0
-u_slice0   outputs min   -20       29.5     59.7        -60        46.8
-u_slice1   inputs  max   340       317.1    459.7       435        562.8
-u_slice1   inputs  min   -25       53.4     100.2       25         45.9
-u_slice1   outputs max   300       141.4    760.5       235        748.9
-u_slice1   outputs min   -20       33.5     65.4        -60        63.9
-u_slice2   inputs  max   340       254.6    524.7       435        662.8
-u_slice2   inputs  min   -25       41.8     86.1        25         42.8
-u_slice2   outputs max   300       123.7    784.5       235        791.0
-u_slice2   outputs min   -20       26.2     55.2        -60        51.4
-u_slice3   inputs  max   340       357.7    446.9       435        554.0
-u_slice3   inputs  min   -25       52.8     101.6       25         50.4
-u_slice3   outputs max   300       159.9    777.7       235        777.9
-u_slice3   outputs min   -20       25.2     56.2        -60        61.2
+u_slice0   inputs  max   340       300.4    512.4       435        652.9
+u_slice0   inputs  min   -25       39.9     84.0        25         55.1
+u_slice0   outputs max   300       127.5    778.3       235        841.1
+u_slice0   outputs min   -20       29.5     59.7        -60        20.6
+u_slice1   inputs  max   340       317.1    459.7       435        490.6
+u_slice1   inputs  min   -25       53.4     100.2       25         62.5
+u_slice1   outputs max   300       141.4    760.5       235        808.7
+u_slice1   outputs min   -20       33.5     65.4        -60        38.3
+u_slice2   inputs  max   340       254.6    524.7       435        663.6
+u_slice2   inputs  min   -25       41.8     86.1        25         49.9
+u_slice2   outputs max   300       123.7    784.5       235        845.9
+u_slice2   outputs min   -20       26.2     55.2        -60        17.6
+u_slice3   inputs  max   340       357.7    446.9       435        510.4
+u_slice3   inputs  min   -25       52.8     101.6       25         52.9
+u_slice3   outputs max   300       159.9    777.7       235        865.4
+u_slice3   outputs min   -20       25.2     56.2        -60        4.6
 ========== ======= ===== ========= ======== =========== ========== ===========
 
 Table walker
@@ -390,22 +390,22 @@ Table walker
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   340       362.8    239.3       435        313.8
-u_slice0   inputs  min   -25       52.5     126.9       25         84.6
-u_slice0   outputs max   300       196.9    718.4       235        736.8
-u_slice0   outputs min   -20       -35.4    14.0        -60        31.9
-u_slice1   inputs  max   340       328.1    353.2       435        453.9
-u_slice1   inputs  min   -25       54.5     118.4       25         37.3
-u_slice1   outputs max   300       147.8    764.7       235        769.6
-u_slice1   outputs min   -20       -43.9    13.2        -60        31.0
-u_slice2   inputs  max   340       362.1    233.5       435        371.4
-u_slice2   inputs  min   -25       53.8     117.5       25         84.3
-u_slice2   outputs max   300       209.1    699.3       235        724.0
-u_slice2   outputs min   -20       -36.8    15.6        -60        26.3
-u_slice3   inputs  max   340       326.3    355.1       435        438.1
-u_slice3   inputs  min   -25       52.5     116.3       25         42.4
-u_slice3   outputs max   300       126.7    764.9       235        770.7
-u_slice3   outputs min   -20       -28.5    23.2        -60        29.2
+u_slice0   inputs  max   340       362.8    239.3       435        338.8
+u_slice0   inputs  min   -25       52.5     126.9       25         106.4
+u_slice0   outputs max   300       196.9    718.4       235        804.6
+u_slice0   outputs min   -20       -35.4    14.0        -60        1.9
+u_slice1   inputs  max   340       328.1    353.2       435        432.9
+u_slice1   inputs  min   -25       54.5     118.4       25         86.5
+u_slice1   outputs max   300       147.8    764.7       235        789.2
+u_slice1   outputs min   -20       -43.9    13.2        -60        5.6
+u_slice2   inputs  max   340       362.1    233.5       435        420.7
+u_slice2   inputs  min   -25       53.8     117.5       25         91.3
+u_slice2   outputs max   300       209.1    699.3       235        714.1
+u_slice2   outputs min   -20       -36.8    15.6        -60        2.1
+u_slice3   inputs  max   340       326.3    355.1       435        450.4
+u_slice3   inputs  min   -25       52.5     116.3       25         84.8
+u_slice3   outputs max   300       126.7    764.9       235        772.2
+u_slice3   outputs min   -20       -28.5    23.2        -60        1.8
 ========== ======= ===== ========= ======== =========== ========== ===========
 
 Free-pool refill
@@ -415,22 +415,22 @@ Free-pool refill
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   340       221.3    607.1       435        666.2
-u_slice0   inputs  min   -25       43.1     85.4        25         44.8
-u_slice0   outputs max   300       40.6     748.2       235        744.6
-u_slice0   outputs min   -20       -12.6    62.0        -60        78.5
-u_slice1   inputs  max   340       218.1    607.9       435        640.4
-u_slice1   inputs  min   -25       42.8     81.2        25         31.9
-u_slice1   outputs max   300       88.5     692.3       235        597.5
-u_slice1   outputs min   -20       8.5      66.3        -60        108.7
-u_slice2   inputs  max   340       207.9    605.9       435        702.1
-u_slice2   inputs  min   -25       42.3     81.2        25         39.4
-u_slice2   outputs max   300       35.9     752.5       235        744.6
-u_slice2   outputs min   -20       6.2      65.4        -60        78.9
-u_slice3   inputs  max   340       209.5    622.9       435        695.3
-u_slice3   inputs  min   -25       49.3     88.5        25         27.8
-u_slice3   outputs max   300       81.8     691.6       235        624.7
-u_slice3   outputs min   -20       -3.0     59.5        -60        100.1
+u_slice0   inputs  max   340       221.3    607.1       435        634.8
+u_slice0   inputs  min   -25       43.1     85.4        25         74.5
+u_slice0   outputs max   300       40.6     748.2       235        741.2
+u_slice0   outputs min   -20       -12.6    62.0        -60        69.8
+u_slice1   inputs  max   340       218.1    607.9       435        662.6
+u_slice1   inputs  min   -25       42.8     81.2        25         70.9
+u_slice1   outputs max   300       88.5     692.3       235        650.6
+u_slice1   outputs min   -20       8.5      66.3        -60        61.0
+u_slice2   inputs  max   340       207.9    605.9       435        674.4
+u_slice2   inputs  min   -25       42.3     81.2        25         70.1
+u_slice2   outputs max   300       35.9     752.5       235        753.6
+u_slice2   outputs min   -20       6.2      65.4        -60        69.0
+u_slice3   inputs  max   340       209.5    622.9       435        676.0
+u_slice3   inputs  min   -25       49.3     88.5        25         59.8
+u_slice3   outputs max   300       81.8     691.6       235        651.8
+u_slice3   outputs min   -20       -3.0     59.5        -60        58.0
 ========== ======= ===== ========= ======== =========== ========== ===========
 
 Freed blocks
@@ -440,22 +440,22 @@ Freed blocks
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   340       228.4    425.3       435        440.0
-u_slice0   inputs  min   -25       63.9     134.0       25         138.7
-u_slice0   outputs max   300       45.6     799.2       235        731.3
-u_slice0   outputs min   -20       -37.5    15.3        -60        23.5
-u_slice1   inputs  max   340       231.1    422.5       435        511.4
-u_slice1   inputs  min   -25       66.5     141.0       25         100.8
-u_slice1   outputs max   300       90.3     788.9       235        715.7
-u_slice1   outputs min   -20       -46.1    12.2        -60        25.8
-u_slice2   inputs  max   340       211.2    445.4       435        467.3
-u_slice2   inputs  min   -25       59.2     127.7       25         124.4
-u_slice2   outputs max   300       40.4     797.8       235        739.5
-u_slice2   outputs min   -20       -42.2    15.9        -60        25.7
-u_slice3   inputs  max   340       177.2    485.4       435        509.5
-u_slice3   inputs  min   -25       50.7     114.2       25         100.9
-u_slice3   outputs max   300       82.2     770.7       235        761.8
-u_slice3   outputs min   -20       -11.6    29.3        -60        22.1
+u_slice0   inputs  max   340       228.4    425.3       435        458.9
+u_slice0   inputs  min   -25       63.9     134.0       25         141.0
+u_slice0   outputs max   300       45.6     799.2       235        806.4
+u_slice0   outputs min   -20       -37.5    15.3        -60        9.4
+u_slice1   inputs  max   340       231.1    422.5       435        417.2
+u_slice1   inputs  min   -25       66.5     141.0       25         161.5
+u_slice1   outputs max   300       90.3     788.9       235        782.3
+u_slice1   outputs min   -20       -46.1    12.2        -60        9.2
+u_slice2   inputs  max   340       211.2    445.4       435        464.1
+u_slice2   inputs  min   -25       59.2     127.7       25         136.2
+u_slice2   outputs max   300       40.4     797.8       235        797.0
+u_slice2   outputs min   -20       -42.2    15.9        -60        3.2
+u_slice3   inputs  max   340       177.2    485.4       435        355.9
+u_slice3   inputs  min   -25       50.7     114.2       25         190.1
+u_slice3   outputs max   300       82.2     770.7       235        804.4
+u_slice3   outputs min   -20       -11.6    29.3        -60        13.3
 ========== ======= ===== ========= ======== =========== ========== ===========
 
 Commit
@@ -465,22 +465,22 @@ Commit
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   340       263.4    502.6       435        591.8
-u_slice0   inputs  min   -25       58.7     136.6       25         92.7
-u_slice0   outputs max   300       31.1     795.8       235        737.7
-u_slice0   outputs min   -20       -30.5    19.4        -60        44.5
-u_slice1   inputs  max   340       361.3    399.0       435        594.9
-u_slice1   inputs  min   -25       68.1     159.0       25         102.3
-u_slice1   outputs max   300       95.6     757.0       235        586.0
-u_slice1   outputs min   -20       -30.2    20.9        -60        35.9
-u_slice2   inputs  max   340       341.8    431.0       435        590.7
-u_slice2   inputs  min   -25       60.0     141.4       25         95.2
-u_slice2   outputs max   300       178.4    756.5       235        727.9
-u_slice2   outputs min   -20       -29.2    20.4        -60        45.1
-u_slice3   inputs  max   340       361.2    399.1       435        590.5
-u_slice3   inputs  min   -25       67.9     160.6       25         105.6
-u_slice3   outputs max   300       112.4    742.2       235        606.7
-u_slice3   outputs min   -20       -34.1    15.9        -60        29.7
+u_slice0   inputs  max   340       263.4    502.6       435        594.7
+u_slice0   inputs  min   -25       58.7     136.6       25         123.7
+u_slice0   outputs max   300       31.1     795.8       235        725.4
+u_slice0   outputs min   -20       -30.5    19.4        -60        8.8
+u_slice1   inputs  max   340       361.3    399.0       435        632.0
+u_slice1   inputs  min   -25       68.1     159.0       25         113.1
+u_slice1   outputs max   300       95.6     757.0       235        620.6
+u_slice1   outputs min   -20       -30.2    20.9        -60        16.1
+u_slice2   inputs  max   340       341.8    431.0       435        592.3
+u_slice2   inputs  min   -25       60.0     141.4       25         142.5
+u_slice2   outputs max   300       178.4    756.5       235        717.4
+u_slice2   outputs min   -20       -29.2    20.4        -60        7.6
+u_slice3   inputs  max   340       361.2    399.1       435        635.0
+u_slice3   inputs  min   -25       67.9     160.6       25         116.4
+u_slice3   outputs max   300       112.4    742.2       235        605.0
+u_slice3   outputs min   -20       -34.1    15.9        -60        17.5
 ========== ======= ===== ========= ======== =========== ========== ===========
 
 Reset
@@ -490,14 +490,14 @@ Reset
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   340       390.7    39.1        435        142.1
-u_slice0   inputs  min   -25       139.7    238.3       25         182.9
-u_slice1   inputs  max   340       304.9    124.2       435        305.2
-u_slice1   inputs  min   -25       90.3     190.7       25         97.3
-u_slice2   inputs  max   340       375.2    55.9        435        126.0
-u_slice2   inputs  min   -25       140.9    223.8       25         197.3
-u_slice3   inputs  max   340       232.6    198.7       435        302.7
-u_slice3   inputs  min   -25       66.8     160.4       25         99.3
+u_slice0   inputs  max   340       390.7    39.1        435        192.2
+u_slice0   inputs  min   -25       139.7    238.3       25         167.9
+u_slice1   inputs  max   340       304.9    124.2       435        160.4
+u_slice1   inputs  min   -25       90.3     190.7       25         187.2
+u_slice2   inputs  max   340       375.2    55.9        435        208.7
+u_slice2   inputs  min   -25       140.9    223.8       25         159.7
+u_slice3   inputs  max   340       232.6    198.7       435        168.8
+u_slice3   inputs  min   -25       66.8     160.4       25         184.9
 ========== ======= ===== ========= ======== =========== ========== ===========
 
 Scan chains
@@ -507,22 +507,22 @@ Scan chains
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   340       736.7    34.3        435        177.5
-u_slice0   inputs  min   -25       587.3    626.4       25         589.9
-u_slice0   outputs max   300       585.0    252.2       235        175.2
-u_slice0   outputs min   -20       -28.0    60.5        -60        64.5
-u_slice1   inputs  max   340       745.0    27.0        435        175.8
-u_slice1   inputs  min   -25       594.6    634.7       25         585.4
-u_slice1   outputs max   300       627.0    234.6       235        136.5
-u_slice1   outputs min   -20       -7.7     68.0        -60        85.7
-u_slice2   inputs  max   340       742.7    28.2        435        177.1
-u_slice2   inputs  min   -25       591.2    630.4       25         590.4
-u_slice2   outputs max   300       570.9    254.8       235        187.8
-u_slice2   outputs min   -20       -36.8    56.1        -60        77.2
-u_slice3   inputs  max   340       754.9    16.6        435        182.6
-u_slice3   inputs  min   -25       600.8    641.6       25         582.4
-u_slice3   outputs max   300       674.9    175.4       235        78.9
-u_slice3   outputs min   -20       15.2     112.6       -60        132.3
+u_slice0   inputs  max   340       736.7    34.3        435        135.4
+u_slice0   inputs  min   -25       587.3    626.4       25         613.8
+u_slice0   outputs max   300       585.0    252.2       235        206.2
+u_slice0   outputs min   -20       -28.0    60.5        -60        51.8
+u_slice1   inputs  max   340       745.0    27.0        435        123.5
+u_slice1   inputs  min   -25       594.6    634.7       25         625.3
+u_slice1   outputs max   300       627.0    234.6       235        194.7
+u_slice1   outputs min   -20       -7.7     68.0        -60        59.1
+u_slice2   inputs  max   340       742.7    28.2        435        135.1
+u_slice2   inputs  min   -25       591.2    630.4       25         612.8
+u_slice2   outputs max   300       570.9    254.8       235        238.3
+u_slice2   outputs min   -20       -36.8    56.1        -60        54.1
+u_slice3   inputs  max   340       754.9    16.6        435        136.1
+u_slice3   inputs  min   -25       600.8    641.6       25         618.4
+u_slice3   outputs max   300       674.9    175.4       235        106.3
+u_slice3   outputs min   -20       15.2     112.6       -60        104.4
 ========== ======= ===== ========= ======== =========== ========== ===========
 
 Media port
@@ -532,22 +532,22 @@ Media port
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   500       546.9    284.2       580        358.8
-u_slice0   inputs  min   -30       13.1     77.7        0          38.7
-u_slice0   outputs max   500       423.2    109.6       445        143.9
-u_slice0   outputs min   -30       14.2     33.6        -5         30.4
-u_slice1   inputs  max   500       556.6    275.1       580        363.7
-u_slice1   inputs  min   -30       22.3     87.8        0          32.6
-u_slice1   outputs max   500       413.3    203.5       445        195.9
-u_slice1   outputs min   -30       5.0      25.1        -5         35.8
-u_slice2   inputs  max   500       548.1    283.2       580        358.7
-u_slice2   inputs  min   -30       14.3     79.0        0          38.6
-u_slice2   outputs max   500       421.7    127.7       445        128.2
-u_slice2   outputs min   -30       12.9     32.4        -5         30.4
-u_slice3   inputs  max   500       556.3    275.5       580        364.2
-u_slice3   inputs  min   -30       22.2     87.5        0          32.3
-u_slice3   outputs max   500       413.5    236.7       445        209.4
-u_slice3   outputs min   -30       5.1      25.3        -5         36.0
+u_slice0   inputs  max   500       546.9    284.2       580        330.4
+u_slice0   inputs  min   -30       13.1     77.7        0          52.5
+u_slice0   outputs max   500       423.2    109.6       445        213.5
+u_slice0   outputs min   -30       14.2     33.6        -5         13.9
+u_slice1   inputs  max   500       556.6    275.1       580        315.1
+u_slice1   inputs  min   -30       22.3     87.8        0          66.2
+u_slice1   outputs max   500       413.3    203.5       445        174.4
+u_slice1   outputs min   -30       5.0      25.1        -5         2.1
+u_slice2   inputs  max   500       548.1    283.2       580        332.5
+u_slice2   inputs  min   -30       14.3     79.0        0          50.1
+u_slice2   outputs max   500       421.7    127.7       445        227.5
+u_slice2   outputs min   -30       12.9     32.4        -5         15.9
+u_slice3   inputs  max   500       556.3    275.5       580        324.5
+u_slice3   inputs  min   -30       22.2     87.5        0          62.9
+u_slice3   outputs max   500       413.5    236.7       445        181.5
+u_slice3   outputs min   -30       5.1      25.3        -5         5.6
 ========== ======= ===== ========= ======== =========== ========== ===========
 
 Reference of the top's port budgets

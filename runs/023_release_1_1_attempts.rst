@@ -3,11 +3,11 @@
 
 Release 1.1 needs one ``make signoff`` from an empty build folder at one
 commit, left to finish, then ``make handoff`` in the same folder and
-``signoff run --release`` on both levels. Three such runs were started on a
+``signoff run --release`` on both levels. Four such runs were started on a
 new machine (AMD EPYC, stepping 0, microcode 0x1000065, 15 cores; record
 019's machine had stepping 1), each in a clean clone whose ``build/`` linked
-to a new, empty cache folder. None has finished yet, so release 1.1 is not
-signed off.
+to a new, empty cache folder. The fourth finished, and its layout is
+release 1.1.
 
 ========= ========= ========================================== ==========================================
 attempt   commit    reached                                    ended by
@@ -20,8 +20,8 @@ attempt   commit    reached                                    ended by
                                                                global route could not clear its overflow
                                                                (record 022)
 3         a05c47e   slice signed off; top detailed route       cut short after its top's detailed route
-4         dd0a77a,  slice signed off; top ECO                  running when this record was written
-          7e5a6af                                              (see below)
+4         dd0a77a,  both levels signed off, ``--release``      finished: release 1.1 (see below)
+          7e5a6af   included
 ========= ========= ========================================== ==========================================
 
 While attempt 1 ran, a reading of the top configuration found that it still
@@ -189,24 +189,63 @@ and the worst setup at SS is the router-to-repeater bus of record 024. The
 timing, power and IR figures use typical-only SRAM views (with a 10% derate
 in timing), so they are estimates.
 
-Own checks inside ``make signoff``: scan shift through the 8 slice chains
-(6,395 registers) and the 9 top chains (33,581) passed, and flat timing
-passed in mode func at SS and FF and in mode shift at SS. The rest of the
-own checks, ``make handoff`` and the ``--release`` runs were running when
-this record was written.
+Own checks inside ``make signoff`` (which ended with status 0, 7,983 s
+after it was resumed): scan shift through the 8 slice chains (6,395
+registers) and the 9 top chains (33,581) passed. Flat timing passed in both
+modes at SS and FF: the design +9.1 ps of setup at SS and +1.8 ps of hold at
+FF, the slices' own registers +103.6 and +7.1 ps. ``make budget-columns``
+rewrote all 120 flat figures of the budgets. The lowest slice boundary
+group is now the slices' outputs for hold at FF, +1.8 ps at ``u_slice3``'s
+walker outputs and +1.9 to +2.1 ps at the other three (release 1.0.1: +22.1
+ps at least). SLVT share 16.3% at the top, 13.9% in the slice and 14.6%
+with the slices. IR sum 2.00% on VDD and 1.85% on VSS. Four-state check 17
+of 17, pin check 3 of 3, model self-test 15 of 15, walker unit bench 10 of
+15 with the 5 listed misses.
 
-Not run or not finished
------------------------
+The four slices' port-register clock means lie 18.5 ps apart at SS and 15.0
+ps at FF (release 1.0.1: 5.9 ps):
 
-- The top's ECO of attempt 4 (running when this record was written), its
-  threshold-voltage ECO, fill and GDS, its sign-off run, the own checks on it (scan shift, flat
-  timing, clock report, SLVT share, IR sum), ``make handoff`` and the top's
-  ``--release`` run. So the 1.0.1 against 1.1 table of the release, the
-  flat timing per port group beside record 019's, the slices' clock means
-  and the top's IR, SLVT and DRC figures for 1.1 do not exist yet.
+.. code-block:: text
 
-``signoff run signoff/kelvin_slice.toml --release -j 3`` on attempt 3's
+   clock at port registers, mode func, corner SS (ps from the clk port)
+   instance                count       min      mean       max      skew
+   u_slice0                 1555     293.6     406.7     418.3     124.7
+   u_slice1                 1555     277.4     390.5     402.0     124.6
+   u_slice2                 1555     295.7     408.9     420.5     124.7
+   u_slice3                 1555     287.3     400.2     411.6     124.3
+   spread of the four means: 18.5 ps
+
+The slices are one layout, so the spread comes from the top's tree: the
+leaf buffers that drive the four slices' clock pins switch at 191.6, 177.6,
+191.4 and 199.1 ps at SS (a separate ``sta`` session on the sign-off
+netlists and parasitics). Why the tree builder left them so was not
+examined, and the leaves were not balanced by hand for this release,
+because every check, flat timing included, passes.
+
+``make handoff`` in the same folder: 24 checks passed in 276 s.
+
+``signoff run signoff/kelvin_slice.toml --release -j 3`` from the project's
+root at 55a35e6 with ``build/slice`` linked to attempt 4's
+(``slice_release_4``): SIGNOFF PASS, 29 checks, 1,123 s, every figure of
+the ``--record`` run.
+
+``signoff run signoff/kelvin_sce.toml --release -j 8`` from the project's
+root at 2282c47, with ``runs/signoff.csv`` holding the top's figures of the
+``--record`` run above and ``build/top`` linked to attempt 4's
+(``top_release_4``): SIGNOFF PASS, 30 checks, 1,616 s, every figure of the
+``--record`` run (20 of 20 compared). Release 1.1 is the layout of attempt 4
+with the files of 2282c47.
+
+Earlier, ``signoff run signoff/kelvin_slice.toml --release -j 3`` on attempt 3's
 slice, from the project's root at 7ec5d63 (with this record and the README
 being written, no checked file changed) and its ``build/slice`` linked to
 attempt 3's: SIGNOFF PASS, 29 checks, with the lock compared and every
 figure of its ``--record`` run.
+
+Not run
+-------
+
+- DRC ran on the sign-off command's default sample of windows, as for
+  release 1.0.1.
+- The slices' clock leaves were not balanced, and the slice-output hold
+  paths into the spine were not traced.

@@ -87,4 +87,11 @@ cell's nets lose their wires, up to four sessions) and, for markers left
 after its last pass, unroutes the signal nets that they name and those of
 the cells within 1 um of them and routes again, twice at most.
 
-The release run that uses this stage, attempt 4, is in record 023.
+Release run 4 (record 023) used this stage on the same routed database. It
+resized the same 88 cells, routed all 56,538 signal nets again in one child
+session with no DRT-1231, and ended with no violation after 17 counts, in
+5,559 s for the whole stage. Setup read +1.63 ps on the stage's extraction
+(+12.8 ps had been estimated from placement for the changed nets), and the
+threshold-voltage ECO's 19 swaps took it to +9.08 ps. The sign-off run read
++9.1 ps of setup and +7.2 ps of hold. The marker rounds of the child session
+had nothing to do, so they have not yet been seen to route a marker away.

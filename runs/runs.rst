@@ -46,6 +46,8 @@ run level stage reached                             WNS    TNS  hold  overflow D
 34  top   release 1.1 attempt 3, 17 route passes    -      -    -     0        1     -              a05c47e 023_release_1_1_attempts
 35  top   ECO of attempt 3, stopped with DRT-1231   -34.9  -345 +3.9  -        -     -              a05c47e 024_top_eco_setup_and_restart
 36  top   ECO with setup repair, two sessions lost  +12.8  0    +3.9  -        3,105 -              b518f35 024_top_eco_setup_and_restart
+37  slice release 1.1 run 4, signed off            +45.4  0    +3.8  0        0     10,621         dd0a77a 023_release_1_1_attempts
+38  top   run 4, full ECO reroute, 19 SLVT swaps    +9.1   0    +7.2  0        0     -              7e5a6af 023_release_1_1_attempts
 === ===== ========================================= ====== ==== ===== ======== ===== ============== ======= =======================
 
 Rows 6, 10, 11, 14, 16, 18, 20, 22 and 24 take their slack from the sign-off run (setup at SS, hold
@@ -56,5 +58,5 @@ the machine of record 021 for rows 26 to 30. Row 33 takes its slack from the sig
 gives the violations after the last pass of detailed routing. Rows 35 and 36 take their slack from
 the ECO stage's own extraction before its repair (row 35) and after it, with the changed nets
 estimated from placement (row 36), and row 36 gives the violations after the last pass that
-finished. Area is the stage report's
+finished. Rows 37 and 38 take their slack from the sign-off run. Area is the stage report's
 design area, which at the top holds the four slices.

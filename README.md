@@ -11,7 +11,7 @@ instances of one hardened slice (`kelvin_slice`, 8 SRAMs each) around a spine
 
 ![Top after its ECO routing run: four slices (blue) around the spine, the channel between the slices of each row empty](doc/images/kelvin_sce_routed.png)
 
-The picture is the top's final DEF of release 1.0.1 (record 019), drawn by
+The picture is the top's final DEF of release 1.1 (record 023), drawn by
 `flow/scripts/placed_image.py` (standard cells grey without fill, slices
 blue). The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification that the benches are written from (`interface.rst`), the design
@@ -20,61 +20,69 @@ the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-**Release 1.1 is not signed off yet.** Its table walker keeps up to 16
-writes and 16 reads in flight on the DRAM port ("Kelvin-SCE plan", section
-"Table walker with several transactions in flight", subsection "Walker as
-built"). The slice is release 1.0.1's: its final database in the 1.1 build
-has the checksum of record 019's (record 023). Four release runs (one
-`make signoff` each from an empty build folder) were started at ec7d939,
-6d61b17, a05c47e and dd0a77a. The first two were stopped for faults that
-they showed, the third was cut short after its detailed route, and the fourth had
-not finished when this revision was written (records 023 and 024). What
-stands at this revision:
+**Release 1.1: both levels SIGNOFF PASS**, with the sign-off command's
+`--release` runs on the layout of release run 4 (record 023). Its table
+walker keeps up to 16 writes and 16 reads in flight on the DRAM port
+("Kelvin-SCE plan", section "Table walker with several transactions in
+flight", subsection "Walker as built"), and the loaded first-write rate
+meets its goal. The slice is release 1.0.1's: its final database in the 1.1
+build has the checksum of record 019's.
 
-- RTL: the walker with free buffers of three blocks and record buffers of
-  one record, the plan's two fallbacks, at 43,999 synthesized cells against
-  the limit of 45,000 (row R4-5 closed, record 021).
-- Locked top bench on the 1.1 RTL (`signoff run signoff/kelvin_sce.toml
-  --only lock,design,bench,goals`, run `goals_1` at 2a7d61b, whose RTL
-  a05c47e keeps): 16 of 16 items, `first_write_loaded_mbps` 3,813 against
-  the goal of 3,600,
-  `first_write_mbps` 7,542, host line rate 57,606 MB/s, hit latency 8
-  cycles, read wait 277 cycles. The goal's pending row and
-  `first_write_rate` (review row T-3) are removed, and `signoff/pending` is
-  empty.
-- Mutants 29 of 30 and 19 of 20 (run `mut_1`; bars 26 and 14; release 1.0.1
-  had 30 and 19).
-- Walker unit bench (`make walker-unit`): 10 of 15 cases pass, and 5 are
-  listed misses. `make walker-unit-negative`: 24 of 24 patched walkers caught
-  in its last full run. The 25th, `marks_kept_at_commit` (review row R4-11),
-  was run on its own and is caught by case `r4_11`.
-- DRAM rule negatives (`make dram-rules-negative`): 46 of 47 fail with their
-  rule, with `drain_wait_removed` the listed miss.
-- Layout: the top's floorplan gives each walker slice group a placement
-  region (row R4-6). The top is placed at a density of 0.62, and its global
-  route holds back 0.15 of each layer (record 022). On the third release
-  run's global-route database the sign-off command's crossings, structure,
-  equivalence and size checks pass (run `top_gr_checks`), and a scan shift
-  through all 9 top chains (33,581 registers) passes (record 023).
+Run 4 was one `make signoff` from an empty build folder, started at dd0a77a
+and resumed at 7e5a6af in the same folder once the top's ECO had been
+mended (record 024). The content stamps kept every stage before the ECO,
+and the slice's ECO, run again for its changed script, gave the same
+database. `make handoff` in that folder passed its 24 checks in 276 s. The
+release runs were made from the project's root with `build/slice` and
+`build/top` linked to that folder: `kelvin_slice` SIGNOFF PASS with 29
+checks (`slice_release_4`, 1,123 s, at 55a35e6) and `kelvin_sce`
+SIGNOFF PASS with 30 checks (`top_release_4`, at 2282c47), every figure
+equal to run 4's `--record` run, in 1,616 s. Release 1.1 is that layout
+(built by the flow of 7e5a6af) with the files of 2282c47; later commits
+change documents only.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, slice, setup | 1111 ps at SS, both modes | +45.4 ps (extracted, SS) | `slice_release_4` |
+| core clock, slice, hold | no negative slack at SS and FF | +3.8 ps at FF | `slice_release_4` |
+| core clock, top | 1111 ps | setup +9.1 ps at SS, hold +7.2 ps at FF, both modes | `top_full`, `top_release_4` |
+| flat timing, both levels | no negative slack | met in both modes at SS and FF: design +9.1 / +1.8 ps, host ports +14.0 / +35.4 ps at SS, slices' registers +103.6 / +7.1 ps, worst slice boundary hold +1.8 ps (u_slice3's walker outputs at FF; release 1.0.1 +22.1) | `make flat-timing` on `slice_full` and `top_full`, run 4 |
+| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_full` |
+| first-write rate behind a loaded DRAM controller | goal: at least 3,600 MB/s | 3,813 MB/s; 7,542 MB/s with a DRAM that answers at once | top bench `+test=writes`, `top_full` |
+| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_full` |
+| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, `slice_release_4` |
+| reads with one pool short | accepted | accepted, `host_req_ready` low 277 cycles | top bench `+test=full`, `top_full` |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 29 and 19 (release 1.0.1: 30 and 19) | `slice_release_4`, `top_full` |
+| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.7% lines, 98.7% branches | `slice_release_4`, `top_full` |
+| synthesized cells, 1.1 walker | at most 45,000 (row R4-5) | 43,999 | record 021 |
+| memories | 32 | 32 (8 per slice) | synthesis |
+| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | `slice_release_4` |
+| top outline | grows at the east end only | unchanged, 250.1 x 406.6 um (101,710 um2) | `top_full` |
+| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.8 ps, 11.4 ps; top 25.9 ps, 11.8 ps | `slice_release_4`, `top_full` |
+| clock at the slices' port registers in the top | within record 019's spread (5.9 ps) or the cause given | means spread 18.5 ps at SS and 15.0 ps at FF (open, see below) | `make clock-report`, run 4 |
+| SLVT share | at most 25% of cells | slice 13.9%, top 16.3%, top with its slices 14.6% | `make slvt-share`, run 4 |
+| scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (33,581) pass | `make scan-sim`, run 4 |
+| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.78% VDD, 0.73% VSS; top 1.22%, 1.12%; sums 2.00%, 1.85% | `slice_release_4`, `top_full`, `make ir-sum`, run 4 |
+| DRC, LVS | clean | both met at both levels | `slice_release_4`, `top_full` |
+| routing | no marker | 0 at both levels | `slice_release_4`, `top_full` |
+| power at the workload (TT) | none stated | slice 58.4 mW, top 251.8 mW | `slice_release_4`, `top_full` |
+
+`top_full` is run 4's `--record` run of the top (SIGNOFF PASS, 28 checks),
+whose figures the `--release` run compared. Record 023 sets these figures
+beside release 1.0.1's. The timing, power and IR figures use typical-only
+SRAM views (with a 10% derate in timing), so they are estimates.
 
 Open:
 
-- the release of 1.1. A fourth release run started at dd0a77a on an empty
-  build folder. Its slice gave SIGNOFF PASS with 27 checks and every figure
-  of release 1.0.1, and its top routed in detail exactly as the third run's
-  (40,243 violations after the first pass, 1 after the last, an M3 spacing
-  marker at the die's west edge). The top's ECO stage, run beforehand on the
-  third run's routed database, had shown two faults (record 024): the routed
-  top read -34.9 ps of setup on the stage's extraction, and the partial
-  reroute stopped with DRT-1231 on untouched flops. The ECO now repairs
-  setup at the top (+12.8 ps after 88 resizes) and routes every signal net
-  again in a child session, which also reroutes the nets around markers
-  left. The fourth run was stopped as its old ECO began and resumed at
-  7e5a6af from the same folder; the content stamps kept every earlier
-  stage, and the slice's ECO, run again for its changed script, gave the
-  same database. The top's ECO, sign-off, own checks, `make handoff` and
-  the `--release` runs had not finished when this revision was written, so
-  the top's figures in the table below are release 1.0.1's.
+- the four slices' port-register clock means lie 18.5 ps apart at SS (15.0
+  at FF) against record 019's 5.9 ps. The slices' own trees are alike; the
+  top's tree reaches their clock pins from leaf buffers at 191.6, 177.6,
+  191.4 and 199.1 ps (SS, `u_slice0` to `u_slice3`). The tree was not
+  balanced again, since every timing check, flat ones included, passes.
+- hold at the slices' outputs into the spine fell in flat timing from
+  +22.1 ps (release 1.0.1) to +1.8 ps (`u_slice3`'s walker outputs at FF),
+  still met. The top's hold repair mends misses only; no margin was added
+  in the spine for this release. The paths were not traced.
 - survivor 24 of the mutant draw over all modules inverts a slice bit of
   the entry-write table's slot 7, which no top bench run reaches. The walker
   unit bench's case `d1_slots` catches it, but the sign-off command's mutant
@@ -89,19 +97,20 @@ Open:
   cycles after the walker's one-cycle ready, and the walker ignores its
   registered copy of valid for three cycles from the pulse, which covers one.
   `kelvin_slice` drops valid in the cycle after the pulse, and the plan now
-  states the walker's reading.
+  states the walker's reading. `make walker-unit`: 10 of 15 pass.
 - `drain_wait_removed` (commit step 1's wait removed) fails with D6 only when
   the commit's slice header word leaves before the last write-through of a
   running drain has its response. The commit run reaches that order at seed
   3, not at seed 1, which the case runs, so it stays a listed miss of `make
-  dram-rules-negative` (`tests/cases/dram_rules/misses.txt`).
+  dram-rules-negative` (46 of 47, `tests/cases/dram_rules/misses.txt`).
 - the loaded first-write rate, 3,813 MB/s, lies 8% below the plan's
   prediction for the fallbacks (4,140 MB/s), and the aim of 7,200 MB/s needs
   a slice change, a flush sweep that skips clean sets. After an AXI error
   response the engine goes on and only sets `STATUS.AXI_ERROR` (row R3-11).
 - the top's spine is crossed by the walker groups' buses between the slice
-  columns, where the global router needed 0.15 of each layer held back
-  instead of 0.25 (record 022).
+  columns: the global router needed 0.15 of each layer held back instead of
+  0.25 (record 022), the routed top lost about 40 ps of setup against global
+  route, and the ECO routes every net again (record 024).
 - the bench counts only the freed blocks among those leaked at a core reset,
   and no run of the top bench pushes during a flush (row R4-11). The walker
   unit bench's case `r4_11` does, after the drain's finish and after
@@ -111,46 +120,20 @@ Open:
   liveness properties (the safety part passed).
 
 Release 1.0.1 (record 019) is the layout of 0ab045f with the files of
-5bf658f, both levels SIGNOFF PASS in their release runs. Its commit holds
-every file that builds it (not rebuilt in this revision). Its figures:
+5bf658f, both levels SIGNOFF PASS in their release runs; record 023 gives
+its figures beside release 1.1's.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, slice, setup | 1111 ps at SS, both modes | +45.4 ps (extracted, SS) | `slice_release`, 019 |
-| core clock, slice, hold | no negative slack at SS and FF | +3.8 ps at FF | `slice_release`, 019 |
-| core clock, top | 1111 ps | setup +9.0 ps at SS, hold +3.8 ps at FF, both modes | `top_release`, 019 |
-| flat timing, both levels | no negative slack | met in both modes at SS and FF: design +9.0 / +3.8 ps, slice boundaries +78.9 / +22.1 ps, slices' registers +100.6 / +5.2 ps | `make flat-timing` on `slice_full` and `top_full`, 019 |
-| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_release`, 019 |
-| first-write rate behind a loaded DRAM controller | goal: at least 3,600 MB/s | 228 MB/s (open, pending); 1,881 MB/s with a DRAM that answers at once | top bench `+test=writes`, `top_release`, 019 |
-| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_release`, 019 |
-| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, `slice_release`, 019 |
-| reads with one pool short | accepted | accepted, `host_req_ready` low 318 cycles | top bench `+test=full`, `top_release`, 019 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 30 and 19 | `slice_release`, `top_release`, 019 |
-| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.6% lines, 98.6% branches | `slice_release`, `top_release`, 019 |
-| memories | 32 | 32 (8 per slice) | synthesis |
-| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | `slice_release`, 019 |
-| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.8 ps, 11.4 ps; top 25.1 ps, 8.9 ps | `slice_release`, `top_release`, 019 |
-| clock at the slices' port registers in the top | balanced | means of the four instances within 5.9 ps at SS and FF | `make clock-report`, 019 |
-| SLVT share | at most 25% of cells | slice 13.9%, top 15.1%, top with its slices 14.2% | `make slvt-share`, 019 |
-| scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (31,507) pass | `make scan-sim`, 019 |
-| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.78% VDD, 0.73% VSS; top 1.22%, 1.11%; sums 1.99%, 1.84% | `slice_release`, `top_release`, `make ir-sum`, 019 |
-| DRC, LVS | clean | both met at both levels (DRC on 47 of 234 and 214 of 1,066 windows) | `slice_release`, `top_release`, 019 |
-| routing | no marker | 0 at both levels | `slice_release`, `top_release`, 019 |
-| power at the workload (TT) | none stated | slice 58.4 mW, top 249.2 mW | `slice_release`, `top_release`, 019 |
+![Static IR drop of VDD at the top of release 1.1, red at 1.5%; each slice stands as its supply point](doc/images/kelvin_sce_ir_vdd.png)
 
-![Static IR drop of VDD at the top, red at 1.5%; each slice stands as its supply point](doc/images/kelvin_sce_ir_vdd.png)
-
-The timing, power and IR figures use typical-only SRAM views (with a 10%
-derate in timing), so they are estimates. Every figure of the two release runs equals
-that of the runs with `--record` (`runs/signoff.csv`, whose bench figures
-were renewed with `--only lock,design,bench --record` once the DRAM rule
-checks were in). `.ci/run` on a clean clone of 5bf658f gave "ci: 10 passed, 0
+`.ci/run` on a clean clone of 5bf658f gave "ci: 10 passed, 0
 failed in 591 s" beside the two release runs, with the longest step, the top
 bench with its mutants and coverage, at 591 s (record 018). With the checks of
 record 020, a clean clone of d00455c gave "ci: 13 passed, 0 failed in 506
 s", the top bench step again the longest. With the 1.1 walker, its unit
 bench and the scoreboard replays of its orders, a clean clone of 7ec5d63 with
-an empty HOME gave "ci: 14 passed, 0 failed in 540 s" beside a layout run.
+an empty HOME gave "ci: 14 passed, 0 failed in 540 s" beside a layout run,
+and a clean clone of b518f35 "ci: 14 passed, 0 failed in 715 s" beside
+release run 4.
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
 failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
@@ -162,13 +145,15 @@ change.
 Closed: the specification, the review table with cases T-1 to T-5 (T-3
 closed by the 1.1 walker's measured rates), the two models, the reference
 model, the RTL of both levels at full size with the 1.1 walker, both benches
-with their figures, the layout of both levels of release 1.0.1 through GDS
-with every check of their sign-off runs met, flat timing with the second
+with their figures, the layout of both levels of releases 1.0.1 and 1.1
+through GDS with every check of their sign-off runs met, flat timing with the second
 budget set, the DRAM port's rules with a bench check and a negative test for
 each (review rows R3-1 to R3-12, R3-11 documented as the 1.0 outcome), the
 Murphi message model with the router of T-4 (with and without resets), the
-hand-off views of release 1.0.1 with their checks, the 1.1 walker's cell
-count (row R4-5) and its unit bench for rows R4-1, R4-2 and R4-13.
+hand-off views of releases 1.0.1 and 1.1 with their checks, the 1.1
+walker's cell count (row R4-5), its unit bench for rows R4-1, R4-2, R4-11
+and R4-13, and the top's floorplan with a region for each walker group (row
+R4-6).
 
 ## Running
 
