@@ -132,8 +132,9 @@ record 020, a clean clone of d00455c gave "ci: 13 passed, 0 failed in 506
 s", the top bench step again the longest. With the 1.1 walker, its unit
 bench and the scoreboard replays of its orders, a clean clone of 7ec5d63 with
 an empty HOME gave "ci: 14 passed, 0 failed in 540 s" beside a layout run,
-and a clean clone of b518f35 "ci: 14 passed, 0 failed in 715 s" beside
-release run 4.
+a clean clone of b518f35 "ci: 14 passed, 0 failed in 715 s" beside
+release run 4, and a clean clone of c9a1504, the release commit's
+documents, "ci: 14 passed, 0 failed in 393 s".
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
 failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
