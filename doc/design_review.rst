@@ -1074,10 +1074,10 @@ open and the specification states what the engine does instead.
        an entry of the header queue, which "Walker as built" sizes at eight
        for six header words.
      - medium
-     - The RTL of release 1.2 keeps one lost mark outstanding. ``lost_out`` is
-       one bit, a mark is granted only while none is outstanding, and an error
-       during a mark's round trip, the mark's own included, makes the next
-       mark due after its response, so no count can wrap and the hold never
+     - The RTL of release 1.2 keeps at most one mark made due by an error
+       outstanding. ``lost_out`` is one bit, a mark is granted only while none
+       is outstanding, and an error during a mark's round trip, the mark's own
+       included, makes the next mark due after its response, so no count can wrap and the hold never
        lifts while an error waits for its mark. The header queue holds at most
        seven of its eight entries (four slice words, one bump word, one
        control word and the mark). The plan's section "Release 1.2" and "DRAM

@@ -285,14 +285,15 @@ reads 0, the header already held the mark or was never valid, and the reset
 is harmless.
 
 A controller that fails every lost mark stalls the engine, because no other
-write goes out while a mark is due or outstanding (rule D11 of "Kelvin-SCE
-interface"). A fault in the DRAM row of header word 5 does this for good. When
-``STATUS.COMMIT_BUSY`` or ``STATUS.STARTING`` stays set with
-``STATUS.AXI_ERROR`` at 1 for longer than the controller's error bursts can
-last, firmware takes step 1 and resets the core. If the initialise after that
-reset stalls the same way, with ``STATUS.STARTING`` and ``STATUS.AXI_ERROR``
-set, firmware resets the core again, programs a ``META_BASE`` that puts the
-header and logs in another power-fail protected region, and initialises there.
+write goes out while a mark is due or one made due by an error is outstanding
+(rule D11 of "Kelvin-SCE interface"). A fault in the DRAM row of header word 5
+does this for good. When ``STATUS.COMMIT_BUSY`` or ``STATUS.STARTING`` stays
+set with ``STATUS.AXI_ERROR`` at 1 for longer than the controller's error
+bursts can last, firmware takes step 1 and resets the core. If the initialise
+after that reset stalls the same way, with ``STATUS.STARTING`` and
+``STATUS.AXI_ERROR`` set, firmware resets the core again, programs a
+``META_BASE`` that puts the header and logs in another power-fail protected
+region, and initialises there.
 
 Firmware goes by its own record and not by the header because of the window
 between the error response and the first ``OKAY`` response to a lost mark. A

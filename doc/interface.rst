@@ -33,8 +33,10 @@ field            bits    meaning
 spare            63:60   zero
 ================ ======= ===================================================
 
-A line whose entry is all zero has never been written. Firmware must zero the
-remap table in DRAM before it starts the engine for the first time.
+``live`` without ``live_valid``, and ``shadow`` and ``shadow_epoch`` without
+``shadow_valid``, hold any value. A line whose entry is all zero has never been
+written. Firmware must zero the remap table in DRAM before it starts the engine
+for the first time.
 
 With ``E0`` the parity of the open epoch ``E``, an entry holds an *open shadow*
 when ``shadow_valid`` is set and ``shadow_epoch`` equals ``E0``, and a *closed
@@ -116,7 +118,8 @@ engine never holds two fetches of one slice.
 Commit
 ~~~~~~
 
-A commit is requested by writing ``CTRL.COMMIT``. The commit sequencer then:
+A commit is requested by writing ``CTRL.COMMIT``, which is ignored unless
+``STATUS.RUNNING`` is set. The commit sequencer then:
 
 1. waits for any drain of the previous commit to finish, including the write
    response of its last slice header word,
@@ -132,10 +135,11 @@ A commit is requested by writing ``CTRL.COMMIT``. The commit sequencer then:
    log in every slice.
 
 ``STATUS.COMMIT_BUSY`` is set from the ``CTRL.COMMIT`` write until step 5. A
-second ``CTRL.COMMIT`` while it is set is merged into the first. Writes that
-left the router's buffer before step 2 are part of the closed epoch, and writes
-that leave it after step 5 are part of the new one. A write held in the buffer
-when the port closes is part of the new epoch ("Reservation at the host port").
+second ``CTRL.COMMIT`` while it is set is merged into the first, and one that
+meets step 5 is either merged or starts the next commit. Writes that left the
+router's buffer before step 2 are part of the closed epoch, and writes that
+leave it after step 5 are part of the new one. A write held in the buffer when
+the port closes is part of the new epoch ("Reservation at the host port").
 
 Drain
 ~~~~~
@@ -175,17 +179,18 @@ Free pool and refill
 The spine keeps each slice's free-block FIFO topped up. The walker of release
 1.1 first offers a block that a drain of the same channel has freed, once the
 header word that raised the drain progress past its record is durable. Such a
-recycled block never reaches the stack. Otherwise a refill takes the top
-of the channel's free-block stack in DRAM when the stack is not empty: it reads
-the entry, writes the slice's header word with the lowered stack top, and
-offers the block only after that write's response, so a block is never both on
-the stack in DRAM and in a FIFO. Otherwise it takes the next block of the bump
-pointer, which runs from
-``BLOCK_START_c`` up to but not including ``BLOCK_END_c``. The bump pointer is
-made durable in chunks of 16 blocks: the header's bump word is written with the
-end of a chunk before the chunk's first block is used. When the stack and the
-bump range are exhausted and the spine holds no freed block of the channel,
-``STATUS.POOL_EMPTY`` is set until a block is freed.
+recycled block never reaches the stack. Otherwise a refill takes the top of the
+channel's free-block stack in DRAM when the stack is not empty: it reads the
+entry, writes the slice's header word with the lowered stack top, and offers
+the block only after that write's response, so a block is never both on the
+stack in DRAM and in a FIFO. Otherwise it takes the next block of the bump
+pointer, which runs from ``BLOCK_START_c`` up to but not including
+``BLOCK_END_c``. The bump pointer is made durable in chunks of 16 blocks,
+counted from ``BLOCK_START_c`` or from the bump word that a recover start
+finds, and the last chunk ends at ``BLOCK_END_c``. The header's bump word is
+written with the end of a chunk before the chunk's first block is used. When
+the stack and the bump range are exhausted and the spine holds no freed block
+of the channel, ``STATUS.POOL_EMPTY`` is set until a block is freed.
 
 Reservation at the host port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,13 +208,16 @@ the port being open, so reads are accepted whatever the pools hold, and a write
 is never sent to a slice that could not complete it. ``STATUS.LOG_FULL`` is set
 while any slice has fewer than 32 records free, and firmware should then commit.
 
-A commit closes the host port and then waits until the router is empty. A
-write held at the head for want of a record or a block counts as empty: the
-buffer then stops, and sends nothing until the port opens again after the
-epoch flip, so no line reaches a slice during the flush. The held write and
-the lines behind it enter the new epoch, as lines accepted after the commit
-would. The commit returns every record, and the drain that follows it frees
-blocks, so a write held for either is sent once the port has reopened.
+A commit closes the host port and then waits until the router is empty. A write
+held at the head for want of a record or a block counts as empty: the buffer
+then stops, and sends nothing until the port opens again after the epoch flip,
+so no line reaches a slice during the flush. The held write and the lines
+behind it enter the new epoch, as lines accepted after the commit would. The
+commit returns every record, and the drain that follows it frees blocks, so a
+write held for either is sent once the port has reopened. A channel that no
+drain can refill, because every block is named by an entry and no record that
+frees one is left to drain, holds the port at its next write until a core
+reset.
 
 DRAM copy
 ---------
@@ -347,23 +355,24 @@ never lands over it.
 Every error response, on B or on R, to any transaction, a lost mark's own
 included, makes a lost mark due. While one is due, no write but the lost mark
 is issued, apart from the few that the walker granted before it saw the
-response (rule D11). At most one lost mark is outstanding. While it is, no
-other write is issued, and an error response in that time makes another one
-due, which goes out after the first one's response. Other writes resume once
-no lost mark is due or outstanding. Reads go on throughout, and a read's data
-is used as returned.
+response (rule D11). At most one mark made due by an error is outstanding,
+and while it is, only the writes that D11 allows go out. An error response in
+that time makes another mark due, which goes out after the first one's
+response. Other writes resume once no mark is due and none made due is
+outstanding. Reads go on throughout, and a read's data is used as returned.
 
 Apart from those few, the engine never writes header word 0 after an error
 response, and writes nothing but the lost mark to word 5, until the next core
-reset. A write that would go to either word (a commit's epoch word, channel 0's bump word, or
-word 0 or 5 of an initialise) goes out as a lost mark instead, and its
-response counts as the response of the write that it replaces. Commits,
-drains and the refill otherwise go on as if every response had been ``OKAY``,
-so a commit still finishes and ``EPOCH`` still counts, but nothing the engine
-writes can make the header pass the check again. ``STATUS.AXI_ERROR`` stays
-set until the core reset. "Error responses" below gives what the engine can
-and can't promise after an error, and the window in which a reset can still
-find a header that passes.
+reset. A write that would go to either word (a commit's epoch word, channel 0's
+bump word, or word 0 or 5 of an initialise) goes out as a lost mark instead,
+and its response counts as the response of the write that it replaces. Such a
+mark holds nothing back, so other writes and a due mark can go out while it is
+outstanding. Commits, drains and the refill otherwise go on as if every
+response had been ``OKAY``, so a commit still finishes and ``EPOCH`` still
+counts, but nothing the engine writes can make the header pass the check again.
+``STATUS.AXI_ERROR`` stays set until the core reset. "Error responses" below
+gives what the engine can and can't promise after an error, and the window in
+which a reset can still find a header that passes.
 
 Addresses
 ~~~~~~~~~
@@ -376,6 +385,8 @@ header word ``w``      ``{META_BASE[7:0], 32'h0} + 8 * w``
 log record             ``{META_BASE[7:0], 32'h0} + 32'h1000 + slice * 32'h1000 + parity * 32'h800 + 8 * index``
 free-block stack entry ``{STACK_BASE[6:0], channel[1:0], index[27:0], 3'b0}``
 ====================== ==================================================
+
+A stack entry holds its block in bits 27:0, the other bits zero.
 
 Header
 ~~~~~~
@@ -610,18 +621,19 @@ count of each slice must equal the number of record indices written in its
 region since the epoch opened, and every entry write of the epoch that holds a
 shadow must rely on a record below that count.
 
-D11 is checked at the port. From the cycle of each error response that its
-DRAM model gives, the bench counts the address handshakes of writes that are
-not lost marks, and fails at the fourth before a lost mark. It also fails a
-write other than a lost mark issued while one is outstanding, a lost mark
-issued while a read of word 5 is outstanding, and, from the first lost mark
-until ``rst_n``, any write to word 0 and any write to word 5 that is not a lost
-mark (ID 7, one beat, all ones). It checks D2 to D10 up to the first response
-to a lost mark and not after it. When that response is an error, the rules
-still bind until the next mark's ``OKAY``, and the bench leaves that round
-trip unchecked. A recover start after the first response,
-with or without a core reset between, must end with ``STATUS.HEADER_ERROR``
-and write nothing but lost marks.
+D11 is checked at the port. From the cycle of each error response that its DRAM
+model gives, the bench counts the address handshakes of writes that are not
+lost marks, and fails at the fourth before a lost mark. It takes the first lost
+mark issued after an error response as the mark made due by it, and fails a
+write other than a lost mark issued while that mark is outstanding. It also
+fails a lost mark issued while a read of word 5 is outstanding, and, from the
+first lost mark until ``rst_n``, any write to word 0 and any write to word 5
+that is not a lost mark (ID 7, one beat, all ones). It checks D2 to D10 up to
+the first response to a lost mark and not after it. When that response is an
+error, the rules still bind until the next mark's ``OKAY``, and the bench
+leaves that round trip unchecked. A recover start after the first response,
+with or without a core reset between, must end with ``STATUS.HEADER_ERROR`` and
+write nothing but lost marks.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -695,21 +707,21 @@ A reset of the register port alone in the window resets nothing in the core.
 The lost mark goes out as usual, and ``STATUS.AXI_ERROR`` still reads 1
 afterwards.
 
-A controller that answers every write with an error gets nothing but lost
-marks from its first error on, one at a time, since each answer makes the
-next one due. No other write is issued while the errors last. The walker's
-queues fill, the slices stall at their merge stage, the host port stops
-taking requests once the router's buffer is full, and a commit started in
+A controller that answers every write with an error gets nothing but lost marks
+once the writes that D11 lets go ahead of the first one have gone out. The
+marks made due go out one at a time, since each answer makes the next one due.
+The walker's queues fill, the slices stall at their merge stage, the host port
+stops taking requests once the router's buffer is full, and a commit started in
 that time does not finish. Once a lost mark is answered ``OKAY`` with no error
 due, the held writes go out and the engine goes on. A fault that fails every
 write to header word 5 alone, such as a bad DRAM row, therefore stalls the
-engine until a core reset, and an initialise after that reset stalls at its
-own word 5 with ``STATUS.STARTING`` set. Release 1.2 does not meet its aim of
-no hang in that case. Sending the next mark to another bump word after a
-failed one, since all ones fails the check in any of words 5 to 8, would cost
-a bad word one round trip, and needs a walker change beyond release 1.2
-(design review R5-1). Firmware's steps for a stall are in "Integration
-notes", section "After a DRAM error".
+engine until a core reset, and an initialise after that reset stalls at its own
+word 5 with ``STATUS.STARTING`` set. Release 1.2 does not meet its aim of no
+hang in that case. Sending the next mark to another bump word after a failed
+one, since all ones fails the check in any of words 5 to 8, would cost a bad
+word one round trip, and needs a walker change beyond release 1.2 (design
+review R5-1). Firmware's steps for a stall are in "Integration notes", section
+"After a DRAM error".
 
 Without an error response none of this applies. No lost mark is written, and
 the engine issues the same transactions in the same cycles as the engine of
@@ -747,9 +759,11 @@ is answered and the engine starts running, on a copy that no later recover
 start accepts.
 
 ``STATUS.STARTING`` is set while either runs. The host port then opens and
-``STATUS.RUNNING`` is set. ``CTRL.START`` is ignored while the engine runs.
-Firmware must zero the remap table before every initialise, and must program
-the same bases and ranges for a recover start as for the initialise before it.
+``STATUS.RUNNING`` is set, with the open log empty and appends beginning at
+index 0. A start fills no remap cache. ``CTRL.START`` is ignored while
+``STATUS.STARTING`` or ``STATUS.RUNNING`` is set. Firmware must zero the remap
+table before every initialise, and must program the same bases and ranges for a
+recover start as for the initialise before it.
 
 Header check
 ~~~~~~~~~~~~
@@ -914,6 +928,7 @@ A line is accepted in a cycle in which ``host_req_valid`` and
 while the engine is stopped, starting, or closed for a commit. Slice ``c`` =
 ``host_req_addr[7:6]`` serves the line, and its slice-local line index is
 ``host_req_addr[34:8]``. The data and byte enables of a read are ignored.
+``host_req_valid`` may fall before the handshake.
 
 Register port
 ~~~~~~~~~~~~~
@@ -923,7 +938,7 @@ A 4-phase handshake on ``csr_clk``. The requester sets ``csr_write``,
 ``csr_ack`` rises. The engine performs the access in the core domain and raises
 ``csr_ack``, with ``csr_rdata`` valid for a read. The requester then drops
 ``csr_req``, and the engine drops ``csr_ack``. ``csr_rdata`` is zero for a
-write.
+write. ``csr_clk`` may stop between register accesses.
 
 Media ports
 ~~~~~~~~~~~
@@ -1143,7 +1158,7 @@ ignore writes.
 offset  name              type contents
 ======= ================= ==== ================================================
 0x000   ``ID``            RO   ``32'h4B53_4345``
-0x004   ``CTRL``          WO   bit 0 ``START``, bit 1 ``START_MODE`` (1 recover), bit 2 ``COMMIT``
+0x004   ``CTRL``          WO   bit 0 ``START``, bit 1 ``START_MODE`` (1 recover), bit 2 ``COMMIT``, reads zero
 0x008   ``STATUS``        RO   bit 0 ``RUNNING``, 1 ``STARTING``, 2 ``COMMIT_BUSY``, 3 ``DRAINING``,
                                4 ``LOG_FULL``, 5 ``POOL_EMPTY``, 6 ``AXI_ERROR`` (sticky),
                                7 ``HEADER_ERROR``
@@ -1154,7 +1169,7 @@ offset  name              type contents
 0x020   ``BLOCK_START_c`` RW   bits 27:0, first block of channel ``c``, at 0x020 + 4c
 0x030   ``BLOCK_END_c``   RW   bits 27:0, end of channel ``c``'s range (exclusive), at 0x030 + 4c
 0x040   ``REQUESTS_c``    RO   host requests routed to slice ``c``, at 0x040 + 4c
-0x050   ``FETCHES_c``     RO   remap entries fetched for slice ``c``, drains included, at 0x050 + 4c
+0x050   ``FETCHES_c``     RO   slice ``c``'s fetches for misses and drains, counted when the walker takes them (a start's entry reads are not), at 0x050 + 4c
 0x060   ``LOG_COUNT_c``   RO   records in slice ``c``'s open log, at 0x060 + 4c
 ======= ================= ==== ================================================
 
@@ -1174,7 +1189,7 @@ case                                       outcome
 two requests to one line in one slice      served in acceptance order, the second sees the first's entry
 two requests to one set                    the later one sees the earlier one's update (bypass)
 a request that misses                      the slice stalls every stage until the fill, then replays it
-a drain request and a host write           in pipeline order, the drain sees the write's entry and frees only ``B``
+a drain request and a host write           in pipeline order, the drain sees the write's entry and frees only ``B``, and its write-through carries the entry as its lookup left it and can reach DRAM after a later host write to the line, which then stays dirty
 a miss and the same line's write-back      the fetch waits for the write's response
 a commit and traffic                       lines sent from the router before the port closes belong to the closed epoch, a held write and the lines behind it to the new one
 a write with no reservation left           held at the head of the router's buffer until the pool or a commit frees one, with the lines behind it
@@ -1185,7 +1200,7 @@ a register access and a core reset         acknowledged once, a write in progres
 a core reset during an initialise          the next recover start fails the header check unless every bump word was written
 an error response and the next write       a lost mark, after at most three writes granted before the walker saw the response, and no other write until its response (D11)
 an error response to a lost mark           another lost mark after its response, and the other writes wait for the new mark's response too
-an error while a lost mark is outstanding  another lost mark after the first one's response, the other writes held until the new mark's response
+an error during a due mark's round trip    another lost mark after the first one's response, the other writes held until the new mark's response
 an error during an initialise              a lost mark before the next header word, then the rest of words 0 to 8 with word 5 as a lost mark, so the header fails the check (D10 does not hold the mark)
 a header read answered with an error       the check fails, ``HEADER_ERROR`` is set, ``STARTING`` clears and the engine stops, and the lost mark is its only write
 an error later in a recovery               a lost mark, then the recovery and the run go on with a copy that no later recover start accepts
@@ -1198,6 +1213,6 @@ a fetch answered with an error             its entry goes to the slice as return
 a pop answered with an error               its block is offered as read, after its lowering word, which waits for the lost mark's response
 a core reset after a lost mark is durable  every recover start fails the header check until an initialise
 a register-port reset in the window        the core goes on, the lost mark goes out, and ``STATUS.AXI_ERROR`` still reads 1
-a controller that fails every write        lost marks only, one at a time, while the errors last, the host port stalls once the walker's queues fill, and the engine goes on after a mark's ``OKAY`` ("Error responses")
+a controller that fails every write        after at most three writes (D11), lost marks only, one made due at a time, while the errors last, the host port stalls once the walker's queues fill, and the engine goes on after a mark's ``OKAY`` ("Error responses")
 every write to header word 5 fails         lost marks to word 5 without end, so the engine stalls until a core reset, and an initialise then stalls at its word 5 ("Error responses")
 ========================================== =======================================================

@@ -304,7 +304,7 @@ lost mark      a write of the bump word with its own ID rule (D1) and C1's
 substitution   after an error the commit's epoch word, the refill's bump word
                and the initialise's epoch and bump words go out as lost
                marks, and their responses count as those of the words they
-               replace
+               replace. They hold nothing back
 header check   a recover start fails on a mark in the bump word or on an
                error response to its header reads, and the engine stops
                (``STATUS.HEADER_ERROR``)

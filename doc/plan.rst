@@ -1180,12 +1180,14 @@ data that the queues load. The walker gains:
   header read and on ``copy_lost``, and a control read of word 5 that waits
   while a mark is outstanding.
 
-One lost mark is outstanding at a time. An error response that comes while
-one is outstanding, the mark's own included, sets ``lost_due`` again, and the
-next mark is granted after the first one's response. Other writes stay held
-until a mark's response leaves no error due. The header queue has eight
-entries and holds at most seven: four slice words, one bump word, one control
-word and the mark.
+At most one mark granted for ``lost_due`` is outstanding at a time. An error
+response that comes while one is outstanding, the mark's own included, sets
+``lost_due`` again, and the next mark is granted after the first one's
+response. Other writes stay held until a mark's response leaves no error due.
+A mark that replaces an epoch word or channel 0's bump word sets neither
+register and holds nothing back. The header queue has eight entries and holds
+at most seven: four slice words, one bump word, one control word and the
+mark.
 
 Writes that the walker granted before it saw the error response still go
 out ahead of the mark. D11 allows N = 3 of them, counted from the cycle
@@ -1241,8 +1243,8 @@ nets rerouted       200 to 450   one or two a new cell, plus the nets of changed
 =================== ============ ==========================================================
 
 The patch as built adds two registers, ``lost_due`` and ``lost_out``, below
-the estimate, because ``copy_lost`` is the existing sticky error bit and one
-mark is outstanding at a time. Counted on the synthesized netlists (record
+the estimate, because ``copy_lost`` is the existing sticky error bit and at
+most one mark made due by an error is outstanding at a time. Counted on the synthesized netlists (record
 027), the rest of the estimate was far too low. The grant hold reaches every
 register that a grant updates through the round robin, so 624 register
 inputs change, and synthesis maps those cones anew. Where the new logic is
