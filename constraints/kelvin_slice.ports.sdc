@@ -64,8 +64,8 @@ set_input_delay {*}$outside -max 435 $spine_inputs
 set_input_delay {*}$outside -min 25 $spine_inputs
 # rst_n also gates media_req_valid without a register, so that path carries
 # both this budget and the media output's, and crosses the slice's whole
-# depth. Its own measured arrival (390.7 ps at u_slice0) replaces the sum of
-# the worst terms of all inputs (411.5 ps).
+# depth. Its own measured arrival (390.7 ps at u_slice0) and a 20 ps reserve
+# replace the 435 ps that sum the worst terms of all inputs.
 set_input_delay {*}$outside -max 411 $reset_input
 set_input_delay {*}$outside -min 25 $reset_input
 set_output_delay {*}$outside -max 235 $spine_outputs

@@ -490,13 +490,13 @@ Reset
 instance   pins    bound first set measured flat slack, second set flat slack,
                                             first set              second set
 ========== ======= ===== ========= ======== =========== ========== ===========
-u_slice0   inputs  max   340       390.7    39.1        435        192.2
+u_slice0   inputs  max   340       390.7    39.1        411        192.2
 u_slice0   inputs  min   -25       139.7    238.3       25         167.9
-u_slice1   inputs  max   340       304.9    124.2       435        160.4
+u_slice1   inputs  max   340       304.9    124.2       411        160.4
 u_slice1   inputs  min   -25       90.3     190.7       25         187.2
-u_slice2   inputs  max   340       375.2    55.9        435        208.7
+u_slice2   inputs  max   340       375.2    55.9        411        208.7
 u_slice2   inputs  min   -25       140.9    223.8       25         159.7
-u_slice3   inputs  max   340       232.6    198.7       435        168.8
+u_slice3   inputs  max   340       232.6    198.7       411        168.8
 u_slice3   inputs  min   -25       66.8     160.4       25         184.9
 ========== ======= ===== ========= ======== =========== ========== ===========
 
@@ -558,10 +558,10 @@ register port 5 ns) count from the mean clock arrival at the top's own
 registers, which are the spine's. The slices' registers are not part of that
 mean, because the top is timed with each slice as a block. An integrator sees
 this reference at the die edge as the clock port ``clk`` plus the arrival at
-the reference pin, 418.8 ps at SS and 262.2 ps at FF in the top's sign-off
-run of release 1.0.1, record 019 (``make clock-report`` prints it). A host input that changes
-no later than 500 ps after that arrival, and not before it, meets the block's
-setup and hold checks.
+the reference pin, which the numeric SDC copies
+(``constraints/kelvin_sce.MODE.CORNER.sdc``) give for each corner of the
+delivered layout. A host input that changes no later than 500 ps after that
+arrival, and not before it, meets the block's setup and hold checks.
 
 Flat timing uses exactly the same reference. It reads the reference pin that
 the top's sign-off run took at each mode and corner (from that run's effective

@@ -148,13 +148,13 @@ Port budgets
 ------------
 
 The specification's limits set the delay outside the block at each port group.
-They count from the mean clock arrival at the spine's registers (418.8 ps after
-``clk`` at SS and 262.2 ps at FF on the top of release 1.0.1), so the chip's clock to
-the peer must be balanced to that point. The numeric SDC copies write that
-arrival out for each corner. The minimum delay is
-0 ps on every input and output, so hold at the ports is met inside the block
-against an outside hold of zero. The last column is what is left inside the
-block after the 35 ps setup uncertainty.
+They count from the mean clock arrival at the spine's registers, so the chip's
+clock to the peer must be balanced to that point. The numeric SDC copies
+(``constraints/kelvin_sce.MODE.CORNER.sdc``) give that arrival for each corner
+of the delivered layout. The minimum delay is 0 ps on every input and output,
+so hold at the ports is met inside the block against an outside hold of zero.
+The last column is what is left inside the block after the 35 ps setup
+uncertainty.
 
 ============== =========== ========================== ========= ===============
 group          clock       max input and output delay min delay inside the block
