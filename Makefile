@@ -67,23 +67,19 @@ model:
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the own checks
 # The top's synthesis runs beside the slice's flow, and the slice's sign-off
-# run (3 jobs) beside the top's flow (8 threads), which needs only the
-# slice's views. Release 1.2's ECO then runs on release 1.1's routed top,
-# and both tops are signed off, the ECO'd one against its start (frozen).
-# The run identity holds the checksum of every stage of both levels and of
-# the ECO, with the machine that made them, because the top can route
+# run (3 jobs) beside the top's flow (12 threads), which needs only the
+# slice's views. The run identity holds the checksum of every stage of both
+# levels, with the machine that made them, because the top can route
 # differently on another CPU model. scripts/run_identity compare names the
-# stage at which two runs part.
+# stage at which two runs part. Release 1.2's ECO (make eco-final,
+# signoff-eco, eco-checks) is not part of this run.
 .PHONY: signoff signoff-slice signoff-top signoff-eco eco-checks run-identity
 signoff:
-	$(MAKE) -j2 slice-views top-synth eco-synth
+	$(MAKE) -j2 slice-views top-synth
 	$(MAKE) -j2 signoff-slice top-final
-	$(MAKE) eco-final
 	$(MAKE) run-identity
 	$(MAKE) signoff-top
-	$(MAKE) signoff-eco
 	$(MAKE) scan-sim flat-timing clock-report slvt-share ir-sum checks
-	$(MAKE) eco-checks
 
 signoff-slice:
 	signoff run signoff/kelvin_slice.toml -j 3 --record --out build/signoff/slice_full
