@@ -53,7 +53,7 @@
    assign b_word_index = b_header_info[1:0];
    assign b_control_entry = b_entry & entry_control[b_entry_head];
  
-@@ -714,7 +729,15 @@
+@@ -711,7 +726,15 @@
    assign write_beats[W_CONTROL] = 3'd1;
  
    assign read_ready[R_FETCH] = compare_valid & compare_ready & ~compare_match;
@@ -70,7 +70,7 @@
  
    // ---------------------------------------------------------------------
    // Round robin
-@@ -726,11 +749,16 @@
+@@ -723,11 +746,16 @@
  
    always_comb begin
      write_request = '0;
@@ -88,7 +88,7 @@
      read_request = '0;
      if (read_slot) begin
        read_request = read_ready & ~read_grant;
-@@ -924,6 +952,16 @@
+@@ -921,6 +949,16 @@
        end
      endcase
  
@@ -105,7 +105,7 @@
      // later beats of a burst
      if (burst_active) begin
        w_load = burst_step;
-@@ -1204,6 +1242,8 @@
+@@ -1201,6 +1239,8 @@
        bump_busy <= '0;
        epoch_busy <= 1'b0;
        header_hold <= 1'b0;
@@ -114,7 +114,7 @@
  
        record_queue_head <= '0;
        record_queue_tail <= '0;
-@@ -1244,8 +1284,18 @@
+@@ -1241,8 +1281,18 @@
        end
  
  
@@ -133,7 +133,7 @@
        end
  
        // transactions in flight
-@@ -1267,7 +1317,8 @@
+@@ -1264,7 +1314,8 @@
          if (write_pick[W_HEADER + c]) begin
            word_busy[c] <= 1'b1;
          end
@@ -143,7 +143,7 @@
            bump_busy[c] <= 1'b1;
          end
          if (read_pick[R_POP + c]) begin
-@@ -1661,7 +1712,7 @@
+@@ -1658,7 +1709,7 @@
            if (r_control) begin
              control_busy <= 1'b0;
              control_word <= control_word + 4'd1;
@@ -152,7 +152,7 @@
                header_bad <= 1'b1;
              end
              if (control_word == 4'd8) begin
-@@ -1868,7 +1919,7 @@
+@@ -1865,7 +1916,7 @@
    assign header_queue_write = (write_pick[W_HEADER +: 4] != '0) | (write_pick[W_BUMP +: 4] != '0)
                              | (write_pick[W_CONTROL] & (control_id == ID_HEADER));
    assign header_queue_value = write_pick[W_CONTROL] ? 4'b1000
