@@ -855,7 +855,8 @@ means that no owner holds them any more and they are never allocated again:
   refill register),
 * shadow blocks of the open epoch whose entry had not reached DRAM, up to 255
   for each channel,
-* up to 15 blocks of each channel's current bump chunk,
+* up to 16 blocks of each channel's current bump chunk, since the bump word
+  is durable before the chunk's first block is taken,
 * a reverted shadow whose stack push had not completed,
 * with the walker of release 1.1, up to 15 blocks of each channel that a
   drain had freed after their progress was durable: up to three held in the

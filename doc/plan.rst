@@ -1057,8 +1057,14 @@ those rules, so they were not repeated.
        cycle late; the other sources' checks are decoded each cycle. Every
        count and busy bit that a grant changes (A7 counts, the entry-write
        table, push, pop and header-word busy bits, record and push locks)
-       is set at the grant itself, so a stale registered bit can only delay
-       a source or, for a header word, issue one that carries nothing new.
+       is set at the grant itself. A bump word's answer moves the durable
+       bump pointer in the cycle in which it clears the busy bit, so it
+       also clears its channel's registered bit. A take or a push in the
+       cycle before a header word's load can rewrite a mark and move the
+       word's progress back to the older mark, so such a word drops the
+       raise that was registered beside it (D8). A stale registered bit
+       can therefore only delay a source or, for a header word, issue one
+       that carries nothing new.
        A channel's pop bit is loaded low whenever its push bit is loaded
        high, so a push and a pop of one channel are never granted together
        (R4-13), and the grant register masks the source whose load it
