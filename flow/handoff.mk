@@ -12,8 +12,8 @@ export FLOW_HOME
 PYTHON_EXE ?= python3
 SLICE_SIGNOFF ?= build/signoff/slice_full
 TOP_SIGNOFF ?= build/signoff/top_full
-# Release 1.2 hands off the ECO'd top: make handoff RELEASE=1.2
-RELEASE ?= 1.1
+# Release 1.2 would hand off the ECO'd top: make handoff RELEASE=1.2
+RELEASE ?= 1.1.1
 HANDOFF_TOP_BUILD := $(if $(filter 1.2,$(RELEASE)),build/eco_top,build/top)
 HANDOFF_TOP_TARGET := $(if $(filter 1.2,$(RELEASE)),eco-final,top-final)
 HANDOFF_TOP_LEVEL := $(if $(filter 1.2,$(RELEASE)),kelvin_sce-eco,kelvin_sce)
