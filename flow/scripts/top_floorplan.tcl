@@ -4,6 +4,24 @@ source flow/scripts/kit.tcl
 source flow/top/settings.tcl
 read_kit_lefs
 read_lef build/slice/views/kelvin_slice.lef
+
+# channel within a row
+# The channel is widened until the east slices stand a whole M5 strap pitch
+# from the west ones, so that every slice's pins, which keep clear of its
+# own straps, keep clear of the top's as well. A slice a few sites narrower
+# can widen it past the target, so we stop here, on the abstract alone.
+set master [[ord::get_db] findMaster kelvin_slice]
+if {$master eq "NULL"} {
+    error "build/slice/views/kelvin_slice.lef holds no kelvin_slice"
+}
+set tech_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slice_width [expr {[$master getWidth] / double($tech_dbu)}]
+set channel [expr {$m5_strap_pitch * ceil(($slice_width + $slice_channel) / $m5_strap_pitch) - $slice_width}]
+puts [format "channel: %.2f um between the slices of a row, at most %.1f um" $channel $channel_max]
+if {$channel > $channel_max} {
+    error [format "channel between the slices of a row %.2f um for slices %.2f um wide, target at most %.1f um" $channel $slice_width $channel_max]
+}
+
 read_kit_liberty
 read_liberty build/slice/views/kelvin_slice_$corner.lib
 read_verilog build/top/synth/1_synth.v
@@ -26,19 +44,13 @@ foreach inst [$block getInsts] {
 if {[dict size $slices] != 4} {
     error "expected four kelvin_slice instances, found [dict size $slices]"
 }
-set master [[dict get $slices 0] getMaster]
-set slice_width [expr {[$master getWidth] / double($dbu)}]
-set slice_depth [expr {[$master getHeight] / double($dbu)}]
 
 # outline
 # Two slices and their channel across, two rows, the spine and the outer
 # bands up the die, inside a margin of one row and four sites.
 set margin_x 0.216
 set margin_y 0.27
-# The channel is widened until the east slices stand a whole M5 strap pitch
-# from the west ones, so that every slice's pins, which keep clear of its
-# own straps, keep clear of the top's as well.
-set channel [expr {5.4 * ceil(($slice_width + $slice_channel) / 5.4) - $slice_width}]
+set slice_depth [expr {[$master getHeight] / double($dbu)}]
 set width [expr {2 * $slice_width + $channel + 2 * $margin_x}]
 set height [expr {2 * ($slice_depth + $outer_band + $margin_y) + $spine_height}]
 set width [expr {ceil($width / 0.432) * 0.432}]

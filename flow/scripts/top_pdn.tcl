@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # in, since the slices' pins and the media ports above them keep clear of
 # the slices' straps: the slices' offset (3.0, flow/slice/settings.tcl) plus
 # the 0.216 um core margin.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.216
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 3.216
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset $m6_strap_offset
 # M7 carries almost no signal wire at the top (0.06% of its tracks at global
 # route), and each slice draws its current up through the V6 arrays under

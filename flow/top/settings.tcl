@@ -1,8 +1,10 @@
 # kelvin_sce floorplan settings
 
-# spine between the two rows of slices, and the least channel within a row (um)
+# spine between the two rows of slices, and the least and the most channel
+# within a row (um)
 set spine_height 55.0
 set slice_channel 8.64
+set channel_max 10.0
 
 # Band between each slice's outer edge and the die edge, where the media
 # ports get their buffers and the M5 wires from the slice pins.
@@ -12,7 +14,11 @@ set slice_halo 1.0
 set side_pin_layers {M4 M6}
 set media_pin_layer M5
 
-# grid: M6 strap pairs across the die, read by the floorplan's side pins
+# grid: M5 strap pitch and M6 strap pairs across the die
+# The M5 straps keep the slices' own pitch (flow/slice/settings.tcl), and the
+# floorplan sets a row's two slices a whole number of M5 pitches apart. The
+# M6 pairs are read by the floorplan's side pins.
+set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
