@@ -2,6 +2,7 @@
 """Hold the placed kelvin_slice (a DEF written from its database) and the flow's settings to the floorplan targets."""
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -24,6 +25,7 @@ CLOCK_OFFSET_UM = 2.0
 GRID_UM = 0.005
 M4_PITCH_UM = 0.048            # memories stand on the M4 track grid, up to a pitch inside the core
 ROW_HEIGHT_UM = 0.27
+CHANNEL_MAX_UM = 10.0          # plain channel between the two slices of a row at the top
 
 MEMORIES = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64")
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -91,6 +93,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--top-settings", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
 
@@ -101,6 +104,7 @@ def main():
             failures.append(message)
 
     settings = read_settings(args.settings)
+    top_settings = read_settings(args.top_settings)
     lef_dir = os.path.join(args.platform, "lef")
     lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL", "R")]
     lefs += [os.path.join(lef_dir, f"{name}.lef") for name in MEMORIES]
@@ -128,6 +132,19 @@ def main():
     # outline and utilization
     width, depth = die[2] - die[0], die[3] - die[1]
     check(abs(depth / width - ASPECT) <= ASPECT_TOLERANCE, f"outline: depth/width {depth / width:.3f}, target {ASPECT} +- {ASPECT_TOLERANCE}")
+
+    # channel at the top
+    # The top's floorplan widens the channel from its least until a row's two
+    # slices stand a whole M5 strap pitch apart (flow/scripts/top_floorplan.tcl),
+    # and stops when it passes channel_max. The same sum on the placed width
+    # finds a slice that would stop it before the slice is routed.
+    least = float(top_settings["slice_channel"])
+    pitch = float(top_settings["m5_strap_pitch"])
+    channel = pitch * math.ceil((width + least) / pitch) - width
+    check(float(top_settings["channel_max"]) <= CHANNEL_MAX_UM,
+          f"settings: top channel_max {top_settings['channel_max']} um, target at most {CHANNEL_MAX_UM}")
+    check(channel <= CHANNEL_MAX_UM,
+          f"channel: {channel:.2f} um between the slices of a row at the top for a slice {width:.2f} um wide, target at most {CHANNEL_MAX_UM}")
     unplaced = [i["name"] for i in instances if not i["placed"]]
     check(not unplaced, f"placement: {len(unplaced)} instances unplaced, e.g. {unplaced[:3]}")
     placed = [i for i in instances if i["placed"]]
@@ -220,6 +237,7 @@ def main():
 
     print(f"outline {width:.2f} x {depth:.2f} um (depth/width {depth / width:.3f}), utilization {100 * utilization:.1f}%, "
           f"{len(macros)} memories, {len(pins)} pins")
+    print(f"channel between the slices of a row at the top {channel:.2f} um (at most {CHANNEL_MAX_UM})")
     if failures:
         for failure in failures[:40]:
             print(f"FAIL {failure}")
