@@ -148,13 +148,13 @@ Port budgets
 ------------
 
 The specification's limits set the delay outside the block at each port group.
-They count from the mean clock arrival at the spine's registers (418.8 ps after
-``clk`` at SS and 262.2 ps at FF on the top of release 1.0.1), so the chip's clock to
-the peer must be balanced to that point. The numeric SDC copies write that
-arrival out for each corner. The minimum delay is
-0 ps on every input and output, so hold at the ports is met inside the block
-against an outside hold of zero. The last column is what is left inside the
-block after the 35 ps setup uncertainty.
+They count from the mean clock arrival at the spine's registers, so the chip's
+clock to the peer must be balanced to that point. The numeric SDC copies
+(``constraints/kelvin_sce.MODE.CORNER.sdc``) give that arrival for each corner
+of the delivered layout. The minimum delay is 0 ps on every input and output,
+so hold at the ports is met inside the block against an outside hold of zero.
+The last column is what is left inside the block after the 35 ps setup
+uncertainty.
 
 ============== =========== ========================== ========= ===============
 group          clock       max input and output delay min delay inside the block
@@ -285,14 +285,15 @@ reads 0, the header already held the mark or was never valid, and the reset
 is harmless.
 
 A controller that fails every lost mark stalls the engine, because no other
-write goes out while a mark is due or outstanding (rule D11 of "Kelvin-SCE
-interface"). A fault in the DRAM row of header word 5 does this for good. When
-``STATUS.COMMIT_BUSY`` or ``STATUS.STARTING`` stays set with
-``STATUS.AXI_ERROR`` at 1 for longer than the controller's error bursts can
-last, firmware takes step 1 and resets the core. If the initialise after that
-reset stalls the same way, with ``STATUS.STARTING`` and ``STATUS.AXI_ERROR``
-set, firmware resets the core again, programs a ``META_BASE`` that puts the
-header and logs in another power-fail protected region, and initialises there.
+write goes out while a mark is due or one made due by an error is outstanding
+(rule D11 of "Kelvin-SCE interface"). A fault in the DRAM row of header word 5
+does this for good. When ``STATUS.COMMIT_BUSY`` or ``STATUS.STARTING`` stays
+set with ``STATUS.AXI_ERROR`` at 1 for longer than the controller's error
+bursts can last, firmware takes step 1 and resets the core. If the initialise
+after that reset stalls the same way, with ``STATUS.STARTING`` and
+``STATUS.AXI_ERROR`` set, firmware resets the core again, programs a
+``META_BASE`` that puts the header and logs in another power-fail protected
+region, and initialises there.
 
 Firmware goes by its own record and not by the header because of the window
 between the error response and the first ``OKAY`` response to a lost mark. A
