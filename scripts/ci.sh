@@ -25,8 +25,8 @@ step() {
 # The steps run side by side on the 15 cores. The slice's placement takes
 # 8 threads for about four minutes (flow/scripts/kit.tcl pins every OpenROAD
 # session to 8), the benches' mutant runs 4 and 3 jobs, the scoreboard orders 3,
-# the walker unit bench 2, and release 1.2's bench and mutants on the patched
-# copies 3.
+# the walker unit bench 2, and release 1.2's bench, mutants and coverage on the
+# patched copies 3.
 # A chain stops at its first failed step, and the steps after it count as failed.
 chain() {
     (
@@ -52,7 +52,7 @@ declare -A commands=(
     [dram_rules_traffic]="make dram-rules-traffic DRAM_TRAFFIC_JOBS=2"
     [walker_unit]="env WALKER_UNIT_JOBS=2 make walker-unit"
     [eco_copies]="make eco-rtl eco-tb"
-    [eco_bench]="signoff run signoff/kelvin_sce_eco.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_eco_bench"
+    [eco_bench]="signoff run signoff/kelvin_sce_eco.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_eco_bench"
 )
 order=(top_bench slice_bench macro_pins model_selftest xcheck bench_methods scoreboard_orders slice_place slice_floorplan slice_early
     top_synth top_early dram_rules_traffic walker_unit eco_copies eco_bench)

@@ -203,7 +203,7 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks, side by side: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels, the DRAM rule checker on its own traffic, the class-method check, the scoreboard's reorders, the walker unit bench, and release 1.2's bench and mutants on the patched copies |
+| `bash .ci/run` | the landing checks, side by side: pin check, model self-test, four-state check, benches, mutants and coverage of both levels, slice flow to placement with the floorplan check, early sign-off of both levels, the DRAM rule checker on its own traffic, the class-method check, the scoreboard's reorders, the walker unit bench, and release 1.2's bench, mutants and coverage on the patched copies |
 | `make bench` | both benches through the sign-off command |
 | `make mutants` | mutants of both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan flops, power grid and placement |
