@@ -1,5 +1,5 @@
-028: release 1.2 from an empty build folder (in progress)
-=========================================================
+028: release 1.2 from an empty build folder (not finished)
+==========================================================
 
 Release 1.2 needs one ``make signoff`` from an empty build folder: the
 slice, release 1.1's top, the ECO of record 027, the sign-off command on the
@@ -54,3 +54,13 @@ record 023's run 4 (``scripts/run_identity compare``).
 Not yet run: the ECO and everything after it in this folder, ``make
 handoff RELEASE=1.2`` and ``signoff run --release`` on the slice and the
 ECO'd top.
+
+The run ended here. Its ECO route stood at 2 violations from about pass 32
+to pass 48 when it was stopped, and the machine was replaced before it
+could be resumed, so its build folder is gone. Release 1.2 was then set
+aside for the defects of record 029, which change release 1.1's RTL, so its
+ECO no longer starts from release 1.1's database. The ECO's scripts
+(``flow/eco_top.mk``, ``flow/scripts/change_eco.tcl``,
+``flow/scripts/change_route.tcl``, ``scripts/eco_patch.py``) stay in the
+tree outside ``make signoff`` and CI, and last ran at cd8b388.
+
