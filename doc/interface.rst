@@ -624,8 +624,11 @@ shadow must rely on a record below that count.
 D11 is checked at the port. From the cycle of each error response that its DRAM
 model gives, the bench counts the address handshakes of writes that are not
 lost marks, and fails at the fourth before a lost mark. It takes the first lost
-mark issued after an error response as the mark made due by it, and fails a
-write other than a lost mark issued while that mark is outstanding. It also
+mark issued after an error response as the mark made due by it, and goes on
+counting the writes other than lost marks while that mark is outstanding,
+failing at the fourth since the response. A mark that replaces another write
+can be that first mark, with the writes granted before the walker saw the
+response still to follow. It also
 fails a lost mark issued while a read of word 5 is outstanding, and, from the
 first lost mark until ``rst_n``, any write to word 0 and any write to word 5
 that is not a lost mark (ID 7, one beat, all ones). It checks D2 to D10 up to
