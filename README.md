@@ -20,33 +20,37 @@ the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-**Release 1.2: in progress, not signed off.** Release 1.2 closes design
-review row R3-11: after an error response on the DRAM port the walker writes
-the copy-lost mark over header word 5, holds its other writes until the mark
-is answered (rule D11 of "Kelvin-SCE interface") and never writes the epoch
-word again until the core reset, so no later recover start accepts the copy
-(record 026). Release 1.1's RTL and flow stay as they are; the change is a
-patch in `eco/` that make applies to copies (`build/eco/rtl`, `build/eco/tb`),
-and the layout change is a functional ECO on release 1.1's routed top
-(`flow/eco_top.mk`, record 027), signed off by its own configuration
-(`signoff/kelvin_sce_eco.toml`, with a `[frozen]` table against release 1.1's
-final database).
+**Release 1.1.1: layout run in progress, not yet signed off.** Release
+1.1.1 is release 1.1 with five RTL defects mended (record 029): a slice
+header word could raise the stack top over a block whose freeing record its
+progress had not passed (rule D8), so that a recovery pushed the block twice;
+a block range ending above `28'hFFF_FFF0` wrapped the bump word; the bump
+word ran a chunk ahead; `STATUS.LOG_FULL` read 1 for a cycle as the port
+opened; and `LOG_COUNT_c` showed the reopened log's old count for a cycle at
+the flip. The epoch log is in the slice and the rest in the spine, so both
+levels are laid out again by one `make signoff` from an empty build folder.
 
 | item | result | source |
 |---|---|---|
-| release 1.1's bench: mutant survivor 24, `drain_wait_removed`, pushes during a flush | top mutants 30 of 30 and 19 of 20; `make dram-rules-negative` 47 of 47 with no listed miss; the commit run sees 4 pushes before and 4 after the slice's commit word | record 026 |
-| changed design's bench, with no error | 16 of 16 items, every release 1.1 figure unchanged (57,606 MB/s, 8 cycles, 7,542 and 3,813 MB/s, 277 cycles) | `eco_mut_2`, record 026 |
-| changed design's mutants and coverage | 30 of 30, 19 of 20; 99.67% of lines, 98.67% of branches (release 1.1: 29 and 19, 99.67% and 98.66%) | `eco_mut_2` |
-| rule D11's negative tests | 6 of 6 patched copies fail with their part of the rule | `make dram-rules-eco-negative`, record 026 |
-| error model | five runs pass, three broken variants fail as they must | `make model`, record 026 |
-| synthesized cells | 44,163 (limit 45,000; release 1.1 43,942) | `make eco-synth-count`, record 026 |
-| design review of the change | rows R5-1 to R5-9: six closed in the documents, R5-1 to R5-3 open (each needs an RTL change beyond the patch) | "Kelvin-SCE design review" |
+| a test for each defect in the top bench | each fails on release 1.1's RTL (00f3082) and passes on the mended RTL; each mend undone alone is caught (`make top-bench-negative`, 8 of 8) | record 029 |
+| walker unit bench | D8 broken at 5 of 120 seeds of `r4_2` before the mend, at none after; three of those seeds are cases now | `make walker-unit`, record 029 |
+| top bench, mended RTL | 16 of 16 items; 57,606 MB/s, 8 cycles, 7,542 and 3,813 MB/s as in release 1.1, reads with one pool short 274 cycles (277) | `bench_sce` at 7770a22 |
+| top mutants, mended RTL | 30 of 30, 19 of 20 | record 029 |
+| synthesized cells of the top | 44,330 (limit 45,000; release 1.1 43,942) | `scripts/unit_cells` on the run's synthesis |
+| slice, sign-off with `--record` | SIGNOFF PASS, 27 checks: setup +12.8 ps at SS, hold +2.8 ps at FF, IR drop 0.86% and 0.79%, mutants 30 of 30 and 18 of 20, coverage 100% and 97.6% | `slice_full` of the run, at 57441c1 |
+| channel between the slices of a row | 9.50 um (at most 10 um), checked in the top's floorplan step and in CI's floorplan check, each seen failing on a slice two sites narrower | `make slice-check`, top floorplan log of the run |
 
-The figures above come from runs at 97ba54b. The ECO's trial runs in the
-working build folder and the state of release 1.2's `make signoff`, started
-at ece51ae and resumed at cd8b388, are in records 027 and 028. Until that run ends with
-SIGNOFF PASS on the slice and the ECO'd top, release 1.1 below is the
-signed-off layout.
+Until the top of release 1.1.1 gives SIGNOFF PASS, the signed-off layout is
+release 1.1's below, whose RTL has these defects.
+
+**Release 1.2: set aside.** Release 1.2 answers design review row R3-11
+with the copy-lost mark (rule D11 of "Kelvin-SCE interface"), as a patch in
+`eco/` on copies of `rtl/` and `tb/` and a functional ECO on the routed top
+(records 026 to 028). Its patches carry the mends of release 1.1.1, and CI
+runs its bench, mutants and coverage on the patched copies. Its layout run
+did not finish (record 028), and the ECO's scripts (`flow/eco_top.mk`,
+`make eco-final` and the stages before it) are outside `make signoff` and
+CI. They last ran at cd8b388, on release 1.1's routed top.
 
 **Release 1.1: both levels SIGNOFF PASS**, with the sign-off command's
 `--release` runs on the layout of release run 4 (record 023). Its table
@@ -209,19 +213,19 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan flops, power grid and placement |
 | `make model` | the Murphi models, the message model, the walker model with several DRAM transactions in flight and the pipeline model (needs the Debian package rumur; outside CI, several runs need `MODEL_TIME_LIMIT` above 300 s) |
 | `make checks` | the project's own checks that need no layout |
-| `make signoff` | both levels to GDS, release 1.2's ECO on the routed top, the sign-off command on the slice and both tops with `--record`, and the own checks on both tops |
+| `make signoff` | both levels to GDS, the sign-off command on both with `--record`, the run identity and the own checks |
 | `make eco-rtl`, `make eco-tb`, `make eco-synth-count` | release 1.2's patched copies of `rtl/` and `tb/` in `build/eco/`, and the patched RTL's synthesis counted by unit against 45,000 cells |
-| `make eco-patch`, `make eco-change`, `make eco-route`, `make eco-vt`, `make eco-final`, `make eco-image` | the ECO's stages on release 1.1's routed top (`build/eco_top/`), and a picture of the area that it changed |
+| `make eco-patch`, `make eco-change`, `make eco-route`, `make eco-vt`, `make eco-final`, `make eco-image` | release 1.2's ECO stages on the routed top (`build/eco_top/`), and a picture of the area that it changed (outside `make signoff` and CI; last run at cd8b388 on release 1.1's top) |
 | `make eco-except-check` | the frozen check's committed exceptions (`signoff/kelvin_sce_eco.frozen.toml`) against those that the ECO wrote, and a stale list that must differ |
 | `make dram-rules-eco-negative` | each part of rule D11 seen to fail on a patched copy of release 1.2's RTL (outside CI, 6 patches) |
-| `make top-bench-negative` | the top bench's slot-7, drain-order and push-during-flush checks seen to fail on patched copies (outside CI) |
+| `make top-bench-negative` | the top bench's slot-7, drain-order and push-during-flush checks, and its tests of release 1.1.1's five mends, seen to fail on patched copies (outside CI, 8 copies) |
 | `make flat-timing`, `make budget-columns` | flat timing of both levels' sign-off outputs, and the budgets' column of flat slack written from it |
 | `make dram-rules-traffic` | the DRAM rule checker alone, driven by a behavioural walker with up to 16 reads and 16 writes in flight and a controller that reorders its answers. The legal runs must report nothing, and each illegal variant must report its rule part first (in CI, about one minute with 2 jobs) |
 | `make dram-rules-negative` | each DRAM port rule check of the top bench seen to fail on a patched copy of the RTL or the DRAM model (outside CI, about 20 minutes with 3 jobs; 47 of 47, `tests/cases/dram_rules/misses.txt` lists none) |
 | `make walker-unit` | the table walker's unit bench: directed cases for review rows R4-1, R4-2 and R4-13, D1 at every slot of the entry-write table, and mixed traffic, with the listed misses of `tests/walker_unit/misses.txt` (in CI and in `make checks`, about 2 minutes) |
 | `make walker-unit-negative` | each of the unit bench's checks seen to fail on a patched walker (outside CI) |
 | `make top-image` | the top's placed picture and its congestion map after global placement (RUDY, from `flow/scripts/congestion_map.tcl`) |
-| `make handoff` | the hand-off views in `build/handoff/` and their checks (`RELEASE=1.2` hands off the ECO'd top); `make handoff-negative` shows each check failing on a broken copy |
+| `make handoff` | the hand-off views in `build/handoff/` and their checks (release 1.1.1 by default; `RELEASE=1.2` would hand off the ECO'd top); `make handoff-negative` shows each check failing on a broken copy |
 | `make run-identity` | the checksum of every stage's inputs and outputs of both levels, with the CPU model and the OpenROAD thread count, in `build/run_identity.txt` (`make signoff` writes it after the flow) |
 | `make bench-methods` | the check that no class method of the top bench writes a pin of the design or a peer's input, and its two failing copies |
 | `make scoreboard-orders` | the top bench's scoreboard fed the DRAM port's writes in other orders that the rules allow, and in broken ones (in CI, about three minutes with 3 jobs) |
