@@ -83,8 +83,8 @@ D8                        ``commit``,                    ``DRAM rule D8: header 
 bump word in its range    ``full``,                      ``bump word of channel 2 written with 0000000000000007,
                           ``pools_at_range_ends``        outside fffff57 to fffffff, so the header fails its
                                                          check``, then ``STATUS 00000080`` from the recover start
-LOG_FULL as the port      ``latency``,                   ``STATUS 00000011 read as the host port opened after an
-opens                     ``status_as_port_opens``       initialise (delay 8)``
+LOG_FULL at the opening   ``latency``,                   ``STATUS 00000011 read as the host port opened after an
+                          ``status_as_port_opens``       initialise (delay 8)``
 LOG_COUNT at the flip     ``misses``,                    ``LOG_COUNT_2 read 8 at the flip (delay 30), 18 before it
                           ``log_count_at_flip``          or 0 after it expected``
 bump chunk leak           every run at rest, and         ``bump word of channel 1 is 01010a0 at rest after an
