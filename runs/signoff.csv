@@ -18,16 +18,16 @@ kelvin_sce,synth_cells,47507
 kelvin_sce,timed_endpoints,38962
 kelvin_sce,wire_length_um,549911
 kelvin_slice,bench_slice_hit_latency_cycles,6
-kelvin_slice,cell_area_um2,4652.1
+kelvin_slice,cell_area_um2,4653.59
 kelvin_slice,core_area_um2,20290.2
 kelvin_slice,die_area_um2,20428.3
 kelvin_slice,excepted_endpoints,4
 kelvin_slice,exceptions,6
-kelvin_slice,hold_slack_ns,0.003784
+kelvin_slice,hold_slack_ns,0.002773
 kelvin_slice,max_delays_ns,0.695
 kelvin_slice,period_ns,1.111
-kelvin_slice,power_mw,58.4183
-kelvin_slice,setup_slack_ns,0.045414
-kelvin_slice,synth_cells,26646
+kelvin_slice,power_mw,58.4666
+kelvin_slice,setup_slack_ns,0.012803
+kelvin_slice,synth_cells,26619
 kelvin_slice,timed_endpoints,27944
-kelvin_slice,wire_length_um,259651
+kelvin_slice,wire_length_um,264659
