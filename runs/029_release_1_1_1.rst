@@ -152,4 +152,9 @@ stays 9.50 um. The only RTL change in the slice is the epoch log's one
 register, but synthesis and placement start afresh from it, and the slice's
 worst setup path moved.
 
+``signoff run signoff/kelvin_slice.toml --release -j 3`` from the project's
+root at 42c10b3, with ``build/slice`` linked to the run's
+(``slice_release``): SIGNOFF PASS, 29 checks, every figure of the
+``--record`` run (16 of 16 compared).
+
 The top's run was still in detailed routing when this record was written.

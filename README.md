@@ -38,6 +38,7 @@ levels are laid out again by one `make signoff` from an empty build folder.
 | top mutants, mended RTL | 30 of 30, 19 of 20 | record 029 |
 | synthesized cells of the top | 44,330 (limit 45,000; release 1.1 43,942) | `scripts/unit_cells` on the run's synthesis |
 | slice, sign-off with `--record` | SIGNOFF PASS, 27 checks: setup +12.8 ps at SS, hold +2.8 ps at FF, IR drop 0.86% and 0.79%, mutants 30 of 30 and 18 of 20, coverage 100% and 97.6% | `slice_full` of the run, at 57441c1 |
+| slice, `--release` | SIGNOFF PASS, 29 checks, every figure of the `--record` run (16 of 16 compared) | `slice_release`, at 42c10b3 |
 | channel between the slices of a row | 9.50 um (at most 10 um), checked in the top's floorplan step and in CI's floorplan check, each seen failing on a slice two sites narrower | `make slice-check`, top floorplan log of the run |
 
 Until the top of release 1.1.1 gives SIGNOFF PASS, the signed-off layout is
@@ -176,7 +177,11 @@ documents, "ci: 14 passed, 0 failed in 393 s". With release 1.2's patched
 copies, bench and mutants added, a clean clone of 97ba54b with an empty HOME
 gave "ci: 16 passed, 0 failed in 788 s" beside release 1.2's layout run and
 the ECO's route, the release 1.2 bench step the longest, and a clean clone of
-94ff8b0 "ci: 16 passed, 0 failed in 499 s" beside release 1.2's run.
+94ff8b0 "ci: 16 passed, 0 failed in 499 s" beside release 1.2's run. With
+coverage added to release 1.2's bench step and the channel check, a clean
+clone of 88a0914 with an empty HOME gave "ci: 16 passed, 0 failed in 1497
+s", run at low priority beside release 1.1.1's detailed route and the
+slice's `--release` run, the release 1.2 bench step the longest.
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
 failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
