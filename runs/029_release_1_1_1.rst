@@ -157,4 +157,56 @@ root at 42c10b3, with ``build/slice`` linked to the run's
 (``slice_release``): SIGNOFF PASS, 29 checks, every figure of the
 ``--record`` run (16 of 16 compared).
 
-The top's run was still in detailed routing when this record was written.
+The top's stages repeated release 1.1's commands on the new synthesis. Its
+global route read +7.5 ps of setup and +5.9 ps of hold (release 1.1: +6.7
+and +0.1 ps), and its detailed route ended with no violation after 17
+counts in 5,893 s:
+
+.. code-block:: text
+
+   release 1.1: 40243, 12836, 11331, 1894, 710, 479, 251, 179, 130, 102, 33, 7, 5, 5, 2, 2, 1
+   1.1.1:       40818, 13314, 11853, 2058, 602, 248, 187, 132, 120, 79, 36, 15, 6, 3, 3, 3, 0
+
+The ECO stage read -29.4 ps of setup on the routed database's extraction
+(321 endpoints, the worst at the walker's entry-write table), resized 101
+cells and added 28 buffers for slew and capacitance, repaired setup to an
+estimated +10.4 ps with 38 more resizes, and routed every signal net again
+along the guides in one child session, with no DRT-1231 and no violation
+after 15 counts (6,111 s for the stage). Its extraction then read -15.3 ps,
+and the threshold-voltage ECO swapped 18 cells to SLVT for +7.09 ps of
+setup and +6.61 ps of hold at FF.
+
+``kelvin_sce`` (``top_full``, ``--record``, at 7770a22 and later files of the
+same layout): SIGNOFF PASS, 28 checks. Against release 1.1 (record 023):
+
+========================== ======================= =======================
+figure                     release 1.1             release 1.1.1
+========================== ======================= =======================
+setup, SS                  +9.1 ps                 +7.1 ps
+hold, FF                   +7.2 ps                 +4.6 ps
+worst setup path           ``u_router/head[0]`` to ``u_walker/write_index[0]``
+                           repeater 3's            to ``u_walker/u_port/``
+                           ``req_data[81]``        ``dram_wdata[45]``
+worst hold path, FF        walker group 0's        ``host_req_tag[7]`` to
+                           record index into its   ``u_router/entry_tag[7]``
+                           free buffer's scan in
+power (TT, workload)       251.8 mW                252.0 mW
+synthesized cells (top)    47,507                  47,908
+cell area (top)            7,280.4 um2             7,380.9 um2
+wire length                549,911 um              558,227 um
+die area                   101,710 um2             101,707 um2
+IR drop VDD, VSS           1.22%, 1.12%            1.22%, 1.12%
+clock slew, port skew      25.9 ps, 11.8 ps        21.6 ps, 8.3 ps
+routing, DRC, LVS          clean                   clean
+mutants                    29/30, 19/20            30/30, 19/20
+coverage (lines, branches) 99.7%, 98.7%            99.67%, 98.67%
+host line rate, hit        57,606 MB/s, 8 cycles   57,606 MB/s, 8 cycles
+first writes, loaded       7,542 MB/s, 3,813 MB/s  7,542 MB/s, 3,813 MB/s
+read wait, one pool short  277 cycles              274 cycles
+========================== ======================= =======================
+
+The worst setup path is the load of a slice header word: ``write_index``
+selects the slice's stack top, to which the registered raise (now behind
+the gate of ``marks_moved``) is added on its way to the W queue. The die
+did not change. The timing, power and IR figures use typical-only SRAM
+views (with a 10% derate in timing), so they are estimates.
