@@ -20,29 +20,67 @@ the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-**Release 1.1.1: layout run in progress, not yet signed off.** Release
-1.1.1 is release 1.1 with five RTL defects mended (record 029): a slice
-header word could raise the stack top over a block whose freeing record its
-progress had not passed (rule D8), so that a recovery pushed the block twice;
-a block range ending above `28'hFFF_FFF0` wrapped the bump word; the bump
-word ran a chunk ahead; `STATUS.LOG_FULL` read 1 for a cycle as the port
-opened; and `LOG_COUNT_c` showed the reopened log's old count for a cycle at
-the flip. The epoch log is in the slice and the rest in the spine, so both
-levels are laid out again by one `make signoff` from an empty build folder.
+**Release 1.1.1: both levels SIGNOFF PASS, but flat hold misses by 0.3 ps, so it is not signed off.** Release 1.1.1 is release 1.1
+with five RTL defects mended (record 029): a slice header word could raise
+the stack top over a block whose freeing record its progress had not passed
+(rule D8), so that a recovery pushed the block twice; a block range ending
+above `28'hFFF_FFF0` wrapped the bump word; the bump word ran a chunk ahead;
+`STATUS.LOG_FULL` read 1 for a cycle as the port opened; and `LOG_COUNT_c`
+showed the reopened log's old count for a cycle at the flip. The epoch log
+is in the slice and the rest in the spine, so both levels were laid out
+again by one `make signoff` from an empty build folder, started at 2bca140
+and moved forward to 57441c1 before the top's stages began; the slice's
+stages read the same inputs at both (record 029). Its sign-off runs with
+`--record` gave SIGNOFF PASS with 27 checks for the slice (`slice_full`)
+and 28 for the top (`top_full`, at 7770a22). Of the own checks, scan shift,
+the SLVT share and the IR sums passed, the clock report was written, and
+flat timing failed: hold at FF is -0.3 ps at two spine registers that capture
+`u_slice1`'s walker outputs, in both modes (`signoff/pending`).
+`signoff run --release` gave SIGNOFF PASS for the slice (`slice_release`,
+29 checks, at 42c10b3); the top's (`top_release`, at c3a3330) was running
+when this was written. The top's own sign-off, which reads the slices
+through their Liberty view, finds no hold miss (worst +4.6 ps), since that
+view gives a longer clock-to-output than flat timing, and the slices' clock pins hang on the tree builder's
+macro tree with the walker's clock gates (record 025, which named a tree of
+the slice pins' own as the fix for the next full layout; this layout kept
+release 1.1's flow). Hand-off views were not yet built for release 1.1.1.
 
-| item | result | source |
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, slice, setup | 1111 ps at SS, both modes | +12.8 ps (extracted, SS) | `slice_full`, `slice_release` |
+| core clock, slice, hold | no negative slack at SS and FF | +2.8 ps at FF | `slice_full`, `slice_release` |
+| core clock, top | 1111 ps | setup +7.1 ps at SS, hold +4.6 ps at FF, both modes | `top_full` |
+| flat timing, both levels | no negative slack | setup met in both modes at SS and FF (design +7.1 ps at SS, slices' registers +48.6 ps); hold at FF -0.3 ps (`u_slice1`'s walker outputs), +4.3 ps at the slices' registers, +0.6 ps at the media outputs; hold at SS +23.6 ps | `make flat-timing` on `slice_full` and `top_full` |
+| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_full` |
+| first-write rate behind a loaded DRAM controller | goal: at least 3,600 MB/s | 3,813 MB/s; 7,542 MB/s with a DRAM that answers at once | top bench `+test=writes`, `top_full` |
+| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_full` |
+| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, `slice_full` |
+| reads with one pool short | accepted | accepted, `host_req_ready` low 274 cycles | top bench `+test=full`, `top_full` |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 30 and 19 | `slice_full`, `top_full` |
+| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.67% lines, 98.67% branches | `slice_full`, `top_full` |
+| synthesized cells of the top, slices aside | at most 45,000 (row R4-5) | 44,330 without buffers and ties (walker 21,115) | `scripts/unit_cells` on the run's synthesis |
+| memories | 32 | 32 (8 per slice) | synthesis |
+| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | `slice_full` |
+| channel between the slices of a row | at most 10 um | 9.50 um | top floorplan step and `make slice-check` |
+| top outline | grows at the east end only | unchanged, 250.1 x 406.6 um (101,707 um2) | `top_full` |
+| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.6 ps, 16.3 ps; top 21.6 ps, 8.3 ps | `slice_full`, `top_full` |
+| clock at the slices' port registers in the top | within record 019's spread (5.9 ps) or the cause given | means spread 18.9 ps at SS and 16.1 ps at FF (release 1.1: 18.5 and 15.0), the cause in record 025 | `make clock-report` |
+| SLVT share | at most 25% of cells | slice 14.4%, top 15.2%, top with its slices 14.7% | `make slvt-share` |
+| scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (33,585) pass | `make scan-sim` |
+| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.86% VDD, 0.79% VSS; top 1.22%, 1.12%; sums 2.08%, 1.91% | `slice_full`, `top_full`, `make ir-sum` |
+| DRC, LVS | clean | both met at both levels | `slice_full`, `top_full` |
+| routing | no marker | 0 at both levels | `slice_full`, `top_full` |
+| power at the workload (TT) | none stated | slice 58.5 mW, top 252.0 mW | `slice_full`, `top_full` |
+
+The timing, power and IR figures use typical-only SRAM views (with a 10%
+derate in timing), so they are estimates. Record 029 sets the top's figures
+beside release 1.1's.
+
+| test of the mends | result | source |
 |---|---|---|
 | a test for each defect in the top bench | each fails on release 1.1's RTL (00f3082) and passes on the mended RTL; each mend undone alone is caught (`make top-bench-negative`, 8 of 8) | record 029 |
 | walker unit bench | D8 broken at 5 of 120 seeds of `r4_2` before the mend, at none after; three of those seeds are cases now | `make walker-unit`, record 029 |
-| top bench, mended RTL | 16 of 16 items; 57,606 MB/s, 8 cycles, 7,542 and 3,813 MB/s as in release 1.1, reads with one pool short 274 cycles (277) | `bench_sce` at 7770a22 |
-| top mutants, mended RTL | 30 of 30, 19 of 20 | record 029 |
-| synthesized cells of the top | 44,330 (limit 45,000; release 1.1 43,942) | `scripts/unit_cells` on the run's synthesis |
-| slice, sign-off with `--record` | SIGNOFF PASS, 27 checks: setup +12.8 ps at SS, hold +2.8 ps at FF, IR drop 0.86% and 0.79%, mutants 30 of 30 and 18 of 20, coverage 100% and 97.6% | `slice_full` of the run, at 57441c1 |
-| slice, `--release` | SIGNOFF PASS, 29 checks, every figure of the `--record` run (16 of 16 compared) | `slice_release`, at 42c10b3 |
-| channel between the slices of a row | 9.50 um (at most 10 um), checked in the top's floorplan step and in CI's floorplan check, each seen failing on a slice two sites narrower | `make slice-check`, top floorplan log of the run |
-
-Until the top of release 1.1.1 gives SIGNOFF PASS, the signed-off layout is
-release 1.1's below, whose RTL has these defects.
+| the walker's registered eligibility | every registered bit and count that a grant or a load uses read against the cycle in which it acts; items 1 and 5 were the only harmful ones | record 029, "Kelvin-SCE plan", "Walker as built" |
 
 **Release 1.2: set aside.** Release 1.2 answers design review row R3-11
 with the copy-lost mark (rule D11 of "Kelvin-SCE interface"), as a patch in
@@ -54,79 +92,34 @@ did not finish (record 028), and the ECO's scripts (`flow/eco_top.mk`,
 CI. They last ran at cd8b388, on release 1.1's routed top.
 
 **Release 1.1: both levels SIGNOFF PASS**, with the sign-off command's
-`--release` runs on the layout of release run 4 (record 023). Its table
-walker keeps up to 16 writes and 16 reads in flight on the DRAM port
-("Kelvin-SCE plan", section "Table walker with several transactions in
-flight", subsection "Walker as built"), and the loaded first-write rate
-meets its goal. The slice is release 1.0.1's: its final database in the 1.1
-build has the checksum of record 019's.
-
-Run 4 was one `make signoff` from an empty build folder, started at dd0a77a
-and resumed at 7e5a6af in the same folder once the top's ECO had been
-mended (record 024). The content stamps kept every stage before the ECO,
-and the slice's ECO, run again for its changed script, gave the same
-database. `make handoff` in that folder passed its 24 checks in 276 s. The
-release runs were made from the project's root with `build/slice` and
-`build/top` linked to that folder: `kelvin_slice` SIGNOFF PASS with 29
-checks (`slice_release_4`, 1,123 s, at 55a35e6) and `kelvin_sce`
-SIGNOFF PASS with 30 checks (`top_release_4`, at 2282c47), every figure
-equal to run 4's `--record` run, in 1,616 s. Release 1.1 is that layout
-(built by the flow of 7e5a6af) with the files of 2282c47; later commits
-change documents only.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, slice, setup | 1111 ps at SS, both modes | +45.4 ps (extracted, SS) | `slice_release_4` |
-| core clock, slice, hold | no negative slack at SS and FF | +3.8 ps at FF | `slice_release_4` |
-| core clock, top | 1111 ps | setup +9.1 ps at SS, hold +7.2 ps at FF, both modes | `top_full`, `top_release_4` |
-| flat timing, both levels | no negative slack | met in both modes at SS and FF: design +9.1 / +1.8 ps, host ports +14.0 / +35.4 ps at SS, slices' registers +103.6 / +7.1 ps, worst slice boundary hold +1.8 ps (u_slice3's walker outputs at FF; release 1.0.1 +22.1) | `make flat-timing` on `slice_full` and `top_full`, run 4 |
-| host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_full` |
-| first-write rate behind a loaded DRAM controller | goal: at least 3,600 MB/s | 3,813 MB/s; 7,542 MB/s with a DRAM that answers at once | top bench `+test=writes`, `top_full` |
-| host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_full` |
-| slice latency on a hit | at most 6 cycles | 6 | slice bench `+test=hits`, `slice_release_4` |
-| reads with one pool short | accepted | accepted, `host_req_ready` low 277 cycles | top bench `+test=full`, `top_full` |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 18, top 29 and 19 (release 1.0.1: 30 and 19) | `slice_release_4`, `top_full` |
-| coverage | 90% of lines and branches | slice 100% lines, 97.6% branches; top 99.7% lines, 98.7% branches | `slice_release_4`, `top_full` |
-| synthesized cells, 1.1 walker | at most 45,000 (row R4-5) | 43,999 | record 021 |
-| memories | 32 | 32 (8 per slice) | synthesis |
-| slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | `slice_release_4` |
-| top outline | grows at the east end only | unchanged, 250.1 x 406.6 um (101,710 um2) | `top_full` |
-| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.8 ps, 11.4 ps; top 25.9 ps, 11.8 ps | `slice_release_4`, `top_full` |
-| clock at the slices' port registers in the top | within record 019's spread (5.9 ps) or the cause given | means spread 18.5 ps at SS and 15.0 ps at FF (open, see below) | `make clock-report`, run 4 |
-| SLVT share | at most 25% of cells | slice 13.9%, top 16.3%, top with its slices 14.6% | `make slvt-share`, run 4 |
-| scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (33,581) pass | `make scan-sim`, run 4 |
-| static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.78% VDD, 0.73% VSS; top 1.22%, 1.12%; sums 2.00%, 1.85% | `slice_release_4`, `top_full`, `make ir-sum`, run 4 |
-| DRC, LVS | clean | both met at both levels | `slice_release_4`, `top_full` |
-| routing | no marker | 0 at both levels | `slice_release_4`, `top_full` |
-| power at the workload (TT) | none stated | slice 58.4 mW, top 251.8 mW | `slice_release_4`, `top_full` |
-
-`top_full` is run 4's `--record` run of the top (SIGNOFF PASS, 28 checks),
-whose figures the `--release` run compared. Record 023 sets these figures
-beside release 1.0.1's. The timing, power and IR figures use typical-only
-SRAM views (with a 10% derate in timing), so they are estimates.
+`--release` runs on the layout of release run 4 (record 023), the layout of
+7e5a6af with the files of 2282c47. Its figures are in record 023 and beside
+release 1.1.1's in record 029. Its RTL has the five defects that release
+1.1.1 mends.
 
 Open:
 
-- the four slices' port-register clock means lie 18.5 ps apart at SS (15.0
-  at FF) against record 019's 5.9 ps. The slices' own trees are alike; the
-  top's tree reaches their clock pins from leaf buffers at 191.6, 177.6,
-  191.4 and 199.1 ps (SS, `u_slice0` to `u_slice3`). Record 025 traced it:
-  the walker's 45 clock gates, new in 1.1, share the tree builder's macro
-  tree with the four slice pins. The fix named for the next full layout is a
-  tree of the slice pins' own from the macro root (0.3 ps apart in a trial on
-  the placed top); the ECO of release 1.2 keeps the tree as it is.
-- hold at the slices' outputs into the spine fell in flat timing from
-  +22.1 ps (release 1.0.1) to +1.8 ps (`u_slice3`'s walker outputs at FF),
-  still met. Record 025 traced it to the same cause: the spine's capture
-  registers sit 27 ps later against the slices at FF, and the slice's Liberty
-  view reads the clock-to-output 10.1 ps longer than flat timing, so the
-  top's own runs saw +12.9 ps. The same slice pin tree is expected to give
-  about +18 ps.
-- survivor 24 of the mutant draw over all modules inverts a slice bit of
-  the entry-write table's slot 7, which no top bench run of release 1.1
-  reached, so its sign-off runs stand at 29 of 30. The top bench of the
-  current commit fills the table to slot 7 in its misses run and catches it
-  (30 of 30, record 026). Control survivor 96 is release 1.0.1's 95 under a new
+- flat hold at FF misses by 0.3 ps at two spine registers that capture
+  `u_slice1`'s walker outputs (`signoff/pending`, row `flat_timing`). The
+  four slices' port-register clock means lie 18.9 ps apart at SS (16.1 at
+  FF) against record 019's 5.9 ps. Record 025 traced both to one cause: the
+  walker's 45 clock gates share the tree builder's macro tree with the four
+  slice pins, and the slice's Liberty view reads the clock-to-output about
+  10 ps longer than flat timing, so the top's own hold repair and sign-off
+  see margin that flat timing does not. The fix named there, a tree of the
+  slice pins' own from the macro root, needs the top's layout again from its
+  clock tree; a hold ECO on the routed top at those two registers would be
+  the smaller step.
+- the walker's D8 test in the top bench (`drains_behind_late_answers`)
+  reaches the race by timing, so a later change of the bench's timing can
+  stop it finding it; the walker unit cases at three seeds stand beside it.
+  The LOG_FULL test lands its read on the port's opening after an
+  initialise only.
+- release 1.2's bench counts the writes after an error response at the port
+  and can't tell a mark that replaces another write from one made due by an
+  error, so a mark made due followed by up to three writes in its window
+  would pass (record 029).
+- control survivor 96 is release 1.0.1's 95 under a new
   number (the stage-2 tag register of `u_slice2`'s lookup loaded in every
   cycle), which the top's ports cannot show and the slice bench kills. The
   slice's control mutants 91 and 98 survive as in release 1.0.1 (18 of 20
@@ -136,25 +129,18 @@ Open:
   cycles after the walker's one-cycle ready, and the walker ignores its
   registered copy of valid for three cycles from the pulse, which covers one.
   `kelvin_slice` drops valid in the cycle after the pulse, and the plan now
-  states the walker's reading. `make walker-unit`: 10 of 15 pass.
-- `drain_wait_removed` (commit step 1's wait removed) was a listed miss of
-  release 1.1's `make dram-rules-negative` (46 of 47). The commit run of the
-  current commit answers entry writes late around each commit during a
-  drain, reaches the order at seed 1 and catches it (47 of 47, record 026).
+  states the walker's reading. `make walker-unit`: 13 of 18 pass.
 - the loaded first-write rate, 3,813 MB/s, lies 8% below the plan's
   prediction for the fallbacks (4,140 MB/s), and the aim of 7,200 MB/s needs
   a slice change, a flush sweep that skips clean sets. After an AXI error
-  response release 1.1 goes on and only sets `STATUS.AXI_ERROR` (row R3-11,
-  which release 1.2 answers).
+  response release 1.1.1 goes on and only sets `STATUS.AXI_ERROR` (row
+  R3-11, which release 1.2 answers).
 - the top's spine is crossed by the walker groups' buses between the slice
   columns: the global router needed 0.15 of each layer held back instead of
   0.25 (record 022), the routed top lost about 40 ps of setup against global
   route, and the ECO routes every net again (record 024).
 - the bench counts only the freed blocks among those leaked at a core reset.
-  Release 1.1's top bench pushed during no flush (row R4-11); the commit run
-  of the current commit does, 4 times before and 4 times after the slice's
-  commit word at seed 1, where the walker sets a mark of count zero ("Walker
-  as built"). The walker model did not
+  The walker model did not
   complete with three blocks and a reset, nor with two resets and its
   liveness properties (the safety part passed).
 
