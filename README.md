@@ -11,7 +11,7 @@ instances of one hardened slice (`kelvin_slice`, 8 SRAMs each) around a spine
 
 ![Top after its ECO routing run: four slices (blue) around the spine, the channel between the slices of each row empty](doc/images/kelvin_sce_routed.png)
 
-The picture is the top's final DEF of release 1.1 (record 023), drawn by
+The picture is the top's final DEF of release 1.1.1 (record 029), drawn by
 `flow/scripts/placed_image.py` (standard cells grey without fill, slices
 blue). The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification that the benches are written from (`interface.rst`), the design
