@@ -210,3 +210,47 @@ selects the slice's stack top, to which the registered raise (now behind
 the gate of ``marks_moved``) is added on its way to the W queue. The die
 did not change. The timing, power and IR figures use typical-only SRAM
 views (with a 10% derate in timing), so they are estimates.
+
+Own checks
+----------
+
+``make signoff`` went on with the own checks and stopped at flat timing,
+which failed; ``make clock-report slvt-share ir-sum`` was then run by hand
+in the same folder. Scan shift passed through the 8 slice chains (6,395
+registers) and the 9 top chains (33,585). The SLVT share is 14.4% in the
+slice, 15.2% at the top and 14.7% over the whole design, and the IR sums
+are 2.08% on VDD and 1.91% on VSS (limit 2.5%). Flat timing met setup in
+both modes at SS and FF (the design +7.1 ps at SS) and missed hold at FF:
+
+.. code-block:: text
+
+   flat timing, mode func, corner FF
+   group                          setup_ps    hold_ps
+   u_slice1 walker output            934.4       -0.3
+   u_slice3 walker output            922.5        1.7
+   u_slice1 request output           967.8        1.9
+   port media1 output                339.3        0.6
+   design                            232.8       -0.3
+   FLAT TIMING FAIL (2 negative) func FF
+
+The shift mode reads the same two endpoints. Release 1.1's flat hold at
+the slices' outputs was +1.8 ps (``u_slice3``'s walker outputs), and the
+top's own sign-off now reads +4.6 ps at its worst hold path, with the slices
+seen through their Liberty view. The slices' port-register clock means lie
+18.9 ps apart at SS and 16.1 ps at FF (release 1.1: 18.5 and 15.0), from
+leaves that hang on the macro tree with the walker's clock gates. Record 025
+traced both figures to that tree and named a tree of the slice pins' own as
+the fix for the next full layout. This layout repeated release 1.1's flow
+unchanged, since only the RTL was to change, so the fix was not in it. The
+miss stands in ``signoff/pending`` (row ``flat_timing``). A hold ECO of the
+two capture registers on the routed top, or the top's layout again from its
+clock tree with the slice pins' own tree, would mend it. Neither was run.
+
+Not run
+-------
+
+- ``make handoff`` for release 1.1.1.
+- ``make checks`` in the run's folder (CI ran the same checks on the commits
+  of this release).
+- DRC ran on the sign-off command's default sample of windows, as for
+  release 1.1.

@@ -37,8 +37,18 @@ def git(*words):
 
 
 def modes(level):
-    with open(f"signoff/{level}.toml", "rb") as file:
-        return {mode["name"]: mode["sdc"] for mode in tomllib.load(file)["mode"]}
+    """The level's modes, from its configuration or the files that it includes."""
+    found = {}
+    pending = [f"signoff/{level}.toml"]
+    while pending:
+        with open(pending.pop(0), "rb") as file:
+            settings = tomllib.load(file)
+        for mode in settings.get("mode", []):
+            found.setdefault(mode["name"], mode["sdc"])
+        pending += settings.get("include", [])
+    if not found:
+        sys.exit(f"FAIL manifest: no mode in signoff/{level}.toml or the files it includes")
+    return found
 
 
 # view, file in the hand-off, source
