@@ -45,7 +45,8 @@ def modes(level):
             settings = tomllib.load(file)
         for mode in settings.get("mode", []):
             found.setdefault(mode["name"], mode["sdc"])
-        pending += settings.get("include", [])
+        included = settings.get("include", [])
+        pending += [included] if isinstance(included, str) else included
     if not found:
         sys.exit(f"FAIL manifest: no mode in signoff/{level}.toml or the files it includes")
     return found
