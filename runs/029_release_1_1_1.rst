@@ -205,6 +205,15 @@ first writes, loaded       7,542 MB/s, 3,813 MB/s  7,542 MB/s, 3,813 MB/s
 read wait, one pool short  277 cycles              274 cycles
 ========================== ======================= =======================
 
+``signoff run signoff/kelvin_sce.toml --release -j 8`` from the project's
+root at c3a3330, with ``runs/signoff.csv`` holding the top's figures of the
+``--record`` run and ``build/top`` linked to the run's (``top_release``):
+SIGNOFF PASS, 30 checks, every figure of the ``--record`` run (20 of 20
+compared), in 2,116 s beside the hand-off and own checks. ``make handoff``
+in the run's folder passed its 24 checks in 202 s, once its manifest read
+the top's modes through ``kelvin_sce.toml``'s includes (it had stopped with
+``KeyError: 'mode'`` since the settings moved to ``kelvin_sce.common.toml``).
+
 The worst setup path is the load of a slice header word: ``write_index``
 selects the slice's stack top, to which the registered raise (now behind
 the gate of ``marks_moved``) is added on its way to the W queue. The die
@@ -249,7 +258,6 @@ clock tree with the slice pins' own tree, would mend it. Neither was run.
 Not run
 -------
 
-- ``make handoff`` for release 1.1.1.
 - ``make checks`` in the run's folder (CI ran the same checks on the commits
   of this release).
 - DRC ran on the sign-off command's default sample of windows, as for

@@ -37,13 +37,14 @@ the SLVT share and the IR sums passed, the clock report was written, and
 flat timing failed: hold at FF is -0.3 ps at two spine registers that capture
 `u_slice1`'s walker outputs, in both modes (`signoff/pending`).
 `signoff run --release` gave SIGNOFF PASS for the slice (`slice_release`,
-29 checks, at 42c10b3); the top's (`top_release`, at c3a3330) was running
-when this was written. The top's own sign-off, which reads the slices
+29 checks, at 42c10b3) and for the top (`top_release`, 30 checks, at
+c3a3330), each with every figure of its `--record` run. `make handoff` in
+the run's folder passed its 24 checks (at f36c100). The top's own sign-off, which reads the slices
 through their Liberty view, finds no hold miss (worst +4.6 ps), since that
 view gives a longer clock-to-output than flat timing, and the slices' clock pins hang on the tree builder's
 macro tree with the walker's clock gates (record 025, which named a tree of
 the slice pins' own as the fix for the next full layout; this layout kept
-release 1.1's flow). Hand-off views were not yet built for release 1.1.1.
+release 1.1's flow).
 
 | target | limit | measured | source |
 |---|---|---|---|
