@@ -209,7 +209,7 @@ read wait, one pool short  277 cycles              274 cycles
 root at c3a3330, with ``runs/signoff.csv`` holding the top's figures of the
 ``--record`` run and ``build/top`` linked to the run's (``top_release``):
 SIGNOFF PASS, 30 checks, every figure of the ``--record`` run (20 of 20
-compared), in 2,116 s beside the hand-off and own checks. ``make handoff``
+compared), in 2,322 s beside the hand-off and own checks. ``make handoff``
 in the run's folder passed its 24 checks in 202 s, once its manifest read
 the top's modes through ``kelvin_sce.toml``'s includes (it had stopped with
 ``KeyError: 'mode'`` since the settings moved to ``kelvin_sce.common.toml``).
