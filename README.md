@@ -175,17 +175,18 @@ failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
 the freeze requires. For release 1.1 the freeze was lifted for the spine's
 table walker and what connects it (its port stage, the sequencer's commit
 steps, the top's wiring and the clock-gated store); the slice's RTL did not
-change.
+change. Release 1.1.1 changed the walker, the router and the slice's epoch
+log to mend five defects that top simulation showed (record 029).
 
 Closed: the specification, the review table with cases T-1 to T-5 (T-3
 closed by the 1.1 walker's measured rates), the two models, the reference
 model, the RTL of both levels at full size with the 1.1 walker, both benches
-with their figures, the layout of both levels of releases 1.0.1 and 1.1
-through GDS with every check of their sign-off runs met, flat timing with the second
-budget set, the DRAM port's rules with a bench check and a negative test for
+with their figures, the layout of both levels of releases 1.0.1, 1.1 and
+1.1.1 through GDS with every check of their sign-off runs met, flat timing
+with the second budget set (releases 1.0.1 and 1.1), the DRAM port's rules with a bench check and a negative test for
 each (review rows R3-1 to R3-12, R3-11 documented as the 1.0 outcome), the
 Murphi message model with the router of T-4 (with and without resets), the
-hand-off views of releases 1.0.1 and 1.1 with their checks, the 1.1
+hand-off views of releases 1.0.1, 1.1 and 1.1.1 with their checks, the 1.1
 walker's cell count (row R4-5), its unit bench for rows R4-1, R4-2, R4-11
 and R4-13, and the top's floorplan with a region for each walker group (row
 R4-6).
