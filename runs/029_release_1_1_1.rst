@@ -242,7 +242,22 @@ both modes at SS and FF (the design +7.1 ps at SS) and missed hold at FF:
    design                            232.8       -0.3
    FLAT TIMING FAIL (2 negative) func FF
 
-The shift mode reads the same two endpoints. Release 1.1's flat hold at
+The two negative rows are one path, which the shift mode reads too. It
+launches at ``u_slice1/u_walk_queue/walk_req_data[27]`` with the slice's
+clock at 237.4 ps and ends at ``u_walker/walk_data_q[91]``, clocked at
+320.6 ps, after a hold buffer in the slice and one output buffer:
+
+.. code-block:: text
+
+   u_slice1/u_walk_queue/walk_req_data[27]$_SDFFE_PN0P_/QN   268.7
+   u_slice1/u_walk_queue/hold5497/Y (HB4xp67)                300.4
+   u_slice1/u_walk_queue/_1661_/Y (INVx1)                    313.1
+   u_slice1/output4344/Y (BUFx2)                             330.8
+   u_walker/walk_data_q[91]$_DFF_P_/D                        331.0
+   required (320.6 clock - 4.3 CRPR + 10.0 uncertainty + 5.0 hold)  331.4
+   slack                                                      -0.3
+
+ Release 1.1's flat hold at
 the slices' outputs was +1.8 ps (``u_slice3``'s walker outputs), and the
 top's own sign-off now reads +4.6 ps at its worst hold path, with the slices
 seen through their Liberty view. The slices' port-register clock means lie
@@ -252,7 +267,7 @@ traced both figures to that tree and named a tree of the slice pins' own as
 the fix for the next full layout. This layout repeated release 1.1's flow
 unchanged, since only the RTL was to change, so the fix was not in it. The
 miss stands in ``signoff/pending`` (row ``flat_timing``). A hold ECO of the
-two capture registers on the routed top, or the top's layout again from its
+capture register on the routed top, or the top's layout again from its
 clock tree with the slice pins' own tree, would mend it. Neither was run.
 
 Not run

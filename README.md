@@ -34,8 +34,9 @@ stages read the same inputs at both (record 029). Its sign-off runs with
 `--record` gave SIGNOFF PASS with 27 checks for the slice (`slice_full`)
 and 28 for the top (`top_full`, at 7770a22). Of the own checks, scan shift,
 the SLVT share and the IR sums passed, the clock report was written, and
-flat timing failed: hold at FF is -0.3 ps at two spine registers that capture
-`u_slice1`'s walker outputs, in both modes (`signoff/pending`).
+flat timing failed: hold at FF is -0.3 ps at one spine register,
+`u_walker/walk_data_q[91]`, which captures `u_slice1`'s walker output, in
+both modes (`signoff/pending`).
 `signoff run --release` gave SIGNOFF PASS for the slice (`slice_release`,
 29 checks, at 42c10b3) and for the top (`top_release`, 30 checks, at
 c3a3330), each with every figure of its `--record` run. `make handoff` in
@@ -100,8 +101,9 @@ release 1.1.1's in record 029. Its RTL has the five defects that release
 
 Open:
 
-- flat hold at FF misses by 0.3 ps at two spine registers that capture
-  `u_slice1`'s walker outputs (`signoff/pending`, row `flat_timing`). The
+- flat hold at FF misses by 0.3 ps at `u_walker/walk_data_q[91]`, which
+  captures `u_slice1`'s walker output `walk_req_data[27]`
+  (`signoff/pending`, row `flat_timing`). The
   four slices' port-register clock means lie 18.9 ps apart at SS (16.1 at
   FF) against record 019's 5.9 ps. Record 025 traced both to one cause: the
   walker's 45 clock gates share the tree builder's macro tree with the four
@@ -109,8 +111,8 @@ Open:
   10 ps longer than flat timing, so the top's own hold repair and sign-off
   see margin that flat timing does not. The fix named there, a tree of the
   slice pins' own from the macro root, needs the top's layout again from its
-  clock tree; a hold ECO on the routed top at those two registers would be
-  the smaller step.
+  clock tree; a hold ECO on the routed top at that register would be the
+  smaller step.
 - the walker's D8 test in the top bench (`drains_behind_late_answers`)
   reaches the race by timing, so a later change of the bench's timing can
   stop it finding it; the walker unit cases at three seeds stand beside it.
