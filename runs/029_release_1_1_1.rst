@@ -257,8 +257,7 @@ clock at 237.4 ps and ends at ``u_walker/walk_data_q[91]``, clocked at
    required (320.6 clock - 4.3 CRPR + 10.0 uncertainty + 5.0 hold)  331.4
    slack                                                      -0.3
 
- Release 1.1's flat hold at
-the slices' outputs was +1.8 ps (``u_slice3``'s walker outputs), and the
+Release 1.1's flat hold at the slices' outputs was +1.8 ps (``u_slice3``'s walker outputs), and the
 top's own sign-off now reads +4.6 ps at its worst hold path, with the slices
 seen through their Liberty view. The slices' port-register clock means lie
 18.9 ps apart at SS and 16.1 ps at FF (release 1.1: 18.5 and 15.0), from
