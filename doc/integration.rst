@@ -27,6 +27,7 @@ view        level contents                                           file
 =========== ===== ================================================== ==========================================
 abstract    slice pins, obstructions, power pins on M6               ``kelvin_slice.lef``
 timing      slice one Liberty view per corner, each from its own run ``kelvin_slice_{SS,TT,FF}.lib``
+timing      slice early view at FF, for hold (below)                 ``kelvin_slice_FF_early.lib``
 layout      slice final GDS                                          ``kelvin_slice.gds``
 netlist     slice final Verilog, without and with supply pins        ``kelvin_slice.v``, ``kelvin_slice.pg.v``
 parasitics  slice SPEF per corner                                    ``kelvin_slice_{SS,TT,FF}.spef``
@@ -45,6 +46,20 @@ were written from. The kit's extraction rules hold one process corner, so the
 SPEF of each corner comes from one extraction. The memories have a
 typical-only Liberty view, which is derated by 10% in timing, so any figure
 that rests on it is an estimate.
+
+The Liberty views hold one table for each clock-to-output arc, written by
+OpenSTA's ``write_timing_model`` from the longest path, and a tool reads the
+same table for hold. At FF that table lies 4 to 15 ps (median 12.5 ps at
+the smallest load) above the slice's shortest path into the output, so hold
+at the spine registers and ports behind the slice outputs reads that much too
+high. The early view is the FF view with the shortest paths in those tables
+(``flow/scripts/slice_early_view.tcl``, ``flow/scripts/early_view.py``);
+where the view's own value is lower it stays. The top's hold ECO and its
+sign-off read it at FF, and so do the hand-off's sessions of the top at FF.
+Time the top's hold at FF with it. Setup at FF then also reads the shortest
+paths, which is optimistic there; setup binds at SS, where the view as
+written serves. The early view takes the clock at the slice pin with no
+slew, so it reads hold 2 to 5 ps below flat timing.
 
 Note that OpenSTA with the kit's Liberty passes no clock edge through a clock
 gate whose test enable is held at 1, which leaves the registers behind the

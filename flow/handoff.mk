@@ -106,7 +106,9 @@ $(HANDOFF)/%.sdc: FORCE
 
 # level's views read by a session at a corner
 handoff_views_kelvin_slice = $(HANDOFF_SLICE)/kelvin_slice_$(1).spef
-handoff_views_kelvin_sce = $(HANDOFF_TOP)/kelvin_sce_$(1).spef $(HANDOFF_SLICE)/kelvin_slice_$(1).lib
+# The top reads the slice's early view at FF, as sign-off does.
+handoff_slice_lib = $(HANDOFF_SLICE)/kelvin_slice_$(if $(filter FF,$(1)),FF_early,$(1)).lib
+handoff_views_kelvin_sce = $(HANDOFF_TOP)/kelvin_sce_$(1).spef $(call handoff_slice_lib,$(1))
 handoff_database_kelvin_slice := build/slice/final.odb
 handoff_database_kelvin_sce := $(HANDOFF_TOP_BUILD)/final.odb
 
@@ -128,6 +130,7 @@ HANDOFF_SDC_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF
 
 HANDOFF_VIEWS := $(HANDOFF_SLICE)/kelvin_slice.lef $(HANDOFF_SLICE)/kelvin_slice.gds \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/kelvin_slice_$(corner).lib $(HANDOFF_SLICE)/kelvin_slice_$(corner).spef) \
+    $(HANDOFF_SLICE)/kelvin_slice_FF_early.lib \
     $(HANDOFF_SLICE)/kelvin_slice.v $(HANDOFF_SLICE)/kelvin_slice.pg.v \
     $(HANDOFF_TOP)/kelvin_sce.gds $(HANDOFF_TOP)/kelvin_sce.lef $(HANDOFF_TOP)/kelvin_sce.v $(HANDOFF_TOP)/kelvin_sce.pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/kelvin_sce_$(corner).spef) \
@@ -141,7 +144,7 @@ handoff-views: $(HANDOFF_VIEWS)
 HANDOFF_LINK_CHECKS := handoff-link-SS handoff-link-TT handoff-link-FF handoff-link-SS-pg
 
 $(HANDOFF_LINK_CHECKS): handoff-link-%: $(HANDOFF_SLICE)/kelvin_slice.lef $(HANDOFF_SLICE)/kelvin_slice_SS.lib $(HANDOFF_SLICE)/kelvin_slice_TT.lib \
-        $(HANDOFF_SLICE)/kelvin_slice_FF.lib $(HANDOFF_TOP)/kelvin_sce.v $(HANDOFF_TOP)/kelvin_sce.pg.v
+        $(HANDOFF_SLICE)/kelvin_slice_FF.lib $(HANDOFF_SLICE)/kelvin_slice_FF_early.lib $(HANDOFF_TOP)/kelvin_sce.v $(HANDOFF_TOP)/kelvin_sce.pg.v
 	$(call handoff_check,$(HANDOFF_LOGS)/check_link_$*.log,CORNER=$(firstword $(subst -, ,$*)) \
 	    HANDOFF_NETLIST=$(HANDOFF_TOP)/kelvin_sce$(if $(findstring -pg,$*),.pg).v HANDOFF_DIR=$(HANDOFF) \
 	    $(HANDOFF_OPENROAD) scripts/handoff/check_link.tcl,link $*)

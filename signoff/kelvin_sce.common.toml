@@ -49,7 +49,12 @@ output_ns = [0.0, 5.0]
 name = "kelvin_slice"
 lef = "build/slice/views/kelvin_slice.lef"
 gds = "build/slice/final.gds"
-lib = { slow = "build/slice/views/kelvin_slice_SS.lib", typical = "build/slice/views/kelvin_slice_TT.lib", fast = "build/slice/views/kelvin_slice_FF.lib" }
+# The fast corner reads the early view, whose clock-to-output tables hold the
+# slice's shortest paths: the view as written holds the longest paths only,
+# one table an arc, and read hold at the slice outputs 4 to 15 ps too high
+# (flow/scripts/slice_early_view.tcl). Setup at FF is then read from the
+# shortest paths as well; it binds at SS.
+lib = { slow = "build/slice/views/kelvin_slice_SS.lib", typical = "build/slice/views/kelvin_slice_TT.lib", fast = "build/slice/views/kelvin_slice_FF_early.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -23,8 +23,10 @@ proc load_level {} {
     read_db [dict get $databases $level]
     read_kit_liberty
     if {$level eq "kelvin_sce"} {
-        need $::env(HANDOFF_DIR)/kelvin_slice/kelvin_slice_$corner.lib
-        read_liberty $::env(HANDOFF_DIR)/kelvin_slice/kelvin_slice_$corner.lib
+        # The early view serves the fast corner, as in sign-off.
+        set view [expr {$corner eq "FF" ? "FF_early" : $corner}]
+        need $::env(HANDOFF_DIR)/kelvin_slice/kelvin_slice_$view.lib
+        read_liberty $::env(HANDOFF_DIR)/kelvin_slice/kelvin_slice_$view.lib
     }
     read_spef $views/${level}_$corner.spef
     if {$::mode eq "shift"} {

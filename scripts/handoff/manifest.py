@@ -62,6 +62,7 @@ for level, setting in LEVELS.items():
         rows.append(("layout", f"{level}/{level}.gds", "build/slice/final.gds"))
         for corner in CORNERS:
             rows.append((f"timing {corner}", f"{level}/{level}_{corner}.lib", f"{setting['views']}/{level}_{corner}.lib"))
+        rows.append(("timing FF, early (for hold)", f"{level}/{level}_FF_early.lib", f"{setting['views']}/{level}_FF_early.lib"))
         for corner in CORNERS:
             rows.append((f"parasitics {corner}", f"{level}/{level}_{corner}.spef", f"{setting['views']}/{level}_{corner}.spef"))
     else:
