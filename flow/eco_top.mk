@@ -47,7 +47,7 @@ $(ECO_TOP)/2_route.odb: $(ECO_TOP)/route.sha
 eco-route: $(ECO_TOP)/2_route.odb
 
 $(ECO_TOP)/vt.sha: $(ECO_TOP)/2_route.odb FORCE
-	$(call content_stamp,$@,$< $(TOP_SDC) $(SLICE_BUILD)/views/kelvin_slice_SS.lib $(SLICE_BUILD)/views/kelvin_slice_FF.lib $(STAGE_TCL) flow/scripts/extract.tcl flow/scripts/vt_eco.tcl,)
+	$(call content_stamp,$@,$< $(TOP_SDC) $(SLICE_BUILD)/views/kelvin_slice_SS.lib $(SLICE_BUILD)/views/kelvin_slice_FF.lib $(STAGE_TCL) flow/scripts/extract.tcl flow/scripts/vt_eco.tcl flow/scripts/vt_swap.tcl,)
 
 $(ECO_TOP)/3_vt.odb: $(ECO_TOP)/vt.sha
 	$(call openroad_stage,flow/scripts/extract.tcl,$(ECO_TOP)/logs/3_extract.log,KELVIN_IN=$(ECO_TOP)/2_route.odb KELVIN_SPEF=$(ECO_TOP)/reports/routed.spef)

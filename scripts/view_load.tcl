@@ -1,12 +1,14 @@
 # The top's sign-off layout with the slice's Liberty view and the top's parasitics, one corner
 # FLAT_TOP names the top's sign-off output folder and FLAT_CORNER the corner;
-# the slice's view is read from build/slice/views. Functional mode.
+# the slice's view is read from build/slice/views unless FLAT_VIEW names
+# one. Functional mode.
 
 set top_out $::env(FLAT_TOP)
 set corner $::env(FLAT_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set spef $top_out/parasitics/$corner.spef
-set view build/slice/views/kelvin_slice_$corner.lib
+# FLAT_VIEW may name another view of the slice, such as the early view.
+set view [expr {[info exists ::env(FLAT_VIEW)] ? $::env(FLAT_VIEW) : "build/slice/views/kelvin_slice_$corner.lib"}]
 foreach file [list $top_out/layout/final.odb $spef $view] {
     if {![file exists $file]} { error "missing $file" }
 }

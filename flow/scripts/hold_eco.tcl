@@ -7,26 +7,17 @@
 # 1.1.1 missed hold by 0.3 ps at u_walker/walk_data_q[91], where the top's
 # own sign-off read +4.6 ps. This stage reads the early view at FF (the
 # shortest paths, flow/scripts/slice_early_view.tcl), repairs hold at both
-# corners on a fresh extraction, places only the new cells, and routes the
-# nets whose pins changed, keeping every other wire. With nothing to mend,
-# it passes the database on.
+# corners on a fresh extraction, places only the new cells, routes every
+# signal net again along the guides, and mends setup by threshold voltage
+# (vt_eco.tcl, in a child session with the early view). With nothing to
+# mend, it passes the database on.
 #
-# eco.tcl carries the same bookkeeping (net pins, placements, the routing
-# sessions), but a change to it would make both levels' ECO stages run
+# eco.tcl carries the same bookkeeping (placements, the routing sessions),
+# but a change to it would make both levels' ECO stages run
 # again, so this stage keeps its own.
 
 source flow/scripts/kit.tcl
-
-# The fast corner reads the early view; the slow one the view as written.
-proc read_slice_views {} {
-    global corners
-    foreach name $corners {
-        set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
-        set file build/slice/views/kelvin_slice_$name.lib
-        if {$name eq "FF"} { set file build/slice/views/kelvin_slice_FF_early.lib }
-        read_liberty {*}$option $file
-    }
-}
+source flow/scripts/early_views.tcl
 open_level $::env(KELVIN_IN)
 
 set level $::env(KELVIN_LEVEL)
@@ -70,16 +61,6 @@ proc hold_report {label} {
     return [tcl::mathfunc::min {*}$worst]
 }
 
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set names {}
-        foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
 proc inst_places {} {
     set places [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -91,7 +72,6 @@ proc inst_places {} {
 extract hold_before $::env(KELVIN_IN)
 set before [hold_report before]
 
-set pins_before [net_pins]
 set places_before [inst_places]
 global_route -start_incremental
 repair_hold $func_margin $shift_margin $buffer_percent
@@ -127,38 +107,32 @@ check_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_hold.rpt
 
-# Nets whose pins changed, and every net of a cell that moved or changed,
-# lose their wires; the rest stay as routed.
-set touched [dict create]
-set pins_after [net_pins]
-dict for {name names} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} { dict set touched $name 1 }
-}
-set places_after [inst_places]
-dict for {name place} $places_after {
-    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-    }
-}
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Every signal net loses its wires and is routed again along the guides, as
+# in the ECO stage. Routing only the nets whose pins changed kept the other
+# wires, but the router stopped with DRT-1231 on a pin of an untouched flop
+# in each of two sessions (u_walker/bump_durable[95]/SI in the first pass,
+# g_repeater[3].u_repeater/req_line[24]/SE in the second, record 030), as the
+# ECO stage's partial reroute had (record 024).
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr touched }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $places_before] + [llength $removed]}]
-puts "hold_eco: $added cells added, [llength $removed] removed, [llength $changed] new, resized or moved, [dict size $touched] nets routed again"
+puts "hold_eco: $added cells added, [llength $removed] removed, [llength $changed] new, resized or moved, $touched nets routed again"
 foreach name $changed {
     set inst [$block findInst $name]
     puts "hold_eco: cell $name [[$inst getMaster] getName]"
 }
 
 # Routing runs in child sessions (route_eco.tcl), which start again when the
-# router stops with DRT-1231 on a pin whose wires were kept.
+# router stops with DRT-1231.
 set preroute $report_dir/hold_preroute.odb
+set routed $report_dir/hold_routed.odb
 write_db $preroute
 for {set session 1} {1} {incr session} {
-    set failed [catch {exec env KELVIN_LEVEL=$level KELVIN_IN=$preroute KELVIN_OUT=$::env(KELVIN_OUT) \
+    set failed [catch {exec env KELVIN_LEVEL=$level KELVIN_IN=$preroute KELVIN_OUT=$routed \
         openroad -no_splash -threads 8 -exit flow/scripts/route_eco.tcl >@stdout 2>@stderr} message options]
     if {!$failed} break
     set code [dict get $options -errorcode]
@@ -169,7 +143,14 @@ for {set session 1} {1} {incr session} {
 }
 file delete $preroute
 
-# The routed result, extracted again, in this session's timing
-extract hold_after $::env(KELVIN_OUT)
+# The routed result, extracted again
+extract hold_after $routed
 set after [hold_report after]
-puts [format "hold_eco: worst hold %.2f ps before, %.2f ps after" $before $after]
+puts [format "hold_eco: worst hold %.2f ps before, %.2f ps after the route" $before $after]
+
+# Setup by threshold voltage on that extraction, with the early view's hold
+# as the guard
+exec env KELVIN_LEVEL=$level KELVIN_TREE=1 KELVIN_CORNERS=$corners KELVIN_EARLY_FF=1 KELVIN_IN=$routed \
+    KELVIN_SPEF=$report_dir/hold_after.spef KELVIN_OUT=$::env(KELVIN_OUT) \
+    openroad -no_splash -threads 8 -exit flow/scripts/vt_eco.tcl >@stdout 2>@stderr
+file delete $routed
