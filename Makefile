@@ -79,7 +79,7 @@ signoff:
 	$(MAKE) -j2 signoff-slice top-final
 	$(MAKE) run-identity
 	$(MAKE) signoff-top
-	$(MAKE) scan-sim flat-timing clock-report slvt-share ir-sum checks
+	$(MAKE) scan-sim flat-timing flat-slew clock-report slvt-share ir-sum checks
 
 signoff-slice:
 	signoff run signoff/kelvin_slice.toml -j 3 --record --out build/signoff/slice_full
