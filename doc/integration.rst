@@ -59,7 +59,13 @@ sign-off read it at FF, and so do the hand-off's sessions of the top at FF.
 Time the top's hold at FF with it. Setup at FF then also reads the shortest
 paths, which is optimistic there; setup binds at SS, where the view as
 written serves. The early view takes the clock at the slice pin with no
-slew, so it reads hold 2 to 5 ps below flat timing.
+slew, so it reads hold 0.2 to 4.7 ps below flat timing (record 030).
+
+The views give the slice's input pins no slew limit, so a tool that times
+the top through them judges a net into a slice only at its driver. Read
+flat, the west slices' input buffers on ``walk_rsp_data`` see up to 578 ps
+at SS against the kit's 320 ps (``make flat-slew``, record 030); this is
+open.
 
 Note that OpenSTA with the kit's Liberty passes no clock edge through a clock
 gate whose test enable is held at 1, which leaves the registers behind the

@@ -53,6 +53,9 @@ run level stage reached                             WNS    TNS  hold  overflow D
 41  top   1.2 ECO change and route, marker round    +10.6  0    +3.5  0        397   -              dc54aeb 027_functional_eco
 42  slice release 1.1.1 run, signed off             +12.8  0    +2.8  0        0     10,623         2bca140 029_release_1_1_1
 43  top   1.1.1 run, full ECO reroute, 18 SLVT      +7.1   0    +4.6  0        0     -              57441c1 029_release_1_1_1
+44  top   hold ECO on the early view, touched nets  +7.1   0    -4.0  -        -     -              44293b6 030_early_view_hold_eco
+45  top   hold ECO, full reroute, 23 SLVT           +2.8   0    +4.3  0        0     -              c26189e 030_early_view_hold_eco
+46  top   slew ECO, 3 SLVT, signed off              +11.4  0    +4.3  0        0     -              e5df38a 030_early_view_hold_eco
 === ===== ========================================= ====== ==== ===== ======== ===== ============== ======= =======================
 
 Rows 6, 10, 11, 14, 16, 18, 20, 22 and 24 take their slack from the sign-off run (setup at SS, hold
@@ -65,6 +68,9 @@ the ECO stage's own extraction before its repair (row 35) and after it, with the
 estimated from placement (row 36), and row 36 gives the violations after the last pass that
 finished. Rows 37 and 38 take their slack from the sign-off run. Rows 39 to 41 take their slack from the ECO stage after
 its repair, on release 1.1's extraction with the new nets not yet routed, and row 41 gives the violations
-after the last pass of the marker round when it was stopped (48 before the round). Rows 42 and 43 take their slack from the sign-off run. Row 39 ran with the scripts of
+after the last pass of the marker round when it was stopped (48 before the round). Rows 42 and 43 take their slack from the sign-off run. Row 44 takes its slack
+from the hold ECO's extraction before its repair, with the early view at FF, and stopped with DRT-1231 in its
+third routing session; row 45 from its extraction after the full reroute, before the VT swaps; row 46 from the
+sign-off run. Row 39 ran with the scripts of
 cdb4a45 and the buffer-name fix that 2665f2b holds, row 41 with those of dc54aeb from its working tree. Area is the stage report's
 design area, which at the top holds the four slices.
