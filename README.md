@@ -11,7 +11,7 @@ instances of one hardened slice (`kelvin_slice`, 8 SRAMs each) around a spine
 
 ![Top after its ECO routing run: four slices (blue) around the spine, the channel between the slices of each row empty](doc/images/kelvin_sce_routed.png)
 
-The picture is the top's final DEF of release 1.1.1 (record 029), drawn by
+The picture is the top's final DEF of release 1.1.2 (record 030), drawn by
 `flow/scripts/placed_image.py` (standard cells grey without fill, slices
 blue). The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification that the benches are written from (`interface.rst`), the design
@@ -20,39 +20,41 @@ the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-**Release 1.1.1: both levels SIGNOFF PASS, but flat hold misses by 0.3 ps, so it is not signed off.** Release 1.1.1 is release 1.1
-with five RTL defects mended (record 029): a slice header word could raise
-the stack top over a block whose freeing record its progress had not passed
-(rule D8), so that a recovery pushed the block twice; a block range ending
-above `28'hFFF_FFF0` wrapped the bump word; the bump word ran a chunk ahead;
-`STATUS.LOG_FULL` read 1 for a cycle as the port opened; and `LOG_COUNT_c`
-showed the reopened log's old count for a cycle at the flip. The epoch log
-is in the slice and the rest in the spine, so both levels were laid out
-again by one `make signoff` from an empty build folder, started at 2bca140
-and moved forward to 57441c1 before the top's stages began; the slice's
-stages read the same inputs at both (record 029). Its sign-off runs with
-`--record` gave SIGNOFF PASS with 27 checks for the slice (`slice_full`)
-and 28 for the top (`top_full`, at 7770a22). Of the own checks, scan shift,
-the SLVT share and the IR sums passed, the clock report was written, and
-flat timing failed: hold at FF is -0.3 ps at one spine register,
-`u_walker/walk_data_q[91]`, which captures `u_slice1`'s walker output, in
-both modes (`signoff/pending`).
-`signoff run --release` gave SIGNOFF PASS for the slice (`slice_release`,
-29 checks, at 42c10b3) and for the top (`top_release`, 30 checks, at
-c3a3330), each with every figure of its `--record` run. `make handoff` in
-the run's folder passed its 24 checks (at f36c100). The top's own sign-off, which reads the slices
-through their Liberty view, finds no hold miss (worst +4.6 ps), since that
-view gives a longer clock-to-output than flat timing, and the slices' clock pins hang on the tree builder's
-macro tree with the walker's clock gates (record 025, which named a tree of
-the slice pins' own as the fix for the next full layout; this layout kept
-release 1.1's flow).
+**Release 1.1.2: both levels SIGNOFF PASS and flat timing passes; read flat, 44 slice input pins exceed the slew limit (open).** Release
+1.1.2 is release 1.1.1 (record 029) with the top's hold mended against an
+early view of the slice (record 030). The slice's Liberty views hold one
+table for each clock-to-output arc, written from the longest path, and the
+top read that table for hold too: behind the slice outputs it read hold 4.6
+to 11.8 ps higher than flat timing, which is how release 1.1.1's top passed
+its own sign-off (+4.6 ps) while flat timing missed hold by 0.3 ps at
+`u_walker/walk_data_q[91]`. The early view (`kelvin_slice_FF_early.lib`)
+holds the slice's shortest paths at FF; it reads 0.2 to 4.7 ps below flat
+timing. The top's new hold ECO stage repaired against it (379 hold cells),
+routed every net again and mended setup by threshold voltage (23 cells), and
+a slew ECO stage took three drivers to SLVT. The top's sign-off and the
+hand-off's sessions of the top read the early view at FF. The RTL and the
+slice's layout are release 1.1.1's, and so are the slice's sign-off runs
+(`slice_full`, 27 checks, and `slice_release`, 29 checks, at 42c10b3). The
+top's sign-off with `--record` gave SIGNOFF PASS with 29 checks
+(`top_full`, at e5df38a), and `signoff run --release` gave SIGNOFF PASS
+with 30 checks and every figure of that run (`top_release112`, at 0622399,
+20 of 20 compared). `make handoff` passed its 24 checks (at 0847260). Of
+the own checks, flat timing
+passed in both modes at SS and FF (worst hold +3.9 ps, at `u_slice2`'s own
+registers), scan shift, the SLVT share and the IR sums passed, and the clock
+report was written. The new flat electrical check (`make flat-slew`) fails:
+read flat, the walker's response bus reaches the west slices' input
+buffers with up to 578 ps of slew at SS against the kit's 320 ps, which the
+top's sign-off can't see through the slice's view, whose inputs carry no
+slew limit (43 pins in release 1.1.1's layout, 44 now).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, slice, setup | 1111 ps at SS, both modes | +12.8 ps (extracted, SS) | `slice_full`, `slice_release` |
 | core clock, slice, hold | no negative slack at SS and FF | +2.8 ps at FF | `slice_full`, `slice_release` |
-| core clock, top | 1111 ps | setup +7.1 ps at SS, hold +4.6 ps at FF, both modes | `top_full` |
-| flat timing, both levels | no negative slack | setup met in both modes at SS and FF (design +7.1 ps at SS, slices' registers +48.6 ps); hold at FF -0.3 ps (`u_slice1`'s walker outputs), +4.3 ps at the slices' registers, +0.6 ps at the media outputs; hold at SS +23.6 ps | `make flat-timing` on `slice_full` and `top_full` |
+| core clock, top | 1111 ps | setup +11.4 ps at SS, hold +4.3 ps at FF with the early view, both modes | `top_full` |
+| flat timing, both levels | no negative slack | met in both modes at SS and FF: setup +11.4 ps at SS (slices' registers +48.6 ps); hold at FF +3.9 ps (`u_slice2`'s registers), +7.0 ps behind the slice outputs, +9.6 ps at the media outputs, +5.6 ps in shift mode; hold at SS +23.6 ps | `make flat-timing` on `slice_full` and `top_full` |
+| flat slew and capacitance | the kit's Liberty limits | **not met**: 44 pins over 320 ps at SS (16 at TT, 10 at FF), the west slices' input buffers of `walk_rsp_data` (up to 578 ps) and one hold cell of `u_slice3` (320.7 ps); capacitance met | `make flat-slew` on `slice_full` and `top_full` |
 | host line rate | at least 57,000 MB/s | 57,606 MB/s | top bench `+test=workload`, `top_full` |
 | first-write rate behind a loaded DRAM controller | goal: at least 3,600 MB/s | 3,813 MB/s; 7,542 MB/s with a DRAM that answers at once | top bench `+test=writes`, `top_full` |
 | host to media latency on a hit | at most 8 cycles | 8 | top bench `+test=latency`, `top_full` |
@@ -65,24 +67,35 @@ release 1.1's flow).
 | slice outline | depth 1.4 x width, 53%, at most 20,450 um2 | 120.1 x 170.1 um (1.42), 52%, 20,428 um2 | `slice_full` |
 | channel between the slices of a row | at most 10 um | 9.50 um | top floorplan step and `make slice-check` |
 | top outline | grows at the east end only | unchanged, 250.1 x 406.6 um (101,707 um2) | `top_full` |
-| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.6 ps, 16.3 ps; top 21.6 ps, 8.3 ps | `slice_full`, `top_full` |
-| clock at the slices' port registers in the top | within record 019's spread (5.9 ps) or the cause given | means spread 18.9 ps at SS and 16.1 ps at FF (release 1.1: 18.5 and 15.0), the cause in record 025 | `make clock-report` |
-| SLVT share | at most 25% of cells | slice 14.4%, top 15.2%, top with its slices 14.7% | `make slvt-share` |
+| clock slew, skew at the port registers | 60 ps at TT, 55.6 ps | slice 31.6 ps, 16.3 ps; top 21.1 ps, 8.2 ps | `slice_full`, `top_full` |
+| clock at the slices' port registers in the top | within record 019's spread (5.9 ps) or the cause given | means spread 21.0 ps at SS and 18.2 ps at FF (release 1.1.1: 18.9 and 16.1), the cause in record 025 | `make clock-report` |
+| SLVT share | at most 25% of cells | slice 14.4%, top 15.2%, top with its slices 14.6% | `make slvt-share` |
 | scan shift | every chain | 8 slice chains (6,395 registers), 9 top chains (33,585) pass | `make scan-sim` |
 | static IR drop | 1.0% slice, 1.5% top, 2.5% together | slice 0.86% VDD, 0.79% VSS; top 1.22%, 1.12%; sums 2.08%, 1.91% | `slice_full`, `top_full`, `make ir-sum` |
 | DRC, LVS | clean | both met at both levels | `slice_full`, `top_full` |
 | routing | no marker | 0 at both levels | `slice_full`, `top_full` |
-| power at the workload (TT) | none stated | slice 58.5 mW, top 252.0 mW | `slice_full`, `top_full` |
+| power at the workload (TT) | none stated | slice 58.5 mW, top 252 mW | `slice_full`, `top_full` |
 
 The timing, power and IR figures use typical-only SRAM views (with a 10%
-derate in timing), so they are estimates. Record 029 sets the top's figures
-beside release 1.1's.
+derate in timing), so they are estimates. Record 030 sets the top's figures
+beside release 1.1.1's, and record 029 release 1.1.1's beside release 1.1's.
 
 | test of the mends | result | source |
 |---|---|---|
 | a test for each defect in the top bench | each fails on release 1.1's RTL (00f3082) and passes on the mended RTL; each mend undone alone is caught (`make top-bench-negative`, 8 of 8) | record 029 |
 | walker unit bench | D8 broken at 5 of 120 seeds of `r4_2` before the mend, at none after; three of those seeds are cases now | `make walker-unit`, record 029 |
 | the walker's registered eligibility | every registered bit and count that a grant or a load uses read against the cycle in which it acts; items 1 and 5 were the only harmful ones | record 029, "Kelvin-SCE plan", "Walker as built" |
+
+**Release 1.1.1: both levels SIGNOFF PASS, flat hold 0.3 ps short.**
+Release 1.1.1 mended five RTL defects that top simulation showed (record
+029): a slice header word could raise the stack top over a block whose
+freeing record its progress had not passed (rule D8), so that a recovery
+pushed the block twice; a block range ending above `28'hFFF_FFF0` wrapped
+the bump word; the bump word ran a chunk ahead; `STATUS.LOG_FULL` read 1 for
+a cycle as the port opened; and `LOG_COUNT_c` showed the reopened log's old
+count for a cycle at the flip. Both levels were laid out again and passed
+their `--record` and `--release` runs, but flat timing missed hold at FF by
+0.3 ps at `u_walker/walk_data_q[91]`, which release 1.1.2 mends.
 
 **Release 1.2: set aside.** Release 1.2 answers design review row R3-11
 with the copy-lost mark (rule D11 of "Kelvin-SCE interface"), as a patch in
@@ -101,18 +114,31 @@ release 1.1.1's in record 029. Its RTL has the five defects that release
 
 Open:
 
-- flat hold at FF misses by 0.3 ps at `u_walker/walk_data_q[91]`, which
-  captures `u_slice1`'s walker output `walk_req_data[27]`
-  (`signoff/pending`, row `flat_timing`). The
-  four slices' port-register clock means lie 18.9 ps apart at SS (16.1 at
-  FF) against record 019's 5.9 ps. Record 025 traced both to one cause: the
-  walker's 45 clock gates share the tree builder's macro tree with the four
-  slice pins, and the slice's Liberty view reads the clock-to-output about
-  10 ps longer than flat timing, so the top's own hold repair and sign-off
-  see margin that flat timing does not. The fix named there, a tree of the
-  slice pins' own from the macro root, needs the top's layout again from its
-  clock tree; a hold ECO on the routed top at that register would be the
-  smaller step.
+- the four slices' port-register clock means lie 18.9 ps apart at SS (16.1
+  at FF, release 1.1.1's run) against record 019's 5.9 ps: the walker's 45
+  clock gates share the tree builder's macro tree with the four slice pins
+  (record 025). A tree of the slice pins' own, named there, needs the top's
+  layout again from its clock tree. The hold that this cost behind the
+  slice outputs is now mended by the hold ECO against the early view.
+- the top's stages up to the VT ECO still time FF through the view as
+  written (the early view enters at the hold ECO), so their hold repair
+  sees the slice outputs up to 11.8 ps too high and leaves it to the hold
+  ECO (379 cells in this layout). Reading the early view in every top stage
+  from the tree on is the next full layout's step.
+- flat slew (`make flat-slew`, failing): the walker's response bus
+  `walk_rsp_data` is driven by one `INVx3` a bit from the east end of the
+  spine to all four slices, and reaches the west slices' input buffers with
+  up to 578 ps at SS (44 pins over the kit's 320 ps at SS, 16 at TT, 10 at
+  FF; one more is a hold cell of `u_slice3` at 320.7 ps). The slice's views
+  give its inputs no slew limit, so neither the top's repair nor its
+  sign-off sees it; release 1.1.1's layout has 43 such pins at SS. The mend
+  is a limit on the slice pins for the top (in the views or the top's
+  constraints), so that the top's repair buffers the bus, which means the
+  top's layout again from its repair stages, or a buffer ECO with a reroute.
+  Flat timing met setup and hold on these paths.
+- the early view takes the slice's clock with no slew and keeps the view's
+  transition tables (the longest paths'); it reads hold 0.2 to 4.7 ps below
+  flat timing, so the top's hold repair adds some cells it would not need.
 - the walker's D8 test in the top bench (`drains_behind_late_answers`)
   reaches the race by timing, so a later change of the bench's timing can
   stop it finding it; the walker unit cases at three seeds stand beside it.
@@ -136,12 +162,14 @@ Open:
 - the loaded first-write rate, 3,813 MB/s, lies 8% below the plan's
   prediction for the fallbacks (4,140 MB/s), and the aim of 7,200 MB/s needs
   a slice change, a flush sweep that skips clean sets. After an AXI error
-  response release 1.1.1 goes on and only sets `STATUS.AXI_ERROR` (row
+  response release 1.1.2 goes on and only sets `STATUS.AXI_ERROR` (row
   R3-11, which release 1.2 answers).
 - the top's spine is crossed by the walker groups' buses between the slice
   columns: the global router needed 0.15 of each layer held back instead of
   0.25 (record 022), the routed top lost about 40 ps of setup against global
-  route, and the ECO routes every net again (record 024).
+  route, and the ECO and the hold ECO route every net again (records 024 and
+  030), since routing only the touched nets stopped with DRT-1231 on
+  untouched flops in both.
 - the bench counts only the freed blocks among those leaked at a core reset.
   The walker model did not
   complete with three blocks and a reset, nor with two resets and its
@@ -180,14 +208,16 @@ the freeze requires. For release 1.1 the freeze was lifted for the spine's
 table walker and what connects it (its port stage, the sequencer's commit
 steps, the top's wiring and the clock-gated store); the slice's RTL did not
 change. Release 1.1.1 changed the walker, the router and the slice's epoch
-log to mend five defects that top simulation showed (record 029).
+log to mend five defects that top simulation showed (record 029). Release
+1.1.2 changed no RTL.
 
 Closed: the specification, the review table with cases T-1 to T-5 (T-3
 closed by the 1.1 walker's measured rates), the two models, the reference
 model, the RTL of both levels at full size with the 1.1 walker, both benches
-with their figures, the layout of both levels of releases 1.0.1, 1.1 and
-1.1.1 through GDS with every check of their sign-off runs met, flat timing
-with the second budget set (releases 1.0.1 and 1.1), the DRAM port's rules with a bench check and a negative test for
+with their figures, the layout of both levels of releases 1.0.1, 1.1,
+1.1.1 and 1.1.2 through GDS with every check of their sign-off runs met, flat timing
+with the second budget set (releases 1.0.1, 1.1 and 1.1.2), the slice's early
+view and the top's hold ECO against it (record 030), the DRAM port's rules with a bench check and a negative test for
 each (review rows R3-1 to R3-12, R3-11 documented as the 1.0 outcome), the
 Murphi message model with the router of T-4 (with and without resets), the
 hand-off views of releases 1.0.1, 1.1 and 1.1.1 with their checks, the 1.1
