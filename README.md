@@ -240,19 +240,19 @@ Only a `signoff run` that prints SIGNOFF PASS is a sign-off.
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan flops, power grid and placement |
 | `make model` | the Murphi models, the message model, the walker model with several DRAM transactions in flight and the pipeline model (needs the Debian package rumur; outside CI, several runs need `MODEL_TIME_LIMIT` above 300 s) |
 | `make checks` | the project's own checks that need no layout |
-| `make signoff` | both levels to GDS, the sign-off command on both with `--record`, the run identity and the own checks |
+| `make signoff` | both levels to GDS (the top with its hold ECO against the slice's early view and its slew ECO), the sign-off command on both with `--record`, the run identity and the own checks |
 | `make eco-rtl`, `make eco-tb`, `make eco-synth-count` | release 1.2's patched copies of `rtl/` and `tb/` in `build/eco/`, and the patched RTL's synthesis counted by unit against 45,000 cells |
 | `make eco-patch`, `make eco-change`, `make eco-route`, `make eco-vt`, `make eco-final`, `make eco-image` | release 1.2's ECO stages on the routed top (`build/eco_top/`), and a picture of the area that it changed (outside `make signoff` and CI; last run at cd8b388 on release 1.1's top) |
 | `make eco-except-check` | the frozen check's committed exceptions (`signoff/kelvin_sce_eco.frozen.toml`) against those that the ECO wrote, and a stale list that must differ |
 | `make dram-rules-eco-negative` | each part of rule D11 seen to fail on a patched copy of release 1.2's RTL (outside CI, 6 patches) |
 | `make top-bench-negative` | the top bench's slot-7, drain-order and push-during-flush checks, and its tests of release 1.1.1's five mends, seen to fail on patched copies (outside CI, 8 copies) |
-| `make flat-timing`, `make budget-columns` | flat timing of both levels' sign-off outputs, and the budgets' column of flat slack written from it |
+| `make flat-timing`, `make flat-slew`, `make budget-columns` | flat timing, and flat slew and capacitance, of both levels' sign-off outputs, and the budgets' column of flat slack written from flat timing |
 | `make dram-rules-traffic` | the DRAM rule checker alone, driven by a behavioural walker with up to 16 reads and 16 writes in flight and a controller that reorders its answers. The legal runs must report nothing, and each illegal variant must report its rule part first (in CI, about one minute with 2 jobs) |
 | `make dram-rules-negative` | each DRAM port rule check of the top bench seen to fail on a patched copy of the RTL or the DRAM model (outside CI, about 20 minutes with 3 jobs; 47 of 47, `tests/cases/dram_rules/misses.txt` lists none) |
 | `make walker-unit` | the table walker's unit bench: directed cases for review rows R4-1, R4-2 and R4-13, D1 at every slot of the entry-write table, and mixed traffic, with the listed misses of `tests/walker_unit/misses.txt` (in CI and in `make checks`, about 2 minutes) |
 | `make walker-unit-negative` | each of the unit bench's checks seen to fail on a patched walker (outside CI) |
 | `make top-image` | the top's placed picture and its congestion map after global placement (RUDY, from `flow/scripts/congestion_map.tcl`) |
-| `make handoff` | the hand-off views in `build/handoff/` and their checks (release 1.1.1 by default; `RELEASE=1.2` would hand off the ECO'd top); `make handoff-negative` shows each check failing on a broken copy |
+| `make handoff` | the hand-off views in `build/handoff/` and their checks (release 1.1.2 by default; `RELEASE=1.2` would hand off the ECO'd top); `make handoff-negative` shows each check failing on a broken copy |
 | `make run-identity` | the checksum of every stage's inputs and outputs of both levels, with the CPU model and the OpenROAD thread count, in `build/run_identity.txt` (`make signoff` writes it after the flow) |
 | `make bench-methods` | the check that no class method of the top bench writes a pin of the design or a peer's input, and its two failing copies |
 | `make scoreboard-orders` | the top bench's scoreboard fed the DRAM port's writes in other orders that the rules allow, and in broken ones (in CI, about three minutes with 3 jobs) |
