@@ -82,9 +82,10 @@ u_slice3  commit    16.4         9.7        10.6
 ========= ========= ============ ========== ============
 
 The view reads 4.6 to 11.8 ps above flat timing, the early view 0.2 to 4.7
-ps below it: about 4.5 ps on the west slices and 2.2 ps on the east ones,
-whose pins see a slower clock edge that the early view, with no slew at its
-clock, leaves out. Behind the 696 spine outputs, 4 endpoints read under 0
+ps below it, by about 4.5 ps on the west slices (0 and 2) and about 2.2 ps
+on the east ones. The early view takes its clock with no slew, where the
+slice pins see about 22 ps at FF; how much of the difference that explains
+was not traced. Behind the 696 spine outputs, 4 endpoints read under 0
 through the early view and none through the view.
 
 The top's hold ECO
