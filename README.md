@@ -203,7 +203,8 @@ clone of d469b37, release 1.1.1's files, "ci: 16 passed, 0 failed in 819
 s". With release 1.1.2's flow files, a clean clone of 0847260 with an empty
 HOME gave "ci: 16 passed, 0 failed in 1403 s", at low priority beside the
 top's `--release` run and the hand-off, release 1.2's bench step the
-longest.
+longest, and a clean clone of d97c7a6, release 1.1.2's documents, "ci: 16
+passed, 0 failed in 878 s" on an otherwise idle machine.
 
 The RTL was frozen at cb4741a. It changed at 7814cb8 and 9363adc for the
 failing bench checks of review rows T-1, T-2 and T-4, which is the reason that
